@@ -170,8 +170,9 @@ Configuration is copied when a run starts, so a write to ``DISP_START``, ``DISP_
 value last written.
 
 The candidates are the four best hypotheses of the current or last run, best first. A
-hypothesis enters when its metric is greater than that of a kept candidate, and a
-candidate with an equal metric stays ahead of it. They are cleared when a run starts and
+hypothesis enters while fewer than four candidates are kept, or when its metric is
+greater than that of a kept candidate. It goes behind every kept candidate with an equal
+or higher metric, and the last candidate drops out when a fifth enters. They are cleared when a run starts and
 by a core reset. Hypothesis h is set to ``DISP_START + h * DISP_STEP``, modulo 2^16.
 
 Start, busy and unread results
