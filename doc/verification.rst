@@ -67,3 +67,200 @@ j mod 4 quarter turns, each part pair (I, Q) becoming (-Q, I) per turn, and X an
 swapped when j is odd. Neither P nor R changes, so the expected results do not depend on
 which frames the design captures. The generator checks this for every window of such a
 case and refuses a window that contains -128, because -(-128) does not fit in 8 bits.
+
+Testbench
+---------
+
+The top-level testbench ``tb/homer_acq_tb.sv`` (module ``homer_acq_tb``) plays the
+equalizer, the AXI4-Lite master and the receiver of the result port. It instantiates the
+design once, as ``dut``, with its default parameters, and judges it at its ports only.
+Expected values come from Homer-ACQ interface, from the cases in ``tests/cases/``
+and from a cycle model of the AXI4-Lite slave inside the bench.
+
+You build and run it from the project root:
+
+.. code-block:: sh
+
+   make bench                  # build with Verilator, then run every run
+   make bench-one RUN=resets   # build, then run one
+
+Verilator builds the bench in ``build/tb/obj`` from ``rtl/*.sv``, the SRAM model
+``sim/fakeram_256x128.v`` and the kit's clock gate model under ``$FLOW_HOME``, so
+``FLOW_HOME`` must be set. Each run writes ``build/tb/logs/RUN.log`` and prints one line
+with its verdict and run time. A run passes when the last line of the bench is
+``BENCH PASS`` and no line reports ``BENCH FAIL``, an error or a failed assertion. You can
+also start the binary yourself with ``+test=RUN +period_ns=0.889``. Without
+``+period_ns`` the bench fails at once.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at the period given by ``+period_ns``, and ``axi_phase`` toggles in
+every cycle from time zero, also in reset. A rising edge that ends a cycle with
+``axi_phase`` high is an AXI edge. The bench samples every output just before a rising
+edge and changes its inputs a quarter period after it. AXI4-Lite inputs change only after
+AXI edges, and the AXI4-Lite outputs are judged only at AXI edges. Both resets are low for
+the first 12 cycles, and no output is judged before a reset has acted on it, so a
+gate-level run may start from any state.
+
+The equalizer model answers each dispersion command and switches its frames as section
+"Driving a case" describes. Outside a run it sends frames of random data, so the sample
+bus keeps toggling at idle. A run can set:
+
+- the ready pattern of ``disp_ready``, ``res_ready``, ``s_axi_bready`` and
+  ``s_axi_rready``: held high, low in the first cycle of each valid, random, or held low;
+- random ``smp_valid`` gaps, and a random ``smp_frame`` on beats without ``smp_valid``;
+- a delayed start, in which the frame in flight at a dispersion transfer is dropped and
+  frame 0 begins 64 cycles after the settle time ends, with extra frame markers on its
+  valid beats 128 and 200;
+- a number of gap beats before beat 240 of one chosen frame after the transfer.
+
+Checks
+~~~~~~
+
+The checks below run in every run, at every edge.
+
+===================== ==================================================================
+Port                  Rule
+===================== ==================================================================
+Dispersion command    ``disp_valid`` and ``disp_value`` hold until ``disp_ready``. One
+                      transfer per hypothesis, in order, of ``DISP_START + h *
+                      DISP_STEP`` modulo 2^16 from the configuration of the run. None
+                      beyond ``HYP_LAST``, none while a result is unread, and a run
+                      starts only when the bench has a start request pending.
+Result port           ``res_valid`` and the fields hold until ``res_ready``. One
+                      transfer per run, after ``HYP_LAST`` + 1 commands, equal to best
+                      candidate 0 of the case.
+Interrupt             ``irq`` is high in the cycle in which ``res_valid`` rises and rises
+                      at no other time. It falls only within four cycles after a write of
+                      ``STATUS.DONE`` and must be low five cycles after that write,
+                      unless a result was posted within that span.
+Core reset            ``disp_valid``, ``res_valid`` and ``irq`` are low after every edge
+                      at which the core logic is in reset.
+AXI4-Lite             The slave model follows Homer-ACQ interface, section "AXI4-Lite
+                      slave", edge by edge. Each ready equals an empty holding register
+                      with ``axi_rst_n`` high, writes and reads are performed at the
+                      first edge allowed, a read performed with a write returns the
+                      old value, and a reset drops what the document says.
+                      ``s_axi_*ready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` must
+                      equal the model, every response is OKAY,
+                      ``s_axi_rdata`` holds until ``s_axi_rready``, and read data equal
+                      the model for ``ID``, ``PARAM``, the configuration registers,
+                      unmapped addresses and every bit that reads zero. Candidate fields
+                      must be sign-extended. The bench holds its own requests until they
+                      are accepted.
+===================== ==================================================================
+
+After each run the bench reads the four candidates and ``HYP_DONE`` and compares them with
+the case. In longer runs it also reads the candidates between two equal reads of
+``HYP_DONE`` and compares them with the best of the hypotheses finished so far.
+
+Runs
+~~~~
+
+================ ============================== ==============================================
+Run              Cases                          Content
+================ ============================== ==============================================
+``workload``     workload                       Ten hypotheses with frames back to back and
+                                                every ready held high, then 4 us of idle
+                                                after lock with the sample bus live and
+                                                ``STATUS`` read every 24 cycles. Fails when a
+                                                hypothesis exceeds 1,152 + 8,192 / LANES
+                                                cycles.
+``resets``       back_to_back, single           Core reset in mid-run with a start pending,
+                                                core reset with nothing pending, start
+                                                written during a core reset, AXI4-Lite reset
+                                                among 16 requests with a run in progress,
+                                                and requests first presented in the cycle
+                                                after each reset ends.
+``protocol``     single, ties                   AW and W in both orders and together,
+                                                back-to-back requests under each ready
+                                                pattern, read and write of one register at
+                                                one edge, strobes, address bits 1:0,
+                                                unmapped and read-only addresses, a write of
+                                                ``STATUS.DONE`` on the edge that posts a
+                                                result, start while busy and while a result
+                                                is unread, configuration written during a
+                                                run.
+``back_to_back`` back_to_back                   Two hypotheses from power-up with the SRAMs
+                                                not preloaded, ``disp_ready`` low in the
+                                                first valid cycle.
+``overwrite``    overwrite                      All-ones, all-zero and random windows from
+                                                power-up.
+``degenerate``   zero, fullscale, ramp_low,     Zero fraction and angle, saturated sums,
+                 ramp_high                      peaks at d = 1 and d = 2015.
+``gaps``         gaps, twice                    20% ``smp_valid`` gaps, markers on gap beats
+                                                and inside the first window, random ready
+                                                everywhere. Then 3% gaps with ready low in the
+                                                first valid cycle.
+``pass_gaps``    single, repeated               Capture ends swept across the end of a
+                                                correlation pass (below).
+``ties``         ties, twice                    Equal metrics keep their order, random
+                                                ``disp_ready`` and ``res_ready``.
+``single``       single, twice                  One valid candidate, and the candidates
+                                                cleared when the second run starts.
+``full_count``   full_count                     256 hypotheses, dispersion wrap,
+                                                ``HYP_DONE`` of 256.
+================ ============================== ==============================================
+
+The reset sequences follow Homer-ACQ interface, section "Clocks and resets". The core
+reset aborts the run, drops the outputs and keeps the configuration, and a start that was
+pending then runs to a bit-exact result. A run aborted with no start pending is not
+restarted, and the candidates and status bits read zero. The AXI4-Lite reset is asserted
+while a response waits with its ready low, so at least one response is lost. The bench
+then checks that the registers and the pending start return to their reset values, and
+that the run in progress completes with its copied configuration.
+
+The write of ``STATUS.DONE`` is placed on the edge that posts a result. The bench measures
+the latency from the dispersion transfer to the result in a first run. In the next run it
+times ``disp_ready`` so that the result falls on an AXI edge and schedules the write for
+that edge. It then checks that ``irq`` and ``STATUS.DONE`` stay set. The run fails if two
+attempts do not place both on one edge.
+
+Gaps between correlation passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The passes cannot be seen at the ports, so ``pass_gaps`` moves the end of one capture
+instead and watches the result latency of the single case. It first adds 2,048 / LANES +
+64 gap beats to each of frames 1 to 6 after the transfer in turn. A frame that lengthens
+the latency holds a capture that the next pass waits for, and the slack is the gap length
+less the added latency. The run then repeats with one gap beat more at a time around that
+slack. The latency may grow in steps of two cycles, as it does when a pass can start only
+in one phase of the bank schedule. The last gap count that adds no latency and the next
+three therefore end the capture 0, 1, 2 and 3 cycles after the pass. The run fails when no
+frame gives that sequence. A bank conflict is reported by the assertion in
+``acq_metric_store``, which every run enables.
+
+Printed figures
+~~~~~~~~~~~~~~~
+
+The ``workload`` run prints these lines for sign-off and for the power windows.
+
+============================== ==========================================================
+Line                           Value
+============================== ==========================================================
+``FIGURE lanes``               ``PARAM[2:0]``
+``FIGURE hypothesis_cycles``   Largest count of any hypothesis, from the end of its settle
+                               time to the edge at which the next ``disp_valid``, or
+                               ``res_valid`` after the last hypothesis, rises. The settle
+                               time ends SETTLE + 1 edges after the edge of the
+                               dispersion transfer.
+``FIGURE load_start_ns``       End of the settle time of hypothesis 0
+``FIGURE load_end_ns``         Edge at which ``res_valid`` rises
+``FIGURE idle_start_ns``       64 cycles after the write of ``STATUS.DONE`` that follows
+                               lock
+``FIGURE idle_end_ns``         4 us later
+============================== ==========================================================
+
+Limits of the bench
+~~~~~~~~~~~~~~~~~~~
+
+The bench sees only the ports. It cannot see the passes, the bank schedule, the clock
+gates or the reset of gated units, and relies on the assertion in the RTL for bank
+conflicts. The interface gives no latency from a core event to ``STATUS.BUSY``,
+``STATUS.RESULT``, the pending start bit or ``HYP_DONE``, so these are read only where
+they have settled. For the same reason the fall of ``irq`` may come up to four cycles
+after the write of ``STATUS.DONE``. ``HYP_DONE`` after a core reset is not checked. The
+delayed start assumes that the first capture of a hypothesis is armed within 192 cycles
+after the settle time ends. The scan ports are held at zero and ``scan_out`` is not
+judged.
