@@ -11,7 +11,9 @@ its timing and frequency offset. The ports and registers are described in
 
 The block is one flat level, ``homer_acq``, in ASAP7 with eight ``fakeram_256x128``
 SRAMs, and runs at 1.125 GHz (889 ps) at the slow corner. The parameter ``LANES``, the
-number of timing offsets evaluated per cycle, is 4.
+number of timing offsets evaluated per cycle, is 2. It was set after the first synthesis
+of both values, because 2 lanes come nearest to the planned 50,000 placed cells (run
+record ``runs/lanes.rst``).
 
 Arithmetic
 ----------

@@ -99,9 +99,10 @@ Clocks and stimulus
 every cycle from time zero, also in reset. A rising edge that ends a cycle with
 ``axi_phase`` high is an AXI edge. The bench samples every output just before a rising
 edge and changes its inputs a quarter period after it. AXI4-Lite inputs change only after
-AXI edges, and the AXI4-Lite outputs are judged only at AXI edges. Both resets are low for
-the first 12 cycles, and no output is judged before a reset has acted on it, so a
-gate-level run may start from any state.
+AXI edges, and the AXI4-Lite outputs are compared with the slave model only at AXI edges.
+The reset inputs may change after either kind of edge. Both resets are low for the first
+12 cycles, and no output is judged before a reset has acted on it, so a gate-level run may
+start from any state.
 
 The equalizer model answers each dispersion command and switches its frames as section
 "Driving a case" describes. Outside a run it sends frames of random data, so the sample
@@ -112,7 +113,9 @@ bus keeps toggling at idle. A run can set:
 - random ``smp_valid`` gaps, and a random ``smp_frame`` on beats without ``smp_valid``;
 - a delayed start, in which the frame in flight at a dispersion transfer is dropped and
   frame 0 begins 64 cycles after the settle time ends, with extra frame markers on its
-  valid beats 128 and 200;
+  valid beats 128 and 200. The settle time carries random valid beats with a frame marker
+  on every fourth one, the last two beats before it ends, so a capture armed before the
+  settle time ends takes a wrong window;
 - a number of gap beats before beat 240 of one chosen frame after the transfer.
 
 Checks
@@ -137,6 +140,11 @@ Interrupt             ``irq`` is high in the cycle in which ``res_valid`` rises 
                       unless a result was posted within that span.
 Core reset            ``disp_valid``, ``res_valid`` and ``irq`` are low after every edge
                       at which the core logic is in reset.
+AXI4-Lite clock       No AXI4-Lite output (the three ready outputs, ``s_axi_bvalid``,
+                      ``s_axi_bresp``, ``s_axi_rvalid``, ``s_axi_rdata`` and
+                      ``s_axi_rresp``) changes across an edge that is not an AXI edge,
+                      from the first AXI edge on. This holds in either reset and after it,
+                      so ``axi_clk`` must never run at the core rate.
 AXI4-Lite             The slave model follows Homer-ACQ interface, section "AXI4-Lite
                       slave", edge by edge. Each ready equals an empty holding register
                       with ``axi_rst_n`` high, writes and reads are performed at the
@@ -147,8 +155,9 @@ AXI4-Lite             The slave model follows Homer-ACQ interface, section "AXI4
                       ``s_axi_rdata`` holds until ``s_axi_rready``, and read data equal
                       the model for ``ID``, ``PARAM``, the configuration registers,
                       unmapped addresses and every bit that reads zero. Candidate fields
-                      must be sign-extended. The bench holds its own requests until they
-                      are accepted.
+                      must be sign-extended. No AW, W or AR handshake may take place at
+                      an edge at which the AXI4-Lite logic is in reset. The bench holds
+                      its own requests until they are accepted.
 ===================== ==================================================================
 
 After each run the bench reads the four candidates and ``HYP_DONE`` and compares them with
@@ -167,12 +176,16 @@ Run              Cases                          Content
                                                 ``STATUS`` read every 24 cycles. Fails when a
                                                 hypothesis exceeds 1,152 + 8,192 / LANES
                                                 cycles.
-``resets``       back_to_back, single           Core reset in mid-run with a start pending,
+``resets``       back_to_back, single, gaps     Core reset in mid-run with a start pending,
                                                 core reset with nothing pending, start
                                                 written during a core reset, AXI4-Lite reset
                                                 among 16 requests with a run in progress,
                                                 and requests first presented in the cycle
-                                                after each reset ends.
+                                                after each reset ends. Then each reset input
+                                                falling and rising on either side of an AXI
+                                                edge, requests presented from the first
+                                                cycle of an AXI4-Lite reset, and results
+                                                posted on and between AXI edges.
 ``protocol``     single, ties                   AW and W in both orders and together,
                                                 back-to-back requests under each ready
                                                 pattern, read and write of one register at
@@ -211,6 +224,35 @@ while a response waits with its ready low, so at least one response is lost. The
 then checks that the registers and the pending start return to their reset values, and
 that the run in progress completes with its copied configuration.
 
+The reset inputs are then changed in both phases, so that each falls and rises once in a
+cycle that ends with an AXI edge and once in a cycle that ends with another edge. These
+sequences follow:
+
+- Four AXI4-Lite resets during one run, one for each pairing of the phases of fall and
+  rise. Before each, a write and a read wait for their response with the ready held low,
+  and a second write and read fill the holding registers, so all four must be lost.
+- An AXI4-Lite reset in which an AW, a W and an AR request are first presented in the
+  cycle after the first edge that samples ``axi_rst_n`` low. The bench checks that all
+  three are taken at the first AXI edge after the reset ends, and that they are served.
+- Two core resets timed against a write of ``START``. One is first sampled at the AXI edge
+  that performs the write, the other at the next edge, so the first edge at which the
+  request could be accepted lies in reset. Each must give exactly one run after the
+  reset, after which ``STATUS`` reads zero.
+- Two core resets in mid-run with nothing pending, asserted in one phase and released in
+  the other. The aborted run must not restart.
+
+Reads of ``ID`` and the configuration run through every core reset, and the AXI4-Lite
+clock check above watches every one of these resets.
+
+The run ends with the gaps case at ``SETTLE`` of 100, 101 and up, with the delayed start
+on, so that the whole hypothesis moves by one edge each time. It stops when one result has
+been posted on an AXI edge and one between AXI edges, and fails after four runs without
+both. The three hypotheses write candidate 2 at the edge of the result, so the candidate
+registers are read after updates on both kinds of edge. While the result waits with
+``res_ready`` low, ``irq`` must be high and ``STATUS`` must read BUSY, DONE and RESULT.
+After the transfer the run ends as every run does, with ``STATUS.DONE`` read, cleared and
+``irq`` low.
+
 The write of ``STATUS.DONE`` is placed on the edge that posts a result. The bench measures
 the latency from the dispersion transfer to the result in a first run. In the next run it
 times ``disp_ready`` so that the result falls on an AXI edge and schedules the write for
@@ -221,15 +263,19 @@ Gaps between correlation passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The passes cannot be seen at the ports, so ``pass_gaps`` moves the end of one capture
-instead and watches the result latency of the single case. It first adds 2,048 / LANES +
-64 gap beats to each of frames 1 to 6 after the transfer in turn. A frame that lengthens
-the latency holds a capture that the next pass waits for, and the slack is the gap length
-less the added latency. The run then repeats with one gap beat more at a time around that
-slack. The latency may grow in steps of two cycles, as it does when a pass can start only
-in one phase of the bank schedule. The last gap count that adds no latency and the next
-three therefore end the capture 0, 1, 2 and 3 cycles after the pass. The run fails when no
-frame gives that sequence. A bank conflict is reported by the assertion in
-``acq_metric_store``, which every run enables.
+instead and watches the result latency of the single case. LANES is read from ``PARAM``.
+The run adds 2,048 / LANES + 64 gap beats, more than one pass lasts, to frames 1 to 6
+after the transfer in turn. A frame that lengthens the latency holds a capture that the
+next pass waits for, and the predicted onset is the gap length less the added latency.
+
+Because the later frames move with the gap, the latency well before the onset can differ
+from the latency without gaps. For such a frame the run therefore takes a flat level at 16
+gap beats before the onset, and then sweeps from 3 beats before to 4 beats after it, one
+beat at a time. The latency grows in steps when a pass can start only in one phase of the
+bank schedule (four cycles at two lanes). The last gap count at the flat level and the
+next three end the capture 0, 1, 2 and 3 cycles after the pass. The run stops at the
+first frame whose sweep shows them, and fails when no frame does. A bank conflict is
+reported by the assertion in ``acq_metric_store``, which every run enables.
 
 Printed figures
 ~~~~~~~~~~~~~~~
@@ -262,5 +308,11 @@ conflicts. The interface gives no latency from a core event to ``STATUS.BUSY``,
 they have settled. For the same reason the fall of ``irq`` may come up to four cycles
 after the write of ``STATUS.DONE``. ``HYP_DONE`` after a core reset is not checked. The
 delayed start assumes that the first capture of a hypothesis is armed within 192 cycles
-after the settle time ends. The scan ports are held at zero and ``scan_out`` is not
-judged.
+after the settle time ends, and a capture armed in the last two cycles of the settle time
+is not seen. The scan ports are held at zero and ``scan_out`` is not judged.
+
+An ``axi_clk`` edge between AXI edges is seen only when it moves an AXI4-Lite output, so
+the reset sequences keep responses waiting and reads running through each reset. A start
+accepted just before a core reset and then aborted leaves no trace at the ports, which is
+why the start writes of the reset sequences are timed to make acceptance before the reset
+impossible.

@@ -75,24 +75,6 @@ module acq_correlator #(
   tag_t                               issue;
   tag_t [5:1]                         stage;
   logic [LANES-1:0][31:0]             fresh;
-  logic [DEPTH-1:0][LANES-1:0][31:0]  history;
-  logic [7:0]                         i_old;
-  logic [7:0]                         q_old;
-  logic [7:0]                         i_new;
-  logic [7:0]                         q_new;
-  logic [LANES-1:0][1:0][1:0][17:0]   cross_re_next;
-  logic [LANES-1:0][1:0][1:0][17:0]   cross_im_next;
-  logic [LANES-1:0][1:0][1:0][17:0]   power_next;
-  logic [LANES-1:0][1:0][1:0][17:0]   cross_re;
-  logic [LANES-1:0][1:0][1:0][17:0]   cross_im;
-  logic [LANES-1:0][1:0][1:0][17:0]   power;
-  logic [LANES-1:0][17:0]             power_sum;
-  product_t [LANES-1:0]               products;
-  product_t [DEPTH-1:0][LANES-1:0]    product_line;
-  product_t [LANES-1:0]               leaving;
-  logic [LANES-1:0][17:0]             delta_re_next;
-  logic [LANES-1:0][17:0]             delta_im_next;
-  logic [LANES-1:0][17:0]             delta_e_next;
   logic [LANES-1:0][17:0]             delta_re;
   logic [LANES-1:0][17:0]             delta_im;
   logic [LANES-1:0][17:0]             delta_e;
@@ -181,71 +163,146 @@ module acq_correlator #(
     assign fresh = stage[2].half ? read_data[127:64] : read_data[63:0];
   end
 
-  // Delay the samples by 16
-  always_ff @(posedge clk) begin
-    if (stage[2].valid)
-      history <= {history[DEPTH-2:0], fresh};
-  end
+  // Multiply each sample with the one 16 earlier, in two stages per lane.
+  // Rows and layers are unpacked arrays of narrow words, and every lane and polarization has
+  // its own registers, because wide packed vectors written in parts slow Verilator down
+  // several times. Registers stay packed so that synthesis infers no memory.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    logic [DEPTH-1:0][31:0] history;
+    logic [31:0]            old_sample;
+    logic [31:0]            new_sample;
+    logic [17:0]            sum_re;
+    logic [17:0]            sum_im;
+    logic [17:0]            sum_e;
+    product_t [DEPTH-1:0]   line;
+    product_t               leaving;
+    logic [17:0]            difference_re;
+    logic [17:0]            difference_im;
+    logic [17:0]            difference_e;
+    logic [17:0]            held_re;
+    logic [17:0]            held_im;
+    logic [17:0]            held_e;
 
-  // Multiply each sample with the one 16 earlier. The first stage reduces the partial products of
-  // each polarization to carry-save form.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int pol = 0; pol < 2; pol++) begin
-        i_old = history[DEPTH-1][lane][16*pol +: 8];
-        q_old = history[DEPTH-1][lane][16*pol+8 +: 8];
-        i_new = fresh[lane][16*pol +: 8];
-        q_new = fresh[lane][16*pol+8 +: 8];
-        cross_re_next[lane][pol] = carry_save({18'(RE_CONSTANT), product_rows(q_old, q_new, 1'b0),
-                                               product_rows(i_old, i_new, 1'b0)});
-        cross_im_next[lane][pol] = carry_save({18'(IM_CONSTANT), product_rows(q_old, i_new, 1'b1),
-                                               product_rows(i_old, q_new, 1'b0)});
-        power_next[lane][pol] = carry_save({18'(E_CONSTANT), square_rows(q_new), square_rows(i_new)});
+    // Delay the samples by 16
+    always_ff @(posedge clk) begin
+      if (stage[2].valid)
+        history <= {history[DEPTH-2:0], fresh[lane]};
+    end
+
+    assign old_sample = history[DEPTH-1];
+    assign new_sample = fresh[lane];
+
+    for (genvar pol = 0; pol < 2; pol++) begin : g_pol
+      logic [7:0]       i_old;
+      logic [7:0]       q_old;
+      logic [7:0]       i_new;
+      logic [7:0]       q_new;
+      logic [17:0]      rows [3][17];
+      logic [1:0][17:0] cross_re;
+      logic [1:0][17:0] cross_im;
+      logic [1:0][17:0] power;
+
+      assign i_old = old_sample[16*pol +: 8];
+      assign q_old = old_sample[16*pol+8 +: 8];
+      assign i_new = new_sample[16*pol +: 8];
+      assign q_new = new_sample[16*pol+8 +: 8];
+
+      // Form the partial products of the real part, the imaginary part and the energy
+      for (genvar j = 0; j < 8; j++) begin : g_row
+        assign rows[0][j] = product_row(i_old, i_new[j], j, 1'b0);
+        assign rows[0][8+j] = product_row(q_old, q_new[j], j, 1'b0);
+        assign rows[1][j] = product_row(i_old, q_new[j], j, 1'b0);
+        assign rows[1][8+j] = product_row(q_old, i_new[j], j, 1'b1);
+        assign rows[2][j] = square_row(i_new, j);
+        assign rows[2][8+j] = square_row(q_new, j);
+      end
+
+      assign rows[0][16] = 18'(RE_CONSTANT);
+      assign rows[1][16] = 18'(IM_CONSTANT);
+      assign rows[2][16] = 18'(E_CONSTANT);
+
+      // Reduce each set of 17 rows to two with six layers of full adders
+      for (genvar kind = 0; kind < 3; kind++) begin : g_reduce
+        logic [17:0] layer_1 [12];
+        logic [17:0] layer_2 [8];
+        logic [17:0] layer_3 [6];
+        logic [17:0] layer_4 [4];
+        logic [17:0] layer_5 [3];
+        logic [17:0] sum_row;
+        logic [17:0] carry_row;
+
+        for (genvar k = 0; k < 5; k++) begin : g_layer_1
+          assign layer_1[2*k] = add_sum(rows[kind][3*k], rows[kind][3*k+1], rows[kind][3*k+2]);
+          assign layer_1[2*k+1] = add_carry(rows[kind][3*k], rows[kind][3*k+1], rows[kind][3*k+2]);
+        end
+
+        assign layer_1[10] = rows[kind][15];
+        assign layer_1[11] = rows[kind][16];
+
+        for (genvar k = 0; k < 4; k++) begin : g_layer_2
+          assign layer_2[2*k] = add_sum(layer_1[3*k], layer_1[3*k+1], layer_1[3*k+2]);
+          assign layer_2[2*k+1] = add_carry(layer_1[3*k], layer_1[3*k+1], layer_1[3*k+2]);
+        end
+
+        for (genvar k = 0; k < 2; k++) begin : g_layer_3
+          assign layer_3[2*k] = add_sum(layer_2[3*k], layer_2[3*k+1], layer_2[3*k+2]);
+          assign layer_3[2*k+1] = add_carry(layer_2[3*k], layer_2[3*k+1], layer_2[3*k+2]);
+        end
+
+        assign layer_3[4] = layer_2[6];
+        assign layer_3[5] = layer_2[7];
+
+        for (genvar k = 0; k < 2; k++) begin : g_layer_4
+          assign layer_4[2*k] = add_sum(layer_3[3*k], layer_3[3*k+1], layer_3[3*k+2]);
+          assign layer_4[2*k+1] = add_carry(layer_3[3*k], layer_3[3*k+1], layer_3[3*k+2]);
+        end
+
+        assign layer_5[0] = add_sum(layer_4[0], layer_4[1], layer_4[2]);
+        assign layer_5[1] = add_carry(layer_4[0], layer_4[1], layer_4[2]);
+        assign layer_5[2] = layer_4[3];
+        assign sum_row = add_sum(layer_5[0], layer_5[1], layer_5[2]);
+        assign carry_row = add_carry(layer_5[0], layer_5[1], layer_5[2]);
+      end
+
+      always_ff @(posedge clk) begin
+        if (stage[2].product) begin
+          cross_re <= {g_reduce[0].carry_row, g_reduce[0].sum_row};
+          cross_im <= {g_reduce[1].carry_row, g_reduce[1].sum_row};
+          power <= {g_reduce[2].carry_row, g_reduce[2].sum_row};
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (stage[2].product) begin
-      cross_re <= cross_re_next;
-      cross_im <= cross_im_next;
-      power <= power_next;
-    end
-  end
+    // Add the rows of both polarizations, and subtract the product that leaves the window in
+    // the same sum. None leave in the first 16.
+    assign sum_re = g_pol[0].cross_re[0] + g_pol[0].cross_re[1] + g_pol[1].cross_re[0] + g_pol[1].cross_re[1];
+    assign sum_im = g_pol[0].cross_im[0] + g_pol[0].cross_im[1] + g_pol[1].cross_im[0] + g_pol[1].cross_im[1];
+    assign sum_e = g_pol[0].power[0] + g_pol[0].power[1] + g_pol[1].power[0] + g_pol[1].power[1];
+    assign leaving = stage[3].leave ? line[DEPTH-1] : '0;
 
-  // Second stage: add the carry-save rows of both polarizations, and subtract the products
-  // that leave the window in the same sum. None leave in the first 16.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      leaving[lane] = stage[3].leave ? product_line[DEPTH-1][lane] : '0;
-      products[lane].re = cross_re[lane][0][0] + cross_re[lane][0][1] + cross_re[lane][1][0] + cross_re[lane][1][1];
-      products[lane].im = cross_im[lane][0][0] + cross_im[lane][0][1] + cross_im[lane][1][0] + cross_im[lane][1][1];
-      power_sum[lane] = power[lane][0][0] + power[lane][0][1] + power[lane][1][0] + power[lane][1][1];
-      products[lane].e = power_sum[lane][16:0];
-      delta_re_next[lane] = cross_re[lane][0][0] + cross_re[lane][0][1] + cross_re[lane][1][0] + cross_re[lane][1][1]
-                          - leaving[lane].re;
-      delta_im_next[lane] = cross_im[lane][0][0] + cross_im[lane][0][1] + cross_im[lane][1][0] + cross_im[lane][1][1]
-                          - leaving[lane].im;
-      delta_e_next[lane] = power[lane][0][0] + power[lane][0][1] + power[lane][1][0] + power[lane][1][1]
-                         - 18'(leaving[lane].e);
+    always_ff @(posedge clk) begin
+      if (stage[3].product) begin
+        line <= {line[DEPTH-2:0], sum_re, sum_im, sum_e[16:0]};
+        difference_re <= sum_re - leaving.re;
+        difference_im <= sum_im - leaving.im;
+        difference_e <= sum_e - 18'(leaving.e);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (stage[3].product) begin
-      product_line <= {product_line[DEPTH-2:0], products};
-      delta_re <= delta_re_next;
-      delta_im <= delta_im_next;
-      delta_e <= delta_e_next;
+    always_ff @(posedge clk) begin
+      if (stage[4].product) begin
+        held_re <= difference_re;
+        held_im <= difference_im;
+        held_e <= difference_e;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (stage[4].product) begin
-      previous_re <= delta_re;
-      previous_im <= delta_im;
-      previous_e <= delta_e;
-    end
+    assign delta_re[lane] = difference_re;
+    assign delta_im[lane] = difference_im;
+    assign delta_e[lane] = difference_e;
+    assign previous_re[lane] = held_re;
+    assign previous_im[lane] = held_im;
+    assign previous_e[lane] = held_e;
   end
 
   // Lanes
@@ -285,60 +342,28 @@ module acq_correlator #(
   assign clock_enable = pass_start | pending | active | pass_done | stage[1].valid | stage[2].valid
                       | stage[3].valid | stage[4].valid | stage[5].valid;
 
-  // Partial products of a signed 8 x 8 product with inverted sign terms (Baugh-Wooley), or
-  // their complements for a product that is subtracted
-  function automatic logic [7:0][17:0] product_rows(input logic [7:0] a, input logic [7:0] b, input logic negate);
-    logic [7:0]       field;
-    logic [7:0][17:0] rows;
-    for (int j = 0; j < 8; j++) begin
-      field = a & {8{b[j]}};
-      if (j < 7)
-        field[7] = !field[7];
-      else
-        field[6:0] = ~field[6:0];
-      if (negate)
-        field = ~field;
-      rows[j] = 18'(field) << j;
-    end
-    return rows;
+  // Partial product row j of a signed 8 x 8 product with inverted sign terms (Baugh-Wooley),
+  // or its complement for a product that is subtracted
+  function automatic logic [17:0] product_row(input logic [7:0] a, input logic b, input int j, input logic negate);
+    logic [7:0] field;
+    field = (a & {8{b}}) ^ ((j < 7) ? 8'h80 : 8'h7f) ^ {8{negate}};
+    return 18'(field) << j;
   endfunction
 
-  // Partial products of a signed square, with the symmetric terms folded
-  function automatic logic [7:0][17:0] square_rows(input logic [7:0] a);
-    logic [7:0][17:0] rows;
-    for (int i = 0; i < 8; i++) begin
-      rows[i] = 18'(a[i]) << (2 * i);
-      for (int j = i + 1; j < 8; j++)
-        rows[i][i + j + 1] = (j == 7) ? !(a[i] & a[j]) : (a[i] & a[j]);
-    end
-    return rows;
+  // Partial product row i of a signed square, with the symmetric terms folded
+  function automatic logic [17:0] square_row(input logic [7:0] a, input int i);
+    logic [7:0] pairs;
+    pairs = {!(a[i] & a[7]), a[6:0] & {7{a[i]}}} & (8'hff << (i + 1));
+    return (18'(a[i]) << (2 * i)) | (18'(pairs) << (i + 1));
   endfunction
 
-  // Reduce 17 rows to two with layers of full adders
-  function automatic logic [1:0][17:0] carry_save(input logic [16:0][17:0] rows);
-    logic [16:0][17:0] level;
-    logic [17:0]       sum;
-    logic [17:0]       carry;
-    int                rows_left;
-    int                next;
-    level = rows;
-    rows_left = 17;
-    while (rows_left > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < rows_left; i += 3) begin
-        sum = level[i] ^ level[i + 1] ^ level[i + 2];
-        carry = ((level[i] & level[i + 1]) | (level[i] & level[i + 2]) | (level[i + 1] & level[i + 2])) << 1;
-        level[next] = sum;
-        level[next + 1] = carry;
-        next += 2;
-      end
-      for (int i = rows_left - rows_left % 3; i < rows_left; i++) begin
-        level[next] = level[i];
-        next++;
-      end
-      rows_left = next;
-    end
-    return level[1:0];
+  // Full adder of three rows
+  function automatic logic [17:0] add_sum(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [17:0] add_carry(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
 endmodule

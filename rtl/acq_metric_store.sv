@@ -34,7 +34,6 @@ module acq_metric_store #(
   logic                      data_first;
   logic                      data_last;
   logic [10:0]               data_offset;
-  logic [LANES-1:0][63:0]    stored;
   logic                      sum_valid;
   logic                      sum_last;
   logic [10:0]               sum_offset;
@@ -132,32 +131,48 @@ module acq_metric_store #(
 
   assign final_offset = write_offset;
 
-  // Register the stored sums, or zero in the first pass of a hypothesis
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      for (int lane = 0; lane < LANES; lane++)
-        stored[lane] <= data_first ? 64'd0 : bank_data[bank_of(data_offset[2:1], 1'(lane / 2))][64 * (lane % 2) +: 64];
-    end
-  end
-
-  // Accumulate with truncation and saturation.
+  // Register the stored sums, or zero in the first pass of a hypothesis, and accumulate them
+  // with truncation and saturation.
   // Only the upper limits of S_re and S_r are clamped. Over four captures P_re >> 1 is at
   // least -520,192 and |P_im >> 1| at most 522,240, so no other limit can be reached.
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        final_s_re[lane] <= saturate_re(23'(signed'(stored[lane][21:0])) + 23'(signed'(lane_p_re[lane][21:1])));
-        final_s_im[lane] <= stored[lane][43:22] + 22'(signed'(lane_p_im[lane][21:1]));
-        final_s_r[lane] <= saturate_r(21'(stored[lane][63:44]) + 21'(lane_r[lane][20:2]));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [3:0][63:0] halves;
+    logic [63:0]      stored;
+    logic [21:0]      s_re;
+    logic [21:0]      s_im;
+    logic [19:0]      s_r;
+
+    assign halves = {bank_data[3][64 * (lane % 2) +: 64], bank_data[2][64 * (lane % 2) +: 64],
+                     bank_data[1][64 * (lane % 2) +: 64], bank_data[0][64 * (lane % 2) +: 64]};
+
+    always_ff @(posedge clk) begin
+      if (data_valid)
+        stored <= data_first ? 64'd0 : halves[bank_of(data_offset[2:1], 1'(lane / 2))];
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        s_re <= saturate_re(23'(signed'(stored[21:0])) + 23'(signed'(lane_p_re[lane][21:1])));
+        s_im <= stored[43:22] + 22'(signed'(lane_p_im[lane][21:1]));
+        s_r <= saturate_r(21'(stored[63:44]) + 21'(lane_r[lane][20:2]));
       end
     end
+
+    assign final_s_re[lane] = s_re;
+    assign final_s_im[lane] = s_im;
+    assign final_s_r[lane] = s_r;
   end
 
   assign clock_enable = group_valid | data_valid | sum_valid | write_valid;
 
-  // Check the bank schedule
-  always_ff @(posedge sram_clk) begin
-    if (rst_n)
+  // Check the bank schedule once the unit has been reset.
+  // The flag keeps a random power-up state from being judged. It drives nothing but the
+  // assertion, so synthesis removes it.
+  always @(posedge sram_clk) begin : check
+    static logic reset_seen = 1'b0;
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert ((read_select & write_select) == 4'd0);
   end
 

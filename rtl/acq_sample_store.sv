@@ -97,9 +97,14 @@ module acq_sample_store (
       read_data <= 128'd0;
   end
 
-  // Check that capture and correlator never share a buffer
-  always_ff @(posedge sram_clk) begin
-    if (rst_n)
+  // Check that capture and correlator never share a buffer once the unit has been reset.
+  // The flag keeps a random power-up state from being judged. It drives nothing but the
+  // assertion, so synthesis removes it.
+  always @(posedge sram_clk) begin : check
+    static logic reset_seen = 1'b0;
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert ((write_select & read_select) == 4'd0);
   end
 

@@ -1,7 +1,7 @@
 // Homer-ACQ top
 
 module homer_acq #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         axi_phase,

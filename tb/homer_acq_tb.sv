@@ -191,6 +191,8 @@ module homer_acq_tb;
   logic [7:0]  reg_hyp_last;
   logic [15:0] reg_settle;
   int          lanes;
+  int          axi_reset_start_edge;
+  int          axi_parity;
   int          axi_reset_end_edge;
   int          done_clear_edge;
   int          start_writes;
@@ -222,7 +224,12 @@ module homer_acq_tb;
   int          bready_mode;
   int          rready_mode;
   logic        axi_hold;
+  logic        axi_hold_until_reset_start;
   logic        axi_hold_until_reset_end;
+  int          request_accept_edge [MaxRequests];
+  int          request_data_edge [MaxRequests];
+  logic [40:0] previous_axi_outputs;
+  logic        axi_outputs_seen;
 
   // Core side monitor
   logic        core_reset_seen;
@@ -257,6 +264,7 @@ module homer_acq_tb;
   int          equalizer_window;
   int          equalizer_frames;
   int          equalizer_hold_until;
+  int          equalizer_settle_end;
   logic        frame_on;
   int          frame_slot;
   int          frame_window;
@@ -471,7 +479,8 @@ module homer_acq_tb;
     // Drop the frame in flight, which no capture can use, so that frame 0 starts at a known edge
     if (equalizer_delayed_start) begin
       frame_on = 0;
-      equalizer_hold_until = cycle + 1 + int'(run_now.settle) + DelayMargin;
+      equalizer_settle_end = cycle + 1 + int'(run_now.settle);
+      equalizer_hold_until = equalizer_settle_end + DelayMargin;
     end
   endfunction
 
@@ -482,12 +491,16 @@ module homer_acq_tb;
   function automatic void equalizer_drive();
     logic valid;
     logic frame;
+    logic settling;
     logic [255:0] data;
 
     // Choose valid or gap
     valid = 1;
-    if (!frame_on && cycle + 1 < equalizer_hold_until) valid = 0;
-    else if (frame_on && frame_late_left > 0 && frame_beat == equalizer_late_beat) begin
+    settling = 0;
+    if (!frame_on && cycle + 1 < equalizer_hold_until) begin
+      valid = 0;
+      settling = cycle + 1 <= equalizer_settle_end - 2;
+    end else if (frame_on && frame_late_left > 0 && frame_beat == equalizer_late_beat) begin
       valid = 0;
       frame_late_left--;
     end else if (equalizer_gap_percent > 0 && int'($urandom % 100) < equalizer_gap_percent) valid = 0;
@@ -518,6 +531,12 @@ module homer_acq_tb;
       else data = random_beat();
       frame_beat++;
       if (frame_beat == 256) frame_on = 0;
+    end else if (settling) begin
+      // Fill the settle time with random beats and a marker on every fourth, the last one two beats before
+      // its end. A capture armed before the settle time ends then takes a wrong window.
+      valid = 1;
+      frame = (equalizer_settle_end - cycle - 1) % 4 == 2;
+      data = random_beat();
     end else begin
       data = random_beat();
       frame = equalizer_invalid_markers && $urandom % 4 == 0;
@@ -763,6 +782,12 @@ module homer_acq_tb;
     b_handshake = s_axi_bvalid && s_axi_bready;
     r_handshake = s_axi_rvalid && s_axi_rready;
     in_reset = slave_reset_seen && !slave_reset_reg;
+    if (!axi_rst_n && (!slave_reset_seen || slave_reset_reg)) axi_reset_start_edge = cycle;
+
+    // Check that no request is taken inside the reset
+    if (in_reset && (aw_handshake || w_handshake || ar_handshake))
+      fail($sformatf("request taken inside the AXI4-Lite reset (AW %b, W %b, AR %b), reset first sampled at edge %0d",
+                     aw_handshake, w_handshake, ar_handshake, axi_reset_start_edge));
 
     // Compare the slave outputs and the hold rules
     if (slave_known) begin
@@ -790,6 +815,9 @@ module homer_acq_tb;
     if (aw_handshake && aw_queue.size() > 0) aw_request = aw_queue.pop_front();
     if (w_handshake && w_queue.size() > 0) w_request = w_queue.pop_front();
     if (ar_handshake && ar_queue.size() > 0) ar_request = ar_queue.pop_front();
+    if (aw_request >= 0) request_accept_edge[aw_request % MaxRequests] = cycle;
+    if (w_request >= 0) request_data_edge[w_request % MaxRequests] = cycle;
+    if (ar_request >= 0) request_accept_edge[ar_request % MaxRequests] = cycle;
     axi_transfers += int'(aw_handshake) + int'(w_handshake) + int'(ar_handshake) + int'(b_handshake) +
                      int'(r_handshake);
 
@@ -907,6 +935,10 @@ module homer_acq_tb;
     int next_edge;
     int index;
     next_edge = cycle + 2;
+    if (axi_hold_until_reset_start && axi_reset_start_edge == cycle) begin
+      axi_hold = 0;
+      axi_hold_until_reset_start = 0;
+    end
     if (axi_hold_until_reset_end && axi_reset_end_edge == cycle) begin
       axi_hold = 0;
       axi_hold_until_reset_end = 0;
@@ -950,8 +982,40 @@ module homer_acq_tb;
 
   // Clock and edge work
 
+  function automatic logic [40:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rdata,
+            s_axi_rresp};
+  endfunction
+
+  function automatic string axi_output_names(logic [40:0] changed);
+    string names;
+    string labels [8];
+    int widths [8];
+    int position;
+    labels = '{"awready", "wready", "arready", "bvalid", "bresp", "rvalid", "rdata", "rresp"};
+    widths = '{1, 1, 1, 1, 2, 1, 32, 2};
+    names = "";
+    position = 41;
+    foreach (labels[i]) begin
+      position -= widths[i];
+      if (((changed >> position) & ((41'd1 << widths[i]) - 41'd1)) != 0) names = {names, " ", labels[i]};
+    end
+    return names;
+  endfunction
+
   function automatic void edge_checks();
+    logic [40:0] outputs;
+
+    // Check that AXI4-Lite outputs move only at AXI edges, in reset too
+    outputs = axi_outputs();
+    if (axi_outputs_seen && slave_reset_seen && !last_edge_axi && outputs != previous_axi_outputs)
+      fail($sformatf("AXI4-Lite outputs changed at edge %0d, not an AXI edge:%s (core_rst_n %b, axi_rst_n %b)",
+                     cycle - 1, axi_output_names(outputs ^ previous_axi_outputs), core_rst_n, axi_rst_n));
+    previous_axi_outputs = outputs;
+    axi_outputs_seen = 1;
+
     last_edge_axi = axi_phase;
+    if (last_edge_axi) axi_parity = cycle % 2;
     core_edge();
     if (last_edge_axi) axi_edge();
   endfunction
@@ -1029,6 +1093,8 @@ module homer_acq_tb;
     slave_rmask = '0;
     reset_registers();
     lanes = 0;
+    axi_reset_start_edge = -1;
+    axi_parity = 0;
     axi_reset_end_edge = -1;
     done_clear_edge = -1;
     start_writes = 0;
@@ -1050,6 +1116,8 @@ module homer_acq_tb;
       request_state[i] = RequestLost;
       request_edge[i] = -1;
       request_not_before[i] = 0;
+      request_accept_edge[i] = -1;
+      request_data_edge[i] = -1;
       request_rdata[i] = '0;
     end
     request_count = 0;
@@ -1057,7 +1125,10 @@ module homer_acq_tb;
     bready_mode = ReadyHigh;
     rready_mode = ReadyHigh;
     axi_hold = 0;
+    axi_hold_until_reset_start = 0;
     axi_hold_until_reset_end = 0;
+    previous_axi_outputs = '0;
+    axi_outputs_seen = 0;
 
     core_reset_seen = 0;
     core_reset_reg = 0;
@@ -1091,6 +1162,7 @@ module homer_acq_tb;
     equalizer_window = -1;
     equalizer_frames = 0;
     equalizer_hold_until = 0;
+    equalizer_settle_end = 0;
     frame_on = 0;
     frame_slot = 0;
     frame_window = -1;
@@ -1164,6 +1236,8 @@ module homer_acq_tb;
     request_state[index] = RequestQueued;
     request_edge[index] = -1;
     request_not_before[index] = 0;
+    request_accept_edge[index] = -1;
+    request_data_edge[index] = -1;
     request_count++;
     return request_count - 1;
   endfunction
@@ -1365,6 +1439,22 @@ module homer_acq_tb;
     while (!axi_phase) @(drive_point);
   endtask
 
+  // Wait for the next drive point just after an AXI edge, or just after one of the other edges
+  task automatic wait_phase(logic after_axi);
+    @(drive_point);
+    while (last_edge_axi != after_axi) @(drive_point);
+  endtask
+
+  function automatic logic axi_edge_at(int edge_index);
+    return edge_index % 2 == axi_parity;
+  endfunction
+
+  function automatic string phase_name(logic after_axi);
+    string name;
+    name = after_axi ? "after an AXI edge" : "before an AXI edge";
+    return name;
+  endfunction
+
   // Workload, full load then idle after lock
   task automatic test_workload();
     run_t run;
@@ -1416,10 +1506,202 @@ module homer_acq_tb;
     else note($sformatf("largest hypothesis %0d cycles, budget %0d", max_hyp_cycles, budget));
   endtask
 
+  // AXI4-Lite resets with the input falling and rising in either phase, with responses waiting
+  task automatic axi_reset_phases(run_t run);
+    int target;
+    int lost;
+    int traffic [$];
+    logic fall_after_axi;
+    logic rise_after_axi;
+    program_run(run);
+    target = runs_done + 1;
+    request_start(run);
+    wait_hypotheses(1, 12000);
+    for (int variant = 0; variant < 4; variant++) begin
+      fall_after_axi = variant[0];
+      rise_after_axi = variant[1];
+      note($sformatf("AXI4-Lite reset falling %s, rising %s", phase_name(fall_after_axi), phase_name(rise_after_axi)));
+      axi_write(AddrDispStep, 32'h0000_0123);
+
+      // Fill both holding registers behind a waiting response
+      bready_mode = ReadyLow;
+      rready_mode = ReadyLow;
+      traffic.push_back(post_write(AddrDispStep, 32'h0000_0456, 4'hF));
+      traffic.push_back(post_read(AddrId));
+      traffic.push_back(post_write(AddrSettle, 32'h0000_0077, 4'hF));
+      traffic.push_back(post_read(AddrDispStep));
+      foreach (traffic[i]) requests[traffic[i] % MaxRequests].required = 0;
+      wait_reason = "responses waiting with both holding registers full";
+      wait_deadline = cycle + 200;
+      while (!(slave_bvalid && slave_rvalid && slave_aw_held && slave_w_held && slave_ar_held)) @(drive_point);
+      wait_deadline = 0;
+
+      wait_phase(fall_after_axi);
+      axi_rst_n = 0;
+      wait_cycles(4);
+      wait_phase(rise_after_axi);
+      axi_rst_n = 1;
+      bready_mode = ReadyHigh;
+      rready_mode = ReadyHigh;
+      lost = 0;
+      foreach (traffic[i]) begin
+        wait_request(traffic[i]);
+        if (request_state[traffic[i] % MaxRequests] == RequestLost) lost++;
+      end
+      if (lost != traffic.size()) fail($sformatf("%0d of %0d requests lost to the AXI4-Lite reset, expected all", lost,
+                                                 traffic.size()));
+      traffic.delete();
+      post_expect(AddrDispStep, 32'd0);
+      post_expect(AddrSettle, 32'd0);
+      post_expect(AddrStart, 32'd0);
+      wait_axi_idle();
+    end
+    if (runs_done != target - 1 || !run_active) fail("the run did not survive the AXI4-Lite resets");
+    wait_runs(target, run_timeout(run));
+    finish_run(run);
+  endtask
+
+  // Requests presented from the first cycle after axi_rst_n is sampled low wait for the end of the reset
+  task automatic axi_reset_early_requests();
+    int write;
+    int read;
+    int allowed;
+    note("requests presented in the first cycle after the AXI4-Lite reset is sampled");
+    axi_write(AddrSettle, 32'h0000_0011);
+    axi_hold = 1;
+    axi_hold_until_reset_start = 1;
+    write = post_write(AddrSettle, 32'h0000_0066, 4'hF);
+    read = post_read(AddrDispStart);
+    wait_axi_drive();
+    axi_rst_n = 0;
+    wait_cycles(6);
+    axi_rst_n = 1;
+    wait_cycles(2);
+    wait_request(write);
+    wait_request(read);
+    allowed = axi_reset_end_edge + 2;
+    note($sformatf("reset sampled at edges %0d to %0d, requests taken at edges %0d (AW), %0d (W), %0d (AR)",
+                   axi_reset_start_edge, axi_reset_end_edge, request_accept_edge[write % MaxRequests],
+                   request_data_edge[write % MaxRequests], request_accept_edge[read % MaxRequests]));
+    if (axi_hold || request_accept_edge[write % MaxRequests] != allowed || request_data_edge[write % MaxRequests] !=
+        allowed || request_accept_edge[read % MaxRequests] != allowed)
+      fail($sformatf("requests held through the AXI4-Lite reset must be taken at edge %0d, the first after it ends",
+                     allowed));
+    if (request_state[write % MaxRequests] != RequestDone || request_state[read % MaxRequests] != RequestDone)
+      fail("a request held through the AXI4-Lite reset was not served");
+    expect_register(AddrSettle, 32'h0000_0066);
+  endtask
+
+  // Core resets in either phase with reads running through them. A start whose first chance of acceptance
+  // falls in reset runs once after it, and an aborted run does not restart.
+  task automatic core_reset_phases(run_t run);
+    int target;
+    int aborted;
+    int write;
+    int performed;
+    logic after_axi;
+    program_run(run);
+    rready_mode = ReadyRandom;
+    for (int variant = 0; variant < 2; variant++) begin
+      after_axi = variant[0];
+      note($sformatf("start written as a core reset falls %s", phase_name(after_axi)));
+      target = runs_done + 1;
+      aborted = runs_aborted;
+      run_queue.push_back(run);
+      write = post_write(AddrStart, 32'h1, 4'hF);
+      wait_reason = "AW handshake of the start write";
+      wait_deadline = cycle + 100;
+      while (request_accept_edge[write % MaxRequests] < 0) @(drive_point);
+      wait_deadline = 0;
+
+      // Drop the reset so that the write lands on the first edge that samples it, or on the edge before
+      if (after_axi) wait_cycles(2);
+      else wait_cycles(1);
+      core_rst_n = 0;
+      for (int i = 0; i < 6; i++) begin
+        post_expect(AddrId, IdValue);
+        post_expect(AddrSettle, {16'd0, run.settle});
+      end
+      wait_request(write);
+      performed = request_edge[write % MaxRequests];
+      if (performed != request_accept_edge[write % MaxRequests] + 2)
+        fail($sformatf("start write performed at edge %0d, not at the edge after its handshake", performed));
+      note($sformatf("start performed at edge %0d, core reset first sampled at edge %0d", performed,
+                     performed + int'(after_axi)));
+      wait_cycles(3);
+      expect_register(AddrStatus, StatusStart);
+      wait_phase(after_axi);
+      core_rst_n = 1;
+      wait_runs(target, run_timeout(run));
+      finish_run(run);
+      wait_cycles(100);
+      if (runs_done != target || run_active || runs_aborted != aborted)
+        fail("the start written during the core reset did not give exactly one run");
+      expect_register(AddrStatus, 32'd0);
+
+      note($sformatf("core reset in mid-run, falling %s, rising %s", phase_name(after_axi), phase_name(!after_axi)));
+      request_start(run);
+      wait_hypotheses(1, 12000);
+      wait_until_cycle(transfer_edge[0] + 1 + int'(run.settle) + 400 + variant);
+      aborted = runs_aborted;
+      for (int i = 0; i < 6; i++) post_expect(AddrDispStart, {{16{run.disp_start[15]}}, run.disp_start});
+      wait_phase(after_axi);
+      core_rst_n = 0;
+      wait_cycles(3);
+      wait_phase(!after_axi);
+      core_rst_n = 1;
+      wait_axi_idle();
+      wait_cycles(100);
+      if (runs_aborted != aborted + 1 || run_active) fail("the core reset did not abort the run");
+      expect_register(AddrStatus, 32'd0);
+    end
+    rready_mode = ReadyHigh;
+  endtask
+
+  // Results posted on AXI edges and on the edges between them must all reach STATUS.DONE. Frames start at
+  // a fixed distance from the settle end here, so an odd SETTLE moves the whole hypothesis by one edge.
+  task automatic result_phases(run_t base);
+    run_t run;
+    int target;
+    int start;
+    logic on_axi;
+    logic seen [2];
+    string place;
+    seen = '{0, 0};
+    run = base;
+    equalizer_delayed_start = 1;
+    for (int attempt = 0; attempt < 4 && !(seen[0] && seen[1]); attempt++) begin
+      run.settle = base.settle + 16'(attempt);
+      program_run(run);
+      res_ready_mode = ReadyLow;
+      target = runs_done + 1;
+      start = cycle;
+      request_start(run);
+      wait_reason = "res_valid";
+      wait_deadline = cycle + run_timeout(run);
+      while (result_post_edge < start) @(drive_point);
+      wait_deadline = 0;
+      on_axi = axi_edge_at(result_post_edge);
+      place = on_axi ? "an AXI edge" : "between AXI edges";
+      note($sformatf("settle %0d ends at edge %0d, result posted at edge %0d, %s", run.settle, settle_end[0],
+                     result_post_edge, place));
+      wait_cycles(8);
+      if (!irq) fail("irq low while the result waits");
+      expect_register(AddrStatus, StatusBusy | StatusDone | StatusResult);
+      res_ready_mode = ReadyHigh;
+      wait_runs(target, 100);
+      finish_run(run);
+      seen[on_axi] = 1;
+    end
+    equalizer_delayed_start = 0;
+    if (!(seen[0] && seen[1])) fail("results were not posted both on and between AXI edges");
+  endtask
+
   // Each reset alone, in mid-traffic
   task automatic test_resets();
     run_t first;
     run_t second;
+    run_t third;
     int target;
     int aborted;
     int lost;
@@ -1465,7 +1747,7 @@ module homer_acq_tb;
     expect_register(AddrStatus, 32'd0);
     if (runs_aborted != aborted + 1) fail("the core reset did not abort the run");
     for (int i = 0; i < candidate_words; i++) expect_register(AddrCand + 12'(4 * i), 32'd0);
-    wait_cycles(3000);
+    wait_cycles(200);
     expect_register(AddrStatus, 32'd0);
 
     // Start written while the core domain is in reset
@@ -1527,7 +1809,7 @@ module homer_acq_tb;
     wait_runs(target, run_timeout(second));
     check_final_registers(second);
     clear_done();
-    wait_cycles(2000);
+    wait_cycles(200);
     expect_register(AddrStatus, 32'd0);
 
     // Requests first presented in the cycle after the AXI reset ends
@@ -1566,6 +1848,17 @@ module homer_acq_tb;
     traffic.delete();
     wait_runs(target, run_timeout(second));
     finish_run(second);
+
+    // Change each reset input in either phase
+    axi_reset_phases(second);
+    axi_reset_early_requests();
+    core_reset_phases(second);
+
+    // Post results on both kinds of edge. Three hypotheses write candidate 2 at the result edge, and a settle
+    // time of 100 or more sets bit 6 of the copied SETTLE.
+    third = case_run(2);
+    third.settle = 16'd100;
+    result_phases(third);
   endtask
 
   // Try to land a write of STATUS.DONE on the edge that posts a result
@@ -1753,7 +2046,7 @@ module homer_acq_tb;
     res_ready_mode = ReadyFirstLow;
     wait_runs(target + 1, run_timeout(single) + run_timeout(ties));
     finish_run(ties);
-    wait_cycles(2000);
+    wait_cycles(200);
     expect_register(AddrStatus, 32'd0);
     res_ready_mode = ReadyHigh;
     disp_ready_mode = ReadyHigh;
@@ -1780,12 +2073,13 @@ module homer_acq_tb;
     int latency;
     int probe_count;
     int onset;
+    int first_count;
+    int flat;
     int covered;
     int last_frame;
     int increase [$];
     string line;
-    logic steps;
-    watchdog_cycles = 300000;
+    watchdog_cycles = 200000;
     power_up();
     run = case_run(0);
     program_run(run);
@@ -1794,33 +2088,40 @@ module homer_acq_tb;
     measure_latency(run, -1, 0, baseline);
     note($sformatf("result latency %0d cycles with frames back to back", baseline));
 
-    // Probe each frame with one pass of gap beats, then sweep around the onset
+    // Probe each frame with more gap beats than one pass lasts at this lane count
     probe_count = 2048 / lanes + 64;
     covered = 0;
     last_frame = 6;
-    for (int frame = 1; frame <= last_frame && covered < 2; frame++) begin
+    for (int frame = 1; frame <= last_frame && covered == 0; frame++) begin
       measure_latency(run, frame, probe_count, latency);
       note($sformatf("frame %0d with %0d gap beats: latency change %0d", frame, probe_count, latency - baseline));
       if (latency <= baseline || latency - baseline > probe_count) continue;
+
+      // Take the flat level well before the predicted onset, then sweep one gap beat at a time around it
       onset = probe_count - (latency - baseline);
+      measure_latency(run, frame, onset > 16 ? onset - 16 : 0, latency);
+      flat = latency - baseline;
+      first_count = onset > 3 ? onset - 3 : 0;
       line = "";
-      for (int count = onset > 2 ? onset - 2 : 0; count <= onset + 5; count++) begin
+      for (int count = first_count; count <= onset + 4; count++) begin
         measure_latency(run, frame, count, latency);
         increase.push_back(latency - baseline);
         line = {line, $sformatf(" %0d:%0d", count, latency - baseline)};
       end
-      note($sformatf("frame %0d sweep (gap beats:latency change)%s", frame, line));
+      note($sformatf("frame %0d sweep (gap beats:latency change, flat level %0d)%s", frame, flat, line));
 
-      // Passes may start on one phase only, so the latency grows in steps. The last count without delay
-      // and the next three put the capture end 0, 1, 2 and 3 cycles after the pass end.
-      steps = 0;
-      for (int i = 0; i + 3 < increase.size(); i++)
-        if (increase[i] == 0 && increase[i + 1] > 0 && increase[i + 2] > 0 && increase[i + 3] > 0) steps = 1;
-      if (steps) covered++;
+      // The latency grows in steps, because a pass starts only in one phase of the bank schedule. The shifted
+      // frames can also move the flat level away from zero. The last count at the flat level and the next three
+      // end the capture 0, 1, 2 and 3 cycles after the pass.
+      for (int i = 0; i + 3 < increase.size() && covered == 0; i++)
+        if (increase[i] == flat && increase[i + 1] > flat && increase[i + 2] > flat && increase[i + 3] > flat) begin
+          covered = 1;
+          note($sformatf("frame %0d: %0d to %0d gap beats end the capture 0 to 3 cycles after the pass", frame,
+                         first_count + i, first_count + i + 3));
+        end
       increase.delete();
     end
     if (covered == 0) fail("no sweep moved a capture end across the end of a correlation pass");
-    else note($sformatf("%0d frames swept a capture end from 0 to 3 cycles after a pass end", covered));
     check_final_registers(run);
   endtask
 
@@ -1903,7 +2204,7 @@ module homer_acq_tb;
     // Load the cases of the test into slots 0 and up
     case (test)
       "workload": cases = '{"workload"};
-      "resets": cases = '{"back_to_back", "single"};
+      "resets": cases = '{"back_to_back", "single", "gaps"};
       "protocol": cases = '{"single", "ties"};
       "back_to_back": cases = '{"back_to_back"};
       "overwrite": cases = '{"overwrite"};

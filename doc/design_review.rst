@@ -1,0 +1,137 @@
+Homer-ACQ design review
+=======================
+
+The architecture plan was reviewed against the requirements before design work, by
+reading only. Each finding below gives the case that fails, its severity, the fix that
+the design now carries, and the test or run that covers it. DR-12 to DR-14 come from a
+second reading of the plan. Where the covering test is not built yet, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A registered ready input sees BREADY one edge late, so BVALID stays up for a second
+       transfer, and dropping valid early loses a response when ready falls. The same holds
+       for RVALID, ``res_valid`` and ``disp_valid``.
+     - ``disp_ready``, ``res_ready``, ``s_axi_bready`` and ``s_axi_rready`` feed the next
+       state of their valid and data flops directly. AW, W and AR go into holding
+       registers whose ready outputs are flops.
+     - Testbench protocol monitors in every run (one transfer per item, payload stable
+       while valid), with ready held high across back-to-back transfers and dropped in the
+       first valid cycle (runs ``protocol``, ``workload``, ``resets``).
+   * - DR-2
+     - high
+     - The kit's SRAM model ORs each write into the old word and drives X without
+       ``ce_in``, so zeros never overwrite and stale sums leak into a new hypothesis.
+     - The project's own model ``sim/fakeram_256x128.v`` overwrites, starts unknown and
+       drives X when not enabled. It is named as the macro's model in
+       ``signoff/homer_acq.toml``. Read data is used only in the cycle after the read.
+     - Runs ``overwrite`` (all ones, then all zeros, then random) and ``back_to_back``
+       (two hypotheses from power-up with no preload), bit-exact against the model. Unit
+       bench ``unit-datapath-sram``. The final netlist is not simulated yet.
+   * - DR-3
+     - high
+     - A gated unit gets no clock edge while ``core_rst_n`` is low, so its flags keep
+       power-up values and the first run can deadlock.
+     - Every unit gate is enabled by the unit's ``clock_enable`` or the registered core
+       reset.
+     - Not built yet: a two-state run from random power-up values with every gate enable
+       forced to 0, on RTL and netlist.
+   * - DR-4
+     - high
+     - A clock gate inferred from a write decode stays closed in shift mode, so its
+       registers do not shift.
+     - After synthesis, the test enable of every clock gate is connected to ``scan_en``
+       by query (``flow/synth.tcl``).
+     - ``scripts/check_floorplan.tcl`` counts the gates whose test enable is not on
+       ``scan_en``. The scan shift simulation on the routed netlist is not built yet.
+   * - DR-5
+     - high
+     - Supply straps on M5 and M6 break the layer target (signals M1 to M7, power on M8
+       and M9).
+     - Straps only on M8 and M9, with stacked vias to the M1 and M2 rails and to the
+       SRAMs' M4 pins (``flow/pdn.tcl``).
+     - ``scripts/check_floorplan.tcl`` finds no supply shape on M3 to M7. The static IR
+       report comes with routing.
+   * - DR-6
+     - medium
+     - At an idle gap of one cycle between passes, the next pass reads bank pair 0 while
+       pair 0 is written back.
+     - The pairs follow a free-running phase, and a pass starts its reads only in pair
+       0's read phase.
+     - Assertion in ``acq_metric_store`` over every run, run ``pass_gaps`` (capture ends
+       swept across the end of a pass) and unit bench ``unit-datapath-schedule``, where a
+       gap of one cycle without the phase rule fires the assertion.
+   * - DR-7
+     - medium
+     - Full-scale input gives equal metrics and a zero interpolation denominator. A zero
+       P gives a CORDIC angle of about 100 degrees instead of 0.
+     - The fraction is 0 when the denominator is zero or positive, and the angle is 0
+       when P is zero, in the model and the RTL.
+     - Run ``degenerate`` with the cases ``zero``, ``fullscale``, ``ramp_low`` (peak at
+       d = 1) and ``ramp_high`` (peak at d = 2015, including a zero denominator with a
+       nonzero numerator).
+   * - DR-8
+     - medium
+     - At FF, a scan flop beside an SRAM input misses the 63 ps hold requirement by about
+       18 ps on 1,104 pins, and the hold cells are missing from the area budget.
+     - The SRAM clock pins are to be hung on the register tree about 25 ps ahead of their
+       neighbouring flops, and the remaining hold cells counted.
+     - Not built yet: FF hold report on the SRAM pins after the clock tree, and the
+       hold-repair cell count.
+   * - DR-9
+     - medium
+     - The chains were stitched after the database that CI checks, so CI would find no
+       chain.
+     - The chains are stitched by location within the global placement stage.
+     - ``scripts/check_floorplan.tcl`` traces 16 chains on ``build/flow/3_place.odb``,
+       every flop on exactly one.
+   * - DR-10
+     - medium
+     - The IR budget was taken at 0.7 V. At 0.63 V, 13.5 mV is 2.1%.
+     - The grid is sized for 12.6 mV, 2% of 0.63 V.
+     - Not built yet: the static IR report of the routed design, each rail in mV against
+       12.6 mV.
+   * - DR-11
+     - not a fault
+     - The result port budget was said to carry the clock insertion delay as well.
+     - None needed, since budgets count from the mean clock arrival
+       (``at_mean_arrival``). Port registers must be clocked within 30 ps of the mean.
+     - The port budget and port skew items of the timing sign-off, after the clock tree.
+   * - DR-12
+     - high
+     - With the reset term in its enable, the gate that makes ``axi_clk`` passes every
+       core edge during reset. A reset input that arrives half an AXI period after an AXI
+       edge is sampled by the extra edge, and can release the domain 889 ps before its next
+       edge.
+     - The ``axi_clk`` gate is enabled by ``axi_phase`` alone, which keeps toggling in
+       reset. Gates below it keep their reset term.
+     - Testbench check that no AXI4-Lite output changes at a core edge that is not an AXI
+       edge, through both resets, with ``axi_rst_n`` changing in either phase.
+   * - DR-13
+     - high
+     - A start written during a core reset is missed if it is a pulse, or restarts an
+       aborted run if it is a stored bit. A one-cycle done pulse is missed by the AXI
+       side in one of the two phases.
+     - The start request is held in the register file until the sequencer accepts it in
+       a cycle that ends with an AXI edge, so acceptance and clearing happen at the same
+       edge. DONE is a level in the core domain, cleared by a write.
+     - Run ``resets`` (start written during a core reset, core reset in mid-run with and
+       without a pending start) and results posted in both AXI phases.
+   * - DR-14
+     - medium
+     - The registered AXI reset clears the holding registers one edge after the ready
+       outputs could still accept, so a request taken in the first cycle of reset is lost
+       without a response.
+     - The AXI4-Lite ready flops are cleared directly from the ``axi_rst_n`` input, so
+       they fall together with the registered reset.
+     - Run ``resets`` with requests presented in the first cycle after the reset input is
+       sampled low and in the first cycle after it ends, checked against the slave model
+       cycle by cycle.
