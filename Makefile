@@ -8,6 +8,7 @@ include tests/unit/unit.mk
 include tests/unit/unit_ctl.mk
 include tb/tb.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/homer_acq.toml
 

@@ -316,3 +316,132 @@ the reset sequences keep responses waiting and reads running through each reset.
 accepted just before a core reset and then aborted leaves no trace at the ports, which is
 why the start writes of the reset sequences are timed to make acceptance before the reset
 impossible.
+
+Own checks
+----------
+
+Four checks cover what sign-off does not measure: the share of gated flops and of SLVT
+cells, unknown outputs after reset, the reset of units behind closed clock gates, and the
+scan shift. Each is a make target that prints its progress and ends with a line
+``NAME: PASS`` or ``NAME: FAIL``. A check also fails, with the reason on the line before,
+when a tool, a file or a report line is missing or cannot be read, when a tool crashes,
+and when it runs out of time. ``FLOW_HOME`` must be set, and every check works in
+``build/checks``.
+
+.. code-block:: sh
+
+   make checks                                  # all four
+   make check-gating GATING_NETLIST=build/flow/6_final.v
+   make check-scan-shift SCAN_NETLIST=build/flow/6_final.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Target
+     - Runs
+     - Passes when
+   * - ``check-gating``
+     - OpenSTA on a netlist, by default ``build/flow/1_synth.v``
+     - At least 90% of the flops are behind a clock gate, and at most 28% of the standard
+       cells are SLVT
+   * - ``check-xprop``
+     - Icarus Verilog, four-state, on the RTL with ``tests/checks/xprop_tb.sv``
+     - No control output is unknown from the sixth cycle of reset to the end of a run
+   * - ``check-reset-gates``
+     - Verilator, two-state from random values, on the RTL with
+       ``tests/checks/reset_gates_tb.sv``, and Yosys on the netlist
+     - Every reset flop holds its reset value after each edge in reset with the unit
+       enables forced off, the runs complete, and no netlist gate above a reset flop can be
+       closed in reset
+   * - ``check-scan-shift``
+     - Icarus Verilog on the placed netlist with ``tests/checks/scan_shift_tb.sv``
+     - Every chain returns its input after as many cycles as it has flops, inverted when
+       that number is odd
+
+Clock gating and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop counts as gated when its clock pin is driven by the output of an ICG cell through
+buffers alone. Otherwise the clock must come straight from the ``core_clk`` port, and any
+other source (an inverter, logic, a second driver) fails the check. Flops behind the gate
+that makes ``axi_clk`` count as gated. The check lists the ungated flops by unit and the
+five largest groups behind one gate. The SLVT share is taken over the standard cells by
+their name suffix (``_L``, ``_SL``, ``_R``). The SRAMs and the physical cells (tap, filler
+and decap) are left out, and a cell with another suffix fails the check.
+
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench starts from the unknown state of a four-state simulator with ``axi_phase``
+toggling, holds both resets low for 12 cycles, programs ``SETTLE`` and ``HYP_LAST`` to 0
+and writes ``START``. The equalizer side sends random beats with one beat in eight
+invalid and a frame marker every 256 valid beats, and ``disp_ready`` and ``res_ready`` are
+high in one cycle of four at random. Between the register writes the bench reads
+``STATUS``, and after the result it clears ``STATUS.DONE`` and reads the candidate
+registers. The run ends 400 cycles after the result transfer.
+
+In the middle of every cycle from cycle 6 on, ``disp_valid``, ``res_valid``, ``irq``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp`` and ``scan_out`` must be 0 or 1, and
+so must ``disp_value`` while ``disp_valid`` is high, the result fields while
+``res_valid`` is high and ``s_axi_rdata`` while ``s_axi_rvalid`` is high. The check also
+fails without a result within 20,000 cycles. The clock gate comes from the kit's cell
+model. Icarus notes that it makes ``always_comb`` blocks sensitive to whole vectors and
+that it ignores the kit's conditional specify paths, and any other compiler message fails
+the check.
+
+Reset behind closed clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This check covers DR-3 of Homer-ACQ design review. The flops that have a reset are found
+by Yosys: the registered reset of one domain (``core_rst_q`` or ``axi_rst_q``) is tied to
+0, constants are propagated, and every flop whose data input becomes constant is a reset
+flop with that constant as its reset value. The list is written to
+``build/checks/reset_gates/reset_flops.svh`` and read by the bench, which peeks at each
+flop by its hierarchical name.
+
+The bench forces the ``clock_enable`` output of every unit to 0 from power-up, so that a
+unit gate can only open through the reset term of its enable. It holds both resets low for
+12 cycles, releases the force four cycles after the resets end, and then runs
+``tests/cases/single``, whose result must equal best candidate 0 of the case. A core reset
+is then asserted 1,500 cycles into a second run, again with the enables forced, and a third
+run must give the same result. After every edge that the core or the AXI4-Lite domain
+takes in reset, every reset flop of that domain must hold its reset value. After each
+reset, ``STATUS``, ``HYP_DONE`` and the four ``CANDn_DISP`` registers must read 0. The
+bench is built with ``--x-initial unique`` and ``--x-assign unique`` and runs with
+``+verilator+rand+reset+2`` for the seeds 1 to 4.
+
+On the netlist (``build/flow/1_synth.v``, or ``CHECK_NETLIST``), the output of
+``core_rst_q_reg`` and then of ``axi_rst_q_reg`` is tied to its reset level, and Yosys
+propagates constants through the Liberty functions of the cells. A flop whose input
+becomes constant only then has a reset. On the clock path of each such flop, every clock
+gate must have a constant 1 on its enable, whatever the values of the other signals. The
+gate that makes ``axi_clk`` is exempt, because its enable is ``axi_phase`` alone. The
+netlist part is a static proof and does not simulate the netlist.
+
+Scan shift
+~~~~~~~~~~
+
+The check takes ``build/flow/3_place.v`` or, when the flow does not write it, a netlist
+written by OpenROAD from ``build/flow/3_place.odb``. The chain lengths come from
+``build/flow/reports/scan_chains.rpt``, which must list chains 0 to 15 and nothing else,
+and their sum must equal the number of scan flops in the netlist, with no flop left
+without scan. The kit ships cell models for RVT only, so copies renamed for LVT and SLVT
+are made in the build folder.
+
+``core_clk`` runs at 200 MHz (5 ns) with ``scan_en`` at 1 and every other input at 0.
+Random bits enter every ``scan_in`` pin for 128 cycles more than the longest chain,
+starting from the unknown state. ``scan_out[i]`` must equal the bit sent into
+``scan_in[i]`` as many cycles earlier as chain i has flops, inverted when that number is
+odd, because each SDFH flop drives only QN. For a failing chain the check reports the
+delay and inversion at which the output does follow the input, if any.
+
+Limits of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gating check counts structure, not activity. The unknown-output check judges one
+stimulus with a single hypothesis. The reset check peeks only at flops with a public name
+in the RTL, and its netlist part relies on constant propagation, which can miss a reset
+that only a full proof would find. The scan shift check trusts the chain lengths of the
+report, tests shift only, and does not capture.
