@@ -73,8 +73,9 @@ module acq_correlator #(
   logic                               in_window;
   logic [8:0]                         word;
   tag_t                               issue;
-  tag_t [5:1]                         stage;
+  tag_t [6:1]                         stage;
   logic [LANES-1:0][31:0]             fresh;
+  logic [LANES-1:0][31:0]             sample;
   logic [LANES-1:0][17:0]             delta_re;
   logic [LANES-1:0][17:0]             delta_im;
   logic [LANES-1:0][17:0]             delta_e;
@@ -153,7 +154,7 @@ module acq_correlator #(
     if (!rst_n)
       stage <= '0;
     else
-      stage <= {stage[4:1], issue};
+      stage <= {stage[5:1], issue};
   end
 
   // Select the new samples of this cycle
@@ -161,6 +162,14 @@ module acq_correlator #(
     assign fresh = read_data;
   end else begin : g_two
     assign fresh = stage[2].half ? read_data[127:64] : read_data[63:0];
+  end
+
+  // Register the samples beside the multipliers. The read register sits at the sample store,
+  // and its wires, the half select and the fanout into the partial products did not fit one
+  // cycle together with the multipliers.
+  always_ff @(posedge clk) begin
+    if (stage[2].valid)
+      sample <= fresh;
   end
 
   // Multiply each sample with the one 16 earlier, in two stages per lane.
@@ -185,12 +194,12 @@ module acq_correlator #(
 
     // Delay the samples by 16
     always_ff @(posedge clk) begin
-      if (stage[2].valid)
-        history <= {history[DEPTH-2:0], fresh[lane]};
+      if (stage[3].valid)
+        history <= {history[DEPTH-2:0], sample[lane]};
     end
 
     assign old_sample = history[DEPTH-1];
-    assign new_sample = fresh[lane];
+    assign new_sample = sample[lane];
 
     for (genvar pol = 0; pol < 2; pol++) begin : g_pol
       logic [7:0]       i_old;
@@ -265,7 +274,7 @@ module acq_correlator #(
       end
 
       always_ff @(posedge clk) begin
-        if (stage[2].product) begin
+        if (stage[3].product) begin
           cross_re <= {g_reduce[0].carry_row, g_reduce[0].sum_row};
           cross_im <= {g_reduce[1].carry_row, g_reduce[1].sum_row};
           power <= {g_reduce[2].carry_row, g_reduce[2].sum_row};
@@ -278,10 +287,10 @@ module acq_correlator #(
     assign sum_re = g_pol[0].cross_re[0] + g_pol[0].cross_re[1] + g_pol[1].cross_re[0] + g_pol[1].cross_re[1];
     assign sum_im = g_pol[0].cross_im[0] + g_pol[0].cross_im[1] + g_pol[1].cross_im[0] + g_pol[1].cross_im[1];
     assign sum_e = g_pol[0].power[0] + g_pol[0].power[1] + g_pol[1].power[0] + g_pol[1].power[1];
-    assign leaving = stage[3].leave ? line[DEPTH-1] : '0;
+    assign leaving = stage[4].leave ? line[DEPTH-1] : '0;
 
     always_ff @(posedge clk) begin
-      if (stage[3].product) begin
+      if (stage[4].product) begin
         line <= {line[DEPTH-2:0], sum_re, sum_im, sum_e[16:0]};
         difference_re <= sum_re - leaving.re;
         difference_im <= sum_im - leaving.im;
@@ -290,7 +299,7 @@ module acq_correlator #(
     end
 
     always_ff @(posedge clk) begin
-      if (stage[4].product) begin
+      if (stage[5].product) begin
         held_re <= difference_re;
         held_im <= difference_im;
         held_e <= difference_e;
@@ -312,10 +321,10 @@ module acq_correlator #(
       .INDEX (lane)
     ) u_lane (
       .clk         (clk),
-      .load        (stage[4].product),
-      .start       (stage[4].start),
-      .accumulate  (stage[5].product),
-      .reload      (stage[5].start),
+      .load        (stage[5].product),
+      .start       (stage[5].start),
+      .accumulate  (stage[6].product),
+      .reload      (stage[6].start),
       .delta_re    (delta_re),
       .delta_im    (delta_im),
       .delta_e     (delta_e),
@@ -330,17 +339,17 @@ module acq_correlator #(
 
   // Announce each offset group two cycles ahead of its sums
   always_ff @(posedge clk) begin
-    if (stage[3].leave)
-      group_index <= stage[4].leave ? group_index + 11'd1 : 11'd0;
+    if (stage[4].leave)
+      group_index <= stage[5].leave ? group_index + 11'd1 : 11'd0;
   end
 
-  assign group_valid = stage[4].leave;
+  assign group_valid = stage[5].leave;
   assign group_offset = 11'(group_index * LANES);
-  assign group_pass_first = stage[4].first;
-  assign group_pass_last = stage[4].last;
+  assign group_pass_first = stage[5].first;
+  assign group_pass_last = stage[5].last;
 
   assign clock_enable = pass_start | pending | active | pass_done | stage[1].valid | stage[2].valid
-                      | stage[3].valid | stage[4].valid | stage[5].valid;
+                      | stage[3].valid | stage[4].valid | stage[5].valid | stage[6].valid;
 
   // Partial product row j of a signed 8 x 8 product with inverted sign terms (Baugh-Wooley),
   // or its complement for a product that is subtracted

@@ -25,6 +25,9 @@ module acq_peak #(
 
   localparam int LANE_BITS = (LANES > 2) ? $clog2(LANES) : 1;
   localparam logic [10:0] LAST_PEAK = 11'd2015;
+  localparam int LAYERS = 9;
+  localparam int EARLY_LAYERS = 4;
+  localparam logic [263:0] POSITIONS = position_masks();
 
   // Group control along the metric pipeline
   logic [5:1]        valid_stage;
@@ -73,40 +76,54 @@ module acq_peak #(
     assign s_im = final_s_im[k];
     assign s_r = final_s_r[k];
 
-    // Stage 1: partial squares and L(S_r)
-    // Each square is split at bit 11 into three 11-bit products, because a full 22-bit square and its
-    // carry-propagate add do not fit one cycle at the slow corner.
-    logic [20:0] re_high_1;
-    logic [21:0] re_cross_1;
-    logic [21:0] re_low_1;
-    logic [20:0] im_high_1;
-    logic [21:0] im_cross_1;
-    logic [21:0] im_low_1;
+    // Stage 1: partial products of S_re^2 + S_im^2 and L(S_r)
+    // The folded rows of both squares are interleaved, and the constants of their sign terms,
+    // 2 * (2^22 - 2^43) modulo 2^44, add up to the single bit 2^23. The nine layers of full
+    // adders that reduce the 45 rows to two are split four and five over stages 1 and 2,
+    // because a multiplier with its final adder does not fit one cycle at the slow corner.
     logic        zero_1;
     logic [13:0] log_r_1;
     logic [21:0] s_re_1;
     logic [21:0] s_im_1;
-    logic [4:0]  r_zeros;
     logic [13:0] log_r;
 
-    always_comb begin
-      r_zeros = 5'd19;
-      for (int b = 0; b < 20; b++) begin
-        if (s_r[b]) begin
-          r_zeros = 5'(19 - b);
+    assign log_r = 14'(logarithm(44'(s_r)));
+
+    for (genvar layer = 0; layer <= EARLY_LAYERS; layer++) begin : g_early
+      logic [43:0] rows [rows_left(layer)];
+
+      if (layer == 0) begin : g_form
+        for (genvar i = 0; i < 22; i++) begin : g_row
+          assign rows[2*i] = square_row(s_re, i);
+          assign rows[2*i+1] = square_row(s_im, i);
+        end
+
+        assign rows[44] = 44'(1) << 23;
+      end else begin : g_reduce
+        for (genvar j = 0; j < rows_left(layer - 1) / 3; j++) begin : g_add
+          assign rows[2*j] = add_sum(g_early[layer-1].rows[3*j], g_early[layer-1].rows[3*j+1],
+                                     g_early[layer-1].rows[3*j+2]);
+          assign rows[2*j+1] = add_carry(g_early[layer-1].rows[3*j], g_early[layer-1].rows[3*j+1],
+                                         g_early[layer-1].rows[3*j+2]);
+        end
+
+        for (genvar j = 0; j < rows_left(layer - 1) % 3; j++) begin : g_pass
+          assign rows[2*(rows_left(layer-1)/3) + j] = g_early[layer-1].rows[rows_left(layer-1) / 3 * 3 + j];
         end
       end
-      log_r = {5'(5'd19 - r_zeros), 9'((s_r << r_zeros) >> 10)};
+    end
+
+    for (genvar j = 0; j < rows_left(EARLY_LAYERS); j++) begin : g_rows_1
+      logic [43:0] row;
+
+      always_ff @(posedge clk) begin
+        if (final_valid)
+          row <= g_early[EARLY_LAYERS].rows[j];
+      end
     end
 
     always_ff @(posedge clk) begin
       if (final_valid) begin
-        re_high_1 <= 21'($signed(s_re[21:11]) * $signed(s_re[21:11]));
-        re_cross_1 <= 22'($signed(s_re[21:11]) * $signed({1'b0, s_re[10:0]}));
-        re_low_1 <= s_re[10:0] * s_re[10:0];
-        im_high_1 <= 21'($signed(s_im[21:11]) * $signed(s_im[21:11]));
-        im_cross_1 <= 22'($signed(s_im[21:11]) * $signed({1'b0, s_im[10:0]}));
-        im_low_1 <= s_im[10:0] * s_im[10:0];
         zero_1 <= (s_r == 20'd0) | ((s_re == 22'd0) & (s_im == 22'd0));
         log_r_1 <= log_r;
         s_re_1 <= s_re;
@@ -114,33 +131,39 @@ module acq_peak #(
       end
     end
 
-    // Stage 2: reduce the four terms of S_re^2 + S_im^2 to two
+    // Stage 2: reduce the rows to two
     logic [43:0] power_sum_2;
     logic [43:0] power_carry_2;
     logic        zero_2;
     logic [13:0] log_r_2;
     logic [21:0] s_re_2;
     logic [21:0] s_im_2;
-    logic [43:0] re_square;
-    logic [43:0] im_square;
-    logic [43:0] re_cross;
-    logic [43:0] im_cross;
-    logic [43:0] sum_1;
-    logic [43:0] carry_1;
 
-    always_comb begin
-      re_square = {1'b0, re_high_1, re_low_1};
-      im_square = {1'b0, im_high_1, im_low_1};
-      re_cross = 44'($signed(re_cross_1)) << 12;
-      im_cross = 44'($signed(im_cross_1)) << 12;
-      sum_1 = re_square ^ im_square ^ re_cross;
-      carry_1 = ((re_square & im_square) | (re_square & re_cross) | (im_square & re_cross)) << 1;
+    for (genvar layer = EARLY_LAYERS; layer <= LAYERS; layer++) begin : g_late
+      logic [43:0] rows [rows_left(layer)];
+
+      if (layer == EARLY_LAYERS) begin : g_held
+        for (genvar j = 0; j < rows_left(layer); j++) begin : g_row
+          assign rows[j] = g_rows_1[j].row;
+        end
+      end else begin : g_reduce
+        for (genvar j = 0; j < rows_left(layer - 1) / 3; j++) begin : g_add
+          assign rows[2*j] = add_sum(g_late[layer-1].rows[3*j], g_late[layer-1].rows[3*j+1],
+                                     g_late[layer-1].rows[3*j+2]);
+          assign rows[2*j+1] = add_carry(g_late[layer-1].rows[3*j], g_late[layer-1].rows[3*j+1],
+                                         g_late[layer-1].rows[3*j+2]);
+        end
+
+        for (genvar j = 0; j < rows_left(layer - 1) % 3; j++) begin : g_pass
+          assign rows[2*(rows_left(layer-1)/3) + j] = g_late[layer-1].rows[rows_left(layer-1) / 3 * 3 + j];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
       if (valid_stage[1]) begin
-        power_sum_2 <= sum_1 ^ carry_1 ^ im_cross;
-        power_carry_2 <= ((sum_1 & carry_1) | (sum_1 & im_cross) | (carry_1 & im_cross)) << 1;
+        power_sum_2 <= g_late[LAYERS].rows[0];
+        power_carry_2 <= g_late[LAYERS].rows[1];
         zero_2 <= zero_1;
         log_r_2 <= log_r_1;
         s_re_2 <= s_re_1;
@@ -171,18 +194,9 @@ module acq_peak #(
     logic [13:0] log_r_4;
     logic [21:0] s_re_4;
     logic [21:0] s_im_4;
-    logic [5:0]  power_zeros;
     logic [14:0] log_power;
 
-    always_comb begin
-      power_zeros = 6'd43;
-      for (int b = 0; b < 44; b++) begin
-        if (power_3[b]) begin
-          power_zeros = 6'(43 - b);
-        end
-      end
-      log_power = {6'(6'd43 - power_zeros), 9'((power_3 << power_zeros) >> 34)};
-    end
+    assign log_power = logarithm(power_3);
 
     always_ff @(posedge clk) begin
       if (valid_stage[3]) begin
@@ -331,5 +345,57 @@ module acq_peak #(
   end
 
   assign clock_enable = final_valid | (|valid_stage) | reducing | peak_valid;
+
+  // L(value) as the position of the leading one and the nine bits below it.
+  // The position comes from a prefix OR and OR reductions, because a priority loop maps to a
+  // chain as long as the value.
+  function automatic logic [14:0] logarithm(input logic [43:0] value);
+    logic [43:0] above;
+    logic [43:0] leading;
+    logic [5:0]  exponent;
+    logic [8:0]  fraction;
+    above = value >> 1;
+    for (int span = 1; span < 44; span *= 2)
+      above = above | (above >> span);
+    leading = value & ~above;
+    for (int k = 0; k < 6; k++)
+      exponent[k] = |(leading & POSITIONS[44*k +: 44]);
+    fraction = 9'((value << (6'd43 - exponent)) >> 34);
+    return {exponent, fraction};
+  endfunction
+
+  // Six masks of 44 bits, in which bit b of mask k is bit k of the number b
+  function automatic logic [263:0] position_masks();
+    logic [263:0] masks;
+    for (int k = 0; k < 6; k++)
+      for (int b = 0; b < 44; b++)
+        masks[44*k + b] = 1'(b >> k);
+    return masks;
+  endfunction
+
+  // Rows left after a number of layers of full adders, from 45 rows
+  function automatic int rows_left(input int layers);
+    int rows;
+    rows = 45;
+    for (int layer = 0; layer < layers; layer++)
+      rows = 2 * (rows / 3) + rows % 3;
+    return rows;
+  endfunction
+
+  // Partial product row i of a signed 22-bit square, with the symmetric terms folded
+  function automatic logic [43:0] square_row(input logic [21:0] a, input int i);
+    logic [21:0] pairs;
+    pairs = {!(a[i] & a[21]), a[20:0] & {21{a[i]}}} & (22'h3fffff << (i + 1));
+    return (44'(a[i]) << (2 * i)) | (44'(pairs) << (i + 1));
+  endfunction
+
+  // Full adder of three rows
+  function automatic logic [43:0] add_sum(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [43:0] add_carry(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
 endmodule
