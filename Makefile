@@ -16,3 +16,20 @@ SIGNOFF_CONFIG := signoff/homer_acq.toml
 .PHONY: signoff-function
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# Sign-off checks that CI runs on every landing
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Continuous integration, the test command
+.PHONY: ci
+ci:
+	$(MAKE) check-cases
+	$(MAKE) unit-datapath unit-control
+	$(MAKE) bench
+	$(MAKE) signoff-ci
+	$(MAKE) flow-place
+	$(MAKE) flow-check
+	$(MAKE) flow-early
+	$(MAKE) checks

@@ -15,6 +15,133 @@ number of timing offsets evaluated per cycle, is 2. It was set after the first s
 of both values, because 2 lanes come nearest to the planned 50,000 placed cells (run
 record ``runs/lanes.rst``).
 
+Operation
+---------
+
+A run steps through the hypotheses h = 0 to ``HYP_LAST``. For each hypothesis the
+sequencer sends the dispersion ``DISP_START + h * DISP_STEP`` to the equalizer, waits
+``SETTLE`` cycles after the transfer, and then captures four windows and correlates each
+of them in one pass over the metric store. Capture 1 goes to buffer A and capture 2 to
+buffer B as soon as capture 1 ends. Pass k reads its buffer at ``LANES`` samples a cycle,
+and capture k + 2 refills that buffer once pass k has read it, so captures 2 to 4 are
+hidden behind passes. Pass 1 writes the metric store without adding, and pass 4 streams
+the final sums to the peak unit. Refine then turns the peak into a candidate, the best
+four are updated, and the next dispersion command follows in the next cycle. After the
+last hypothesis the winner is posted on the result port and ``irq`` is raised.
+
+A pass is 2048 / ``LANES`` read cycles followed by 32 / ``LANES`` cycles of zeros, which
+complete the spans of the last offsets. A pass requested while the previous one is still
+feeding zeros starts when it ends. The first metric read of a pass is issued only in the
+read phase of bank pair 0 (at 2 lanes, bank 0), so successive passes never read and
+write one bank in the same cycle.
+
+Throughput
+~~~~~~~~~~
+
+Counted from the end of the settle time to the candidate update, at 2 lanes and with a
+frame marker every 256 beats:
+
+====================================================== ==========
+Step                                                   Cycles
+====================================================== ==========
+Frame alignment of capture 1, at most                  255
+Capture 1                                              256
+Four passes of 1,024 read cycles and 16 zero cycles    4,160
+Pipeline, metric, interpolation and CORDIC             about 60
+Total, at most                                         about 4,730
+Budget, 1,152 + 8,192 / ``LANES``                      5,248
+====================================================== ==========
+
+The testbench's sustained workload measures 4,562 cycles for its slowest hypothesis
+(``FIGURE hypothesis_cycles``, run ``test=workload``).
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters on the north edge and clocks every unit but the register file. The
+chip supplies ``axi_phase``, which is high in the ``core_clk`` cycle that ends with an
+AXI4-Lite edge. It enables one clock gate whose output is ``axi_clk``, defined in the
+constraints as a clock generated from ``core_clk`` with the edges 1, 2 and 5. Both
+domains therefore come from one tree and are timed together, with one core period on
+every path between them. There is no asynchronous crossing.
+
+Each reset is registered once in its domain. The unit clock gates (capture, correlator
+with the sample-store read side, metric store, peak with refine) are enabled by the
+unit's ``clock_enable`` or by the registered core reset, so that every gated flop is
+clocked during reset. The gate that makes ``axi_clk`` is enabled by ``axi_phase`` alone,
+because a reset term there would clock the AXI4-Lite domain at the full core rate during
+reset. Clock gates inferred in synthesis from register enables sit below the unit gates.
+In shift mode ``scan_en`` opens every gate through its test enable.
+
+Floorplan
+---------
+
+The block is a rectangle 1.4 high to 1 wide at 53% starting utilization. The SRAMs stand
+in four columns of two from the south edge, with 2 um halos. The sample store (S0 to S3)
+forms the west cluster and the metric store (M0 to M3) the east cluster. In each cluster
+the left column is mirrored (MY) and the right one is R0, so that the pins of both face a
+20 um channel that holds the store's multiplexers and read-modify-write datapath. The
+correlator lanes sit between the clusters, and the peak unit, refine, sequencer and
+register file in the north band. The sample bus and the dispersion command enter on the
+west edge, and every other port on the north edge. Signals route on M1 to M7, and the
+supply mesh uses M8 and M9 with the cell rails on M1 and M2.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+==================================== =====================================================
+Quantity                             Value
+==================================== =====================================================
+Standard cells after synthesis       35,657 cells, 4,343 um2 (2 lanes)
+Standard cells with scan flops       4,986 um2
+SRAMs                                8 x 16.72 x 84 um, 11,236 um2
+Core at 53%                          (4,986 + 11,236) / 0.53 = 30,600 um2
+Core outline                         147.3 x 207.9 um, on the row and site grid
+SRAM stacks                          2 x 84 um plus halos, from the south edge to 177 um
+Centre strip between the clusters    24.3 um
+North band above the SRAMs           33.2 um
+West edge pins                       276 (sample bus, dispersion command), 0.75 um apart
+North edge pins                      211 (AXI4-Lite, result, clocks, resets, scan),
+                                     0.70 um apart
+==================================== =====================================================
+
+The figures come from ``build/flow/reports/floorplan.rpt`` of the placement run recorded
+in ``runs/place.rst``. They are smaller than the plan's estimate, because two lanes were
+chosen, so the centre strip is narrower than the plan's 40 um.
+
+Timing budgets at SS
+~~~~~~~~~~~~~~~~~~~~
+
+The slow corner is SS, 0.63 V, 100 C, with 5% derates on cells and nets, early and late,
+10% on the SRAMs (typical view only) and 27 ps of setup uncertainty. Every port budget
+counts from the mean clock arrival at the port registers, which must lie within 30 ps of
+that mean.
+
+================================ ============= =========================================
+Interface                        Outside       Left inside the block
+================================ ============= =========================================
+Sample bus, ``disp_ready``       355 ps in     889 - 355 = 534 ps to the first register
+Dispersion command               400 ps out    489 ps from the clock to the pin
+Result port, ``irq``             445 ps        444 ps each way
+AXI4-Lite                        890 ps        888 ps of the 1,778 ps period
+Resets, ``axi_phase``            half a period 444 ps (889 ps for ``axi_rst_n``)
+Scan ports                       40%           60% of the period
+================================ ============= =========================================
+
+Inside the block a register-to-register path has 889 - 27 = 862 ps less the 5% late
+derate, about 820 ps of cell and wire delay, of which the flop's clock-to-output and
+setup take about 80 ps. The sliding-sum loop of each lane, one 22-bit add with a reload
+multiplexer, is the loop that cannot be pipelined.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+With each SRAM taken as active at 4 mW, the SRAMs draw 32 mW. The standard cells add
+about 40 mW at full load (an estimate to be replaced by the workload's measured power),
+so the grid is sized for about 80 mW, 127 mA at 0.63 V. The static drop must stay within
+2% of 0.63 V, which is 12.6 mV on each rail, so the grid from the M9 pins to the farthest
+cell rail must stay under about 0.1 ohm. The grid is described in ``doc/implementation.rst``.
+
 Arithmetic
 ----------
 

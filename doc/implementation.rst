@@ -1,0 +1,362 @@
+Homer-ACQ implementation
+========================
+
+Homer-ACQ is placed as one flat block in ASAP7. About 39,000 standard cells sit around
+eight ``fakeram_256x128`` SRAMs, which form two clusters of two columns. The sample store
+cluster is on the west side next to the sample bus pins, the metric store cluster on the
+east side, and the correlator runs between them. The control units, the result port and
+the register file share the band above the SRAMs with the AXI4-Lite pins. Signals route on
+M1 to M7, and the supplies use the M1 and M2 rails and an M8 and M9 mesh.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The flow sizes the core for every synthesis. It adds up the standard-cell area after
+every flop has been replaced by its scan twin, adds the eight SRAMs, and divides by the
+starting utilization of 53%. It then solves for a rectangular die 1.4 times as high as it
+is wide, with 2.16 um (eight rows) between the core and the die edge, and rounds the core
+up to whole sites and rows. The figures below are those of the current RTL with
+``LANES = 2``. They are written to ``build/flow/reports/floorplan.rpt`` and are fixed at
+RTL freeze.
+
+=============================== ==================
+Figure                          Value
+=============================== ==================
+Standard cells, scan included   5,258.6 um2
+SRAMs                           11,235.8 um2
+Core                            148.500 x 209.790 um
+Die                             152.820 x 214.110 um
+Aspect ratio (die)              1.401
+Utilization at sizing           52.95%
+Utilization after placement     53.9%
+=============================== ==================
+
+SRAMs
+~~~~~
+
+The SRAM pins are all on the west edge of the macro in R0, on M4. The left column of
+each cluster is therefore mirrored (MY), so that both columns turn their pins to the
+channel of 20 um between them. The read multiplexer of the sample store and the
+read-modify-write datapath of the metric store are placed in these channels. The
+columns are stacked from the south edge of the core. The sample store starts 8 um from
+the west edge of the core, which leaves a strip for the capture register beside the
+sample bus pins. The metric store ends one halo from the east edge. Every origin lies on
+the site grid in x and on a multiple of 2.16 um in y, which is a whole number of rows
+and of M4 tracks, so that the SRAM pins land on tracks.
+
+================================= ======== ============ =====================
+Instance                          Column   Orientation  Origin (um)
+================================= ======== ============ =====================
+``u_sample_store.u_s0.u_macro``   left     MY           12.204, 4.320
+``u_sample_store.u_s1.u_macro``   right    R0           48.924, 4.320
+``u_sample_store.u_s2.u_macro``   left     MY           12.204, 92.880
+``u_sample_store.u_s3.u_macro``   right    R0           48.924, 92.880
+``u_metric_store.u_m0.u_macro``   left     MY           95.202, 4.320
+``u_metric_store.u_m1.u_macro``   right    R0           131.922, 4.320
+``u_metric_store.u_m2.u_macro``   left     MY           95.202, 92.880
+``u_metric_store.u_m3.u_macro``   right    R0           131.922, 92.880
+================================= ======== ============ =====================
+
+The centre between the clusters is 25.6 um wide and the band above the SRAMs is 35.1 um
+high. Both are narrower than the 40 um and 45 um of the plan, because two lanes need less
+area than the four that the plan assumed.
+
+Every SRAM carries a halo of 2 um on each side. The tap step removes the rows inside the
+halos, so no cell can be placed there. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um
+in each row, and every row segment, including the short ones beside the SRAMs, ends in a
+tap cell on both sides.
+
+Pins
+~~~~
+
+The pins are placed by ``flow/pins.tcl`` in a fixed order. The sample bus follows the
+equalizer's bit order, which is the order of ``smp_data`` from bit 0 up: sample 0 to 7
+from south to north, each as X I, X Q, Y I and Y Q, least significant bit first.
+
+======== ====== ===================================================================
+Edge     Layer  Pins, in order
+======== ====== ===================================================================
+West     M4     ``smp_data[0]`` to ``smp_data[255]``, ``smp_valid`` and ``smp_frame``
+                from the bottom of the SRAM stack to its top, then ``disp_valid``,
+                ``disp_value[0]`` to ``[15]`` and ``disp_ready`` above them
+North    M5     AXI4-Lite (AW, W, B, AR, R), then ``axi_rst_n``, ``axi_phase``,
+                ``core_clk``, ``core_rst_n``, ``scan_en``, then ``irq``,
+                ``res_valid``, ``res_ready`` and the result fields, from west to east
+North    M5     ``scan_in[k]`` and ``scan_out[k]`` side by side, over the stripe of
+                flops that chain k takes
+Both     M9     ``VDD`` and ``VSS``, the M9 straps
+======== ====== ===================================================================
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps M3 to M7 free of supply straps. Stacked vias lead from the M9 straps
+down to the rails and to the horizontal M4 supply pins of the SRAMs, and the via landing
+pads are the only supply shapes on those layers.
+
+======== ============ =========== ========================================================
+Layer    Width (um)   Pitch (um)  Use
+======== ============ =========== ========================================================
+M1, M2   0.018        0.54        Cell rails, one VDD and one VSS rail per pitch
+M8       0.08         16.74       Horizontal straps midway between two rails
+M9       0.8          8.0         Vertical straps, VDD and VSS 4 um apart, the block pins
+======== ============ =========== ========================================================
+
+The M8 straps are narrow on purpose. A strap over a rail cuts that rail off from the
+stacks, and a strap wider than 0.08 um between two rails blocks the stacks to them, so
+M8 only joins the M9 straps across the block. The stacks from M2 and from the SRAM pins
+to M9 use a cut pitch of 0.078 um, and the M8 to M9 vias 0.114 um, which the layout
+rules need on the upper cut layers.
+
+The grid is sized for the static drop of 12.6 mV, which is 2% of the 0.63 V slow supply.
+The plan takes 80 mW, of which the eight SRAMs draw 4 mW each. The remaining 48 mW
+(76 mA) of the standard cells spread over about 16,000 um2 give 4.75 uA/um2, and each
+VDD rail carries the current of a strip 0.54 um high, 2.6 uA/um. With the rail
+resistance of the kit's wire model (M1 and M2 in parallel, 27.8 ohm/um) and the M9
+straps as the feed, the worst point of a rail lies 4 um from the nearest VDD strap and
+drops
+
+   2.6 uA/um x 27.8 ohm/um x (8 um)^2 / 8 = 0.6 mV.
+
+A stack from a rail to M9 has about ten cuts on each level and 8 ohm in all, and carries
+the 21 uA of 8 um of rail, which adds 0.2 mV. An SRAM takes 6.35 mA through its five
+VDD pin stripes, which two VDD straps cross, so ten stacks of about 4.6 ohm from M4 to M9
+carry 0.64 mA each and drop 2.9 mV. The worst drop inside the block is therefore about
+3 mV, well within 12.6 mV. The parent grid must feed every M9 strap at least every
+50 um of its length. A VDD strap of 0.8 um at 0.4 ohm a square carries about 33 uA/um,
+and drops another 5 mV midway between feeds 50 um apart. These figures are estimates. The static drop has not yet
+been analysed on the layout.
+
+Clocks and constraints
+----------------------
+
+The constraints are in ``constraints/func.sdc`` (functional mode) and
+``constraints/shift.sdc`` (scan shift). Both are in ps and fF, as the ASAP7 libraries
+are. The same files serve before and after clock tree synthesis. When
+``::clock_tree_built`` is 1, every clock is propagated, and ``at_mean_arrival`` from the
+sign-off tool's ``sdc.tcl`` then gives each port budget a reference pin at the mean
+clock arrival of the registers.
+
+Clocks
+~~~~~~
+
+===== =========== ========== ====================================================
+Mode  Clock       Period     Source
+===== =========== ========== ====================================================
+func  core_clk    889 ps     Port ``core_clk``
+func  axi_clk     1,778 ps   Output of the clock gate that ``axi_phase`` enables,
+                             generated from ``core_clk`` with edges 1, 2 and 5
+shift core_clk    5,000 ps   Port ``core_clk``, passed by every open clock gate
+===== =========== ========== ====================================================
+
+The SDC finds the AXI clock gate by query, as the one clock gate cell in the fanout of
+``axi_phase``, and stops with an error if it finds none or several. Because ``axi_clk``
+is derived at the gate, both domains come from one tree and the tree builder balances
+them. Every path between the domains is timed in one core cycle. The setup uncertainty
+is 27 ps and the hold uncertainty 8 ps on every clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. All
+minimum delays are 0. In shift mode every port except ``core_clk`` has 2,000 ps (40% of
+the shift period) on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max (ps)
+     - Output max (ps)
+   * - ``smp_data``, ``smp_valid``, ``smp_frame``, ``disp_ready``
+     - core_clk
+     - 355
+     -
+   * - ``disp_valid``, ``disp_value``
+     - core_clk
+     -
+     - 400
+   * - ``res_ready``
+     - core_clk
+     - 445
+     -
+   * - ``res_valid``, ``res_disp``, ``res_timing``, ``res_freq``, ``res_metric``, ``irq``
+     - core_clk
+     -
+     - 445
+   * - ``s_axi_*``
+     - axi_clk
+     - 890
+     - 890
+   * - ``core_rst_n``, ``axi_phase``
+     - core_clk
+     - 444.5
+     -
+   * - ``axi_rst_n``
+     - axi_clk
+     - 889
+     -
+   * - ``scan_en``, ``scan_in``
+     - core_clk
+     - 355.6
+     -
+   * - ``scan_out``
+     - core_clk
+     -
+     - 355.6
+
+Exceptions
+~~~~~~~~~~
+
+The constraints hold no false or multicycle path.
+
+=========================================== ================================================
+Constraint                                  Reason
+=========================================== ================================================
+``set_case_analysis 0 scan_en`` (func)      Scan inputs and gate test enables stay inactive
+``set_case_analysis 1 scan_en`` (shift)     Every flop shifts and every clock gate is open
+Generated clock ``axi_clk``                 The divided clock exists only at the gate output
+Cell derate 0.90 and 1.10 on the SRAM       The SRAM has a typical view only
+=========================================== ================================================
+
+Every other cell and net is derated by 5% early and late.
+
+Checks in the flow
+~~~~~~~~~~~~~~~~~~
+
+The flow reads each SDC through ``read_constraints`` in ``flow/setup.tcl``, which stops
+when a ``get_ports``, ``get_pins`` or other query matches nothing. After placement it runs
+``check_setup`` in functional mode and stops on any unconstrained endpoint, unclocked
+register, missing port delay, loop or unexpanded generated clock.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, so every register behind a gate, and every pin that such a register feeds, is
+unconstrained there. ``flow/check_shift.tcl`` therefore stops on every other kind of
+problem and only counts the unconstrained endpoints by pin, in
+``build/flow/reports/check_setup_shift_endpoints.rpt``. The shift-mode timing of those
+registers is left to the timing sign-off.
+
+Flow
+----
+
+You run the flow with make from the root of the repository. The targets come from
+``flow/flow.mk``.
+
+=================== ============================================== ================================
+Target              Does                                           Writes in ``build/flow``
+=================== ============================================== ================================
+``flow-synth``      Yosys synthesis, clock gates, scan enables     ``1_synth.v``
+``flow-floorplan``  Scan flops, outline, SRAMs, taps, pins, grid   ``2_floorplan.odb``
+``flow-place``      Global placement, chains, repair, legalization ``3_1_global.odb``,
+                                                                   ``3_place.odb``,
+                                                                   ``3_place.def``,
+                                                                   ``reports/3_place.png``
+``flow-check``      The floorplan and scan check of CI             ``logs/check_floorplan.log``
+``flow-early``      ``signoff run --early`` on ``3_place.odb``     ``build/signoff/``
+=================== ============================================== ================================
+
+Each stage keeps a hash of the content of its inputs (scripts, constraints, the previous
+stage's output and the tool versions) in ``build/flow/STAGE.inputs`` and runs again only
+when that hash changes. A fresh checkout with an old build folder therefore redoes only
+the stages whose inputs differ. Each step has a time limit, writes its log to
+``build/flow/logs``, and removes its output when it fails. Reports go to
+``build/flow/reports``. OpenROAD always runs with 8 threads, so that runs repeat exactly.
+The settings of every stage are in ``flow/setup.tcl``.
+
+Synthesis
+~~~~~~~~~
+
+``flow/synth.tcl`` reads ``rtl/*.sv`` with ``read_slang``, flattens the design and
+synthesizes it with Booth multipliers, Kogge-Stone carry chains and no adder cells.
+Registers keep their signal names (``NAME_reg``). Yosys then turns register enables into
+clock gates (``ICGx1_ASAP7_75t_R``, for four flops or more), and every clock gate, the
+wrapper instances included, gets ``scan_en`` on its test enable. Yosys leaves every
+register with a synchronous reset outside the inferred gates, so each inferred gate
+clocks only flops without a reset, and no reset waits for a gate to open. Flops map to
+``DFFHQNx1_ASAP7_75t_L``, which has a scan twin, and ``DFFHQx4`` is never used. ABC maps
+the logic for the 889 ps period with a delay script on the LVT and SLVT libraries at the
+slow corner. The step stops when more than 28% of the cells are SLVT.
+``build/flow/reports/synth_cells.rpt`` counts cells, flops, clock gates and cells per
+threshold voltage.
+
+Scan
+~~~~
+
+The floorplan step replaces every flop by its SDFH twin in place and connects its SE pin
+to ``scan_en``. The placement step stitches the 16 chains once global placement has
+given the flops their locations. Each chain starts on the flop nearest to its
+``scan_in`` pin and ends on the flop nearest to its ``scan_out`` pin, so the tie-off of
+``scan_out`` in the RTL is replaced by the last flop of the chain. In between, the chain
+takes a stripe of flops sorted by x, running south on the west half of the stripe and
+north on its east half. ``build/flow/reports/scan_chains.rpt`` lists every chain. SDFH
+has only an inverting output, so every chain inverts at each flop.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven and routability driven, at a target density of 0.60.
+The flow then writes ``3_1_global.odb`` and continues in a new session, because
+``repair_design`` crashed (signal 11 in ``dbNetwork::findFlatDbNet``) when it ran in the
+session that had placed the design and stitched the chains. The second session repairs
+slew, capacitance and fanout, legalizes, connects the supply pins of the new buffers,
+runs ``check_power_grid`` on both nets, checks the constraints, and writes
+``3_place.odb`` and ``3_place.def``. It stops on any supply pin left unconnected, as the
+floorplan step does after building the grid. The case analysis on ``scan_en`` is lifted during the
+repair, because the resizer leaves a constant net unbuffered, and ``scan_en`` drives
+every scan flop and clock gate.
+
+Results
+~~~~~~~
+
+The current RTL (two lanes) gave these figures at the slow corner with ideal clocks and
+estimated wire parasitics.
+
+================================ =================
+Figure                           Value
+================================ =================
+Synthesized cells                38,947
+Placed cells (taps aside)        39,229
+Taps and end caps                6,121
+Flops, and flops behind a gate   5,457 and 5,407
+Clock gates                      45
+SLVT share                       8.4%
+Worst setup slack at SS          +114.6 ps
+Total negative slack at SS       0 ps
+Chain lengths                    341 to 342
+Run time, synthesis to check     12 minutes
+================================ =================
+
+The worst paths end in the candidate list of the sequencer (``best_freq``, 14 cells
+deep) and in the logarithm of the peak unit (19 cells deep). The routability mode of
+global placement stopped at an estimated congestion of 1.16, above its target, so the
+global routing of the channels must be watched in the next stage. Not run yet: clock
+tree synthesis, routing, hold analysis at FF and the static drop analysis.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` runs in CI (``make flow-check``) on
+``build/flow/3_place.odb``, or on the database named by ``CHECK_DATABASE``. It prints one
+line for each check and exits with 1 when any check fails or cannot read its input.
+
+================ ==========================================================================
+Check            Passes when
+================ ==========================================================================
+utilization      The core was sized at 53% and the floorplan report states the same
+outline          The die is a rectangle 1.4 times as high as wide, within 0.5%
+halos            Every SRAM has a 2 um halo on each side, with no row and no cell inside
+pin_sides        Sample bus and dispersion command on the west edge, in bit order, with
+                 the command north of the bus, and every other port on the north edge
+orientation      The left column of each cluster is MY, the right column R0, and the clock
+                 pin of every SRAM lies on the edge that faces the channel
+scan_chains      Tracing SI from each ``scan_in`` through buffers reaches its ``scan_out``,
+                 and every scan flop lies on exactly one of the 16 chains
+scan_enable      The SE pin of every clock gate and scan flop is driven from ``scan_en``
+layers           The settings route signals on M1 to M7 and supplies on M1, M2, M8 and M9,
+                 and every pin lies on a layer of its kind
+supply_layers    No supply shape on M3 to M7 is larger than a via landing pad
+================ ==========================================================================
