@@ -20,7 +20,7 @@ signoff-function:
 # Sign-off checks that CI runs on every landing
 .PHONY: signoff-ci
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # Continuous integration, the test command
 .PHONY: ci
