@@ -42,16 +42,19 @@ second reading of the plan. Where the covering test is not built yet, the table 
        power-up values and the first run can deadlock.
      - Every unit gate is enabled by the unit's ``clock_enable`` or the registered core
        reset.
-     - Not built yet: a two-state run from random power-up values with every gate enable
-       forced to 0, on RTL and netlist.
+     - ``make check-reset-gates``: a two-state run from random power-up values (four
+       seeds) with every unit ``clock_enable`` forced to 0 in reset, after which every reset
+       flop holds its reset value and a run completes bit-exact. On the synthesized
+       netlist, a proof that every gate above a reset flop is open while in reset.
    * - DR-4
      - high
      - A clock gate inferred from a write decode stays closed in shift mode, so its
        registers do not shift.
      - After synthesis, the test enable of every clock gate is connected to ``scan_en``
        by query (``flow/synth.tcl``).
-     - ``scripts/check_floorplan.tcl`` counts the gates whose test enable is not on
-       ``scan_en``. The scan shift simulation on the routed netlist is not built yet.
+     - ``scripts/check_floorplan.tcl`` finds every clock gate's test enable on
+       ``scan_en``. ``make check-scan-shift`` shifts through all 16 chains of the placed
+       netlist at 200 MHz. The routed netlist is not simulated yet.
    * - DR-5
      - high
      - Supply straps on M5 and M6 break the layer target (signals M1 to M7, power on M8
@@ -113,8 +116,10 @@ second reading of the plan. Where the covering test is not built yet, the table 
        edge.
      - The ``axi_clk`` gate is enabled by ``axi_phase`` alone, which keeps toggling in
        reset. Gates below it keep their reset term.
-     - Testbench check that no AXI4-Lite output changes at a core edge that is not an AXI
-       edge, through both resets, with ``axi_rst_n`` changing in either phase.
+     - A testbench check in every run that no AXI4-Lite output changes across a core edge
+       that is not an AXI edge. Run ``resets`` applies four AXI resets during a run, falling
+       and rising just before and just after an AXI edge, with traffic in flight. A planted
+       reset term in the gate's enable fails ``resets``.
    * - DR-13
      - high
      - A start written during a core reset is missed if it is a pulse, or restarts an
@@ -123,8 +128,10 @@ second reading of the plan. Where the covering test is not built yet, the table 
      - The start request is held in the register file until the sequencer accepts it in
        a cycle that ends with an AXI edge, so acceptance and clearing happen at the same
        edge. DONE is a level in the core domain, cleared by a write.
-     - Run ``resets`` (start written during a core reset, core reset in mid-run with and
-       without a pending start) and results posted in both AXI phases.
+     - Run ``resets``: core resets first sampled at the edge that performs a START write
+       and at the next edge give exactly one run, and mid-run resets do not restart the
+       run. Run ``gaps``: results posted on and between AXI edges (``SETTLE`` 100 and 101)
+       each set DONE and ``irq``. Acceptance in the other phase fails every run.
    * - DR-14
      - medium
      - The registered AXI reset clears the holding registers one edge after the ready
@@ -132,6 +139,7 @@ second reading of the plan. Where the covering test is not built yet, the table 
        without a response.
      - The AXI4-Lite ready flops are cleared directly from the ``axi_rst_n`` input, so
        they fall together with the registered reset.
-     - Run ``resets`` with requests presented in the first cycle after the reset input is
-       sampled low and in the first cycle after it ends, checked against the slave model
-       cycle by cycle.
+     - Run ``resets``: AW, W and AR presented in the cycle after ``axi_rst_n`` is first
+       sampled low are taken exactly two edges after the reset ends and then served. A
+       check in every run fails any handshake at an edge where the AXI logic is in reset.
+       Ready flops cleared from the registered reset fail every run.
