@@ -8,6 +8,7 @@ include tests/unit/unit.mk
 include tests/unit/unit_ctl.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/homer_acq.toml
@@ -33,3 +34,30 @@ ci:
 	$(MAKE) flow-check
 	$(MAKE) flow-early
 	$(MAKE) checks
+
+# Project checks that run on the layout, each a make target
+SIGNOFF_SCRIPTS := flow-check checks
+
+# Rebuild from the RTL to GDS and the views, run the sign-off command and the project's
+# own checks, and print what passed and what failed. A failed step doesn't stop the later
+# ones. Only SIGNOFF PASS counts as a pass, because an open or partial run exits with 0.
+.PHONY: signoff
+signoff:
+	rm -rf build/flow build/signoff/homer_acq
+	mkdir -p build/signoff
+	@status=0; results=""; \
+	echo "signoff: building the layout and views"; \
+	if $(MAKE) flow-final views; then results="$$results\nPASS  layout and views"; \
+	else results="$$results\nFAIL  layout and views"; status=1; fi; \
+	echo "signoff: running signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/homer_acq 2>&1 | tee build/signoff/homer_acq.log; \
+	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/homer_acq.log | tail -n 1); \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then results="$$results\nPASS  $$verdict"; \
+	else results="$$results\nFAIL  $${verdict:-signoff gave no verdict}"; status=1; fi; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: running make $$script"; \
+	  if $(MAKE) $$script; then results="$$results\nPASS  $$script"; \
+	  else results="$$results\nFAIL  $$script"; status=1; fi; \
+	done; \
+	printf "signoff: results$$results\n"; \
+	exit $$status

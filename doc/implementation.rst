@@ -360,3 +360,130 @@ layers           The settings route signals on M1 to M7 and supplies on M1, M2, 
                  and every pin lies on a layer of its kind
 supply_layers    No supply shape on M3 to M7 is larger than a via landing pad
 ================ ==========================================================================
+
+Back end
+--------
+
+The back end takes the placed database ``build/flow/3_place.odb`` through clock tree
+synthesis, routing and fill to the final database, its GDS and the hand-off views. You
+run it with ``make flow-final``, and ``make views`` adds the timing models. Each stage
+writes its database into ``build/flow/`` and its reports into ``build/flow/reports/``, and
+runs again only when the content of its inputs changes.
+
+========================= ================================================================
+Target                    Sessions and output
+========================= ================================================================
+``flow-cts``              ``flow/clock.tcl`` three times: ``4_1_cts.odb``, ``4_2_cts.odb``,
+                          ``4_cts.odb``
+``flow-route``            ``flow/route.tcl``: ``5_1_global.odb``, ``5_route.odb``
+``flow-final``            ``flow/finish.tcl`` and KLayout: ``6_final.odb``, ``.def``,
+                          ``.v``, ``.spef``, ``.gds``
+``views``                 ``flow/finish.tcl`` once for each corner:
+                          ``views/homer_acq_ss.lib`` and ``views/homer_acq_ff.lib``
+========================= ================================================================
+
+Clock tree
+~~~~~~~~~~
+
+The first session builds the tree, hangs the SRAMs on it, reads the constraints again
+on the built tree and repairs setup with both corners loaded. Two more sessions repair
+hold at FF alone, first in func mode and then in shift mode (``FLOW_CORNER=ff`` with
+``FLOW_MODE=func`` or ``shift``). Hold must be judged with one corner loaded, because
+with both corners OpenSTA gives ``axi_clk``, which is generated at the output of the
+AXI4-Lite gate, the source latency of one corner and the network latency of the other.
+The port delays follow the mean clock arrival once the tree exists, and OpenSTA can't
+replace them in the session that set them, so each mode also needs a session of its own.
+
+The tree is made of ``BUFx12_ASAP7_75t_L``, and its wires are estimated on M5 at
+19 ohm/um instead of the platform's 51 ohm/um. The tree builder pads every shallow branch
+with delay buffers up to the latency of the registers behind two clock gates, about
+500 ps at SS. It overshoots on the ungated register groups, which hold most port
+registers, by 40 to 70 ps and on the AXI4-Lite gate by about 340 ps. The first session
+therefore shortens the delay chains, one chain a pass starting nearest the root, until no
+chain leads a group of registers that is more than 30 ps late against the mean arrival.
+The port registers must be clocked within 30 ps of that mean (design review finding
+DR-11), and ``build/flow/reports/clock_ports.rpt`` lists those that are not.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the tree
+builder would put them on a macro tree of their own. Afterwards each SRAM is driven
+through a chain of ``BUFx4_ASAP7_75t_L``, one every 60 um, from the ungated tree net
+whose arrival leads the registers that launch the SRAM's inputs by 25 ps (finding DR-8).
+The SRAM clock stays ungated, as the RTL has it. ``clock_srams.rpt`` gives each SRAM's
+tap and lead.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and the clock on M4 to M7, with the capacity of every
+layer reduced by 25% for global routing. Setup is repaired on the global routes with
+both corners loaded. Hold is not repaired again, so the hold margin of 8 ps at the clock
+tree stage must cover the difference between estimated and extracted parasitics. The ASAP7
+technology LEF has no antenna rules, so the antenna check after routing finds nothing by
+construction. Every row is filled with ``FILLER_ASAP7_75t_L`` and
+``FILLERxp5_ASAP7_75t_L``, without decap cells, which can break spacing to wires once
+routing is done.
+
+Final database and views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final session writes the database, DEF and netlist before it extracts parasitics,
+because extraction drops the router's patches. M8 and M9 get the resistance of the
+extraction rules, which the platform's settings leave out. The GDS is
+streamed by KLayout with the platform's layer map, pins on datatype 251 and the LEF paths
+of the technology file counted from ``build/flow/``. The SRAMs have no layout and stay
+empty cells in the GDS.
+
+=============================== ===========================================================
+View                            File in ``build/flow/``
+=============================== ===========================================================
+GDS                             ``6_final.gds``
+Netlist, without fill and taps  ``6_final.v``
+LEF abstract                    ``views/homer_acq.lef``
+Parasitics                      ``views/homer_acq.spef``
+Constraints as read             ``views/homer_acq.sdc``
+Timing models                   ``views/homer_acq_ss.lib``, ``views/homer_acq_ff.lib``
+=============================== ===========================================================
+
+Each timing model is written in a session with its corner alone, from the func
+constraints without ``set_driving_cell``. With both corners loaded the fast model takes
+the slow clock-to-output, and the driving cell of the clock port would be counted into
+every arc, so that the model looks better for hold than the layout is. The integrator
+supplies the drivers.
+
+Results
+~~~~~~~
+
+The figures below come from one run on the placed database with ``LANES`` = 2 (39,229
+placed cells, setup WNS +114.6 ps at placement). Timing is estimated from placement
+parasitics up to the clock tree and from global routes after that.
+
+================================== ===========================================================
+Figure                             Value
+================================== ===========================================================
+Tree, first session                4.4 min, setup WNS -14.2 ps at SS before repair, +37.5 ps
+                                   and TNS 0 after
+Delay buffers removed              24, in 8 passes
+Port registers on ``core_clk``     382, mean arrival 475.7 ps at SS, 14 more than 30 ps from
+                                   it (worst +40.9 ps)
+Port registers on ``axi_clk``      125, mean arrival 538.4 ps at SS, 18 more than 30 ps from
+                                   it (worst +30.4 ps)
+SRAM clock lead at SS              -1.0 to +29.4 ps against the launching registers
+Hold at FF, func                   -112.3 ps and TNS -33,872 ps before repair, +3.9 ps after,
+                                   6,077 hold buffers, 1.8 min
+Hold at FF, shift                  +11.5 ps, no repair, 0.5 min
+Cells after the tree               46,499
+Global route                       overflow 0, 330,543 um, 13% of the capacity, setup WNS
+                                   +5.5 ps at SS with no repair needed
+Detailed route                     18,823 markers after the first iteration (21.5 min),
+                                   2,919 after the second (24 min)
+================================== ===========================================================
+
+Before hold repair at FF, the endpoints with negative hold slack were 774 scan inputs,
+505 data inputs and 206 SRAM inputs (195 of them ``wd_in``). The SRAM clock chains, which run up
+to 170 um on ``BUFx4_ASAP7_75t_L``, scale differently from the gated register branches.
+In the worst SRAM hold check at FF the clock of ``u_sample_store.u_s3.u_macro`` arrives
+29 ps after that of its launching register, so the lead at SS does not hold at FF.
+
+Not run yet: the end of detailed routing, fill, extraction, the GDS, the
+timing models and the sign-off run. Setup at FF and hold at SS after hold repair have not
+been checked in the flow.

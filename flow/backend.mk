@@ -1,0 +1,58 @@
+# Homer-ACQ back end from the placed design to GDS and the hand-off views
+
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BACKEND_VIEWS := $(FLOW_BUILD)/views
+BACKEND_LEFS := $(addprefix $(BACKEND_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef)
+BACKEND_CELL_GDS := $(addprefix $(BACKEND_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+
+BACKEND_CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_ROOT)/constraints/func.sdc \
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl clock.tcl)
+BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc \
+  $(call FLOW_SCRIPTS,setup.tcl route.tcl)
+BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
+  $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk)
+
+.PHONY: flow-cts flow-route flow-final views
+flow-cts: $(FLOW_BUILD)/4_cts.odb
+flow-route: $(FLOW_BUILD)/5_route.odb
+flow-final: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/6_final.gds $(BACKEND_VIEWS)/homer_acq_ss.lib $(BACKEND_VIEWS)/homer_acq_ff.lib
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/3_place.odb flow-force
+	$(call flow_hash,$(BACKEND_CTS_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/4_cts.odb flow-force
+	$(call flow_hash,$(BACKEND_ROUTE_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_route.odb flow-force
+	$(call flow_hash,$(BACKEND_FINAL_INPUTS),openroad -version; klayout -v)
+
+# Build the tree and repair setup, then repair hold at FF in func and in shift mode
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call flow_run,4_1_cts,3600,$(OPENROAD_RUN) flow/clock.tcl)
+	$(call flow_run,4_2_hold_func,3600,env FLOW_CORNER=ff FLOW_MODE=func $(OPENROAD_RUN) flow/clock.tcl)
+	$(call flow_run,4_3_hold_shift,1800,env FLOW_CORNER=ff FLOW_MODE=shift $(OPENROAD_RUN) flow/clock.tcl)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
+	$(call flow_run,5_route,10800,$(OPENROAD_RUN) flow/route.tcl)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
+	$(call flow_run,6_1_final,3600,$(OPENROAD_RUN) flow/finish.tcl)
+
+# Stream the GDS with the platform's layer map
+# The LEF paths in the technology file count from the DEF's folder, and a GDS streamed
+# with the wrong base loses its vias with warnings only. The SRAM has no layout and stays
+# an empty cell.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call flow_run,6_2_gds,1800,env GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=homer_acq \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -q "No orphan cells" $(FLOW_LOGS)/6_2_gds.log || { echo "flow: 6_2_gds left orphan cells"; rm -f $@; exit 1; }
+
+# Write each timing model in a session of its own
+$(BACKEND_VIEWS)/homer_acq_%.lib: $(FLOW_BUILD)/6_final.odb
+	$(call flow_run,6_3_model_$*,1800,env FLOW_CORNER=$* $(OPENROAD_RUN) flow/finish.tcl)

@@ -1,0 +1,500 @@
+# Homer-ACQ clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+file mkdir $report_dir
+set_thread_count $thread_count
+
+# The first session builds the tree and repairs setup with both corners loaded. Hold is
+# repaired in sessions with the fast corner alone, first in func mode and then in shift
+# mode (FLOW_CORNER=ff, FLOW_MODE=func or shift). With both corners loaded, axi_clk, which
+# is generated at the gate output, gets its source latency from one corner and its network
+# latency from the other. And a mode's port delays, once they follow the built tree, can't
+# be replaced in the session that set them.
+set mode func
+if {[info exists ::env(FLOW_MODE)]} {
+  set mode $::env(FLOW_MODE)
+}
+set corner ""
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
+if {$mode ni {func shift} || $corner ni {"" ff} || ($mode eq "shift" && $corner eq "")} {
+  error "clock: unknown session FLOW_MODE=$mode FLOW_CORNER=$corner"
+}
+
+set tree_buffer BUFx12_ASAP7_75t_L
+set sram_lead 25.0
+set sram_buffer BUFx4_ASAP7_75t_L
+set sram_stage_length 60.0
+set sram_stage_delay 60.0
+set port_window 30.0
+set chain_passes 12
+set setup_margin 5.0
+set hold_margin 8.0
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Return the latest arrival of a rising clock edge at a pin, in ps.
+proc clock_arrival {pin_name {clock core_clk}} {
+  sta::worst_slack -max
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no pin $pin_name"
+  }
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock
+        && ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "clock: no $clock edge arrives at $pin_name"
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# Return the instance that drives a net, or an empty string for a port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take a buffer out of a clock net, moving its loads to its input net.
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Return the registers, by their timing names, that a clock net reaches through buffers
+# and clock gates, up to the next delay chain.
+proc clock_net_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers [string map {\\ ""} [$inst getName]]
+      } elseif {[string match BUF* $master] && ![string match delaybuf* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Report setup with both corners loaded, or hold at FF alone
+proc timing_summary {stage} {
+  if {$::corner eq ""} {
+    set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps at SS" \
+      $stage $::mode [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
+  } else {
+    set line [format "%s %s: hold WNS %.1f ps TNS %.1f ps at FF" \
+      $stage $::mode [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  }
+  puts "clock: $line"
+  return "$line\n"
+}
+
+# Read one corner alone
+proc read_corner {corner} {
+  set name [dict get $::corner_names $corner]
+  suppress_message STA 1212
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+  foreach lib [corner_libraries $name $::logic_vts] {
+    read_liberty $lib
+  }
+  read_liberty [file join $::lib_dir asap7sc7p5t_SEQ_${::gate_vt}_${name}_nldm_220123.lib]
+  read_liberty $::macro_lib
+}
+
+# Read the placed design
+if {$corner eq ""} {
+  read_libraries
+  read_db [file join $build_dir 3_place.odb]
+} else {
+  read_corner $corner
+  read_db [file join $build_dir [dict get {func 4_1_cts.odb shift 4_2_cts.odb} $mode]]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+source [file join $platform_dir setRC.tcl]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Estimate clock wires on M5, where the tree is routed
+# The platform's clock estimate is 51 ohm/um, which overstates the tree's insertion delay.
+set_wire_rc -clock -layer M5
+
+set summary ""
+if {$corner eq ""} {
+  read_constraints [file join $root_dir constraints func.sdc]
+
+  # Take the SRAM clock pins off the clock net
+  # Left on it, the tree builder gives the SRAMs a macro tree of their own, clocked far
+  # ahead of the registers that they exchange data with.
+  set sram_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "core_clk"} {
+        error "clock: [$inst getName]/clk is not on core_clk"
+      }
+      lappend sram_clocks $iterm
+    }
+  }
+  if {[llength $sram_clocks] != 8} {
+    error "clock: expected 8 SRAM clock pins, found [llength $sram_clocks]"
+  }
+  foreach iterm $sram_clocks {
+    $iterm disconnect
+  }
+
+  # Build the tree
+  clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+    -sink_clustering_enable -repair_clock_nets
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Find the port registers
+  set port_registers {}
+  foreach cell [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+
+  # Shorten the delay chains ahead of late register groups
+  # The tree builder pads every shallow branch up to the latency of the registers behind two
+  # clock gates. It overshoots on the ungated groups, which hold most port registers, and by
+  # about 340 ps on the AXI4-Lite gate. The AXI4-Lite registers are measured by the core_clk
+  # arrival at their gate, because axi_clk mixes corners in this session.
+  set axi_registers {}
+  foreach cell [all_registers -clock axi_clk -cells] {
+    dict set axi_registers [get_full_name $cell] 1
+  }
+  set axi_gate [net_driver [$block findNet axi_clk]]
+  if {$axi_gate eq "" || ![string match ICG* [[$axi_gate getMaster] getName]]} {
+    error "clock: axi_clk is not driven by a clock gate"
+  }
+  set axi_gate_name [$axi_gate getName]
+
+  # Fix one chain a pass, the one nearest the root first, by the registers that it reaches
+  # before the next chain. Chains are nested, and a change upstream moves every group below.
+  set chain_report ""
+  for {set pass 1} {$pass <= $chain_passes} {incr pass} {
+    set core_arrivals {}
+    foreach cell [all_registers -clock core_clk -cells] {
+      set cell_name [get_full_name $cell]
+      if {![string match SDFH* [get_property $cell ref_name]] || [dict exists $axi_registers $cell_name]} continue
+      dict set core_arrivals $cell_name [clock_arrival $cell_name/CLK]
+    }
+    set axi_gate_in [clock_arrival $axi_gate_name/CLK]
+    set axi_gate_out [clock_arrival $axi_gate_name/GCLK axi_clk]
+    dict for {cell_name unused} $axi_registers {
+      dict set core_arrivals $cell_name [expr {$axi_gate_in + [clock_arrival $cell_name/CLK axi_clk] - $axi_gate_out}]
+    }
+    set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_arrivals]] / [dict size $core_arrivals]}]
+
+    set chain_ends {}
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf* [$inst getName]]} continue
+      set next_delay 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+          set next_delay 1
+        }
+      }
+      if {$next_delay} continue
+      set chain_clock core_clk
+      if {[catch {clock_arrival [$inst getName]/Y}]} {
+        set chain_clock axi_clk
+      }
+      set output [clock_arrival [$inst getName]/Y $chain_clock]
+      if {$chain_clock eq "axi_clk"} {
+        set output [expr {$output - $axi_gate_out + $axi_gate_in}]
+      }
+      lappend chain_ends [list $output $inst $chain_clock]
+    }
+
+    set fixed 0
+    foreach entry [lsort -real -index 0 $chain_ends] {
+      lassign $entry output chain_end chain_clock
+      set offsets {}
+      set late_ports 0
+      foreach register [clock_net_registers [[$chain_end findITerm Y] getNet]] {
+        if {![dict exists $core_arrivals $register]} continue
+        set offset [expr {[dict get $core_arrivals $register] - $core_mean}]
+        lappend offsets $offset
+        if {[dict exists $port_registers $register] && $offset > $port_window} {
+          incr late_ports
+        }
+      }
+      if {![llength $offsets]} continue
+      set group_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {!$late_ports && $group_offset < $port_window} continue
+      set chain_name [$chain_end getName]
+      set stage_delay [expr {[clock_arrival $chain_name/Y $chain_clock] - [clock_arrival $chain_name/A $chain_clock]}]
+      set remove [expr {round($group_offset / $stage_delay)}]
+      if {$remove < 1} continue
+      set removed 0
+      set buffer $chain_end
+      while {$removed < $remove && $buffer ne "" && [string match delaybuf* [$buffer getName]]} {
+        set above [net_driver [[$buffer findITerm A] getNet]]
+        remove_clock_buffer $buffer
+        incr removed
+        set buffer $above
+      }
+      append chain_report [format "pass %d %s registers %d mean_ps %.1f group_offset_ps %+.1f late_port_registers %d stage_ps %.1f removed %d\n" \
+        $pass $chain_name [llength $offsets] $core_mean $group_offset $late_ports $stage_delay $removed]
+      set fixed 1
+      break
+    }
+    if {!$fixed} break
+    estimate_parasitics -placement
+  }
+  write_report clock_chains.rpt $chain_report
+  puts "clock: delay chains shortened\n$chain_report"
+  estimate_parasitics -placement
+
+  # Collect the ungated part of the core_clk tree
+  set ungated {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set driver $inst
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq ""} {
+      lappend ungated $inst
+    }
+  }
+  puts "clock: [llength $ungated] buffers on the ungated core_clk tree"
+  if {![llength $ungated]} {
+    error "clock: found no buffer on the ungated core_clk tree"
+  }
+
+  # Hang each SRAM on the ungated tree ahead of the registers that launch its inputs
+  # The tap is the ungated tree net whose arrival, plus the SRAM's buffer chain, comes
+  # nearest to the lead below the launching registers. The lead keeps the SRAM inputs out
+  # of hold trouble at FF, and the read path, which starts at the SRAM clock, can afford it.
+  set sram_lines {}
+  set sram_chains {}
+  foreach iterm $sram_clocks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set launch_clocks {}
+    foreach cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
+                    -flat -startpoints_only -only_cells] {
+      set cell_name [get_full_name $cell]
+      if {[string match SDFH* [get_property $cell ref_name]]} {
+        lappend launch_clocks [clock_arrival $cell_name/CLK]
+      }
+    }
+    if {![llength $launch_clocks]} {
+      error "clock: no register launches the inputs of $name"
+    }
+    set launch_mean [expr {[tcl::mathop::+ {*}$launch_clocks] / [llength $launch_clocks]}]
+    set target [expr {$launch_mean - $sram_lead}]
+
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach buffer $ungated {
+      lassign [instance_centre $buffer] x y
+      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set stages [expr {1 + int($distance / $sram_stage_length)}]
+      set arrival [clock_arrival [$buffer getName]/Y]
+      set score [expr {abs($arrival + $stages * $sram_stage_delay - $target)}]
+      if {$best eq "" || $score < $best_score} {
+        set best $buffer
+        set best_score $score
+        set best_arrival $arrival
+        set best_distance $distance
+        set best_stages $stages
+        set best_x $x
+        set best_y $y
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no ungated tree buffer to drive $name/clk"
+    }
+
+    lappend sram_lines [list $name [$best getName] $launch_mean $target $best_arrival $best_distance [llength $launch_clocks]]
+    lappend sram_chains [list $iterm $best $best_stages $best_x $best_y $pin_x $pin_y]
+  }
+
+  # Drive each SRAM clock through a chain of buffers spaced evenly from its tap to the pin
+  foreach chain $sram_chains {
+    lassign $chain iterm best
+    $iterm connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  set index 0
+  foreach chain $sram_chains {
+    lassign $chain iterm best best_stages best_x best_y pin_x pin_y
+    set load $iterm
+    for {set stage $best_stages} {$stage >= 1} {incr stage -1} {
+      set fraction [expr {double($stage) / $best_stages}]
+      set x [microns [expr {$best_x + $fraction * ($pin_x - $best_x)}]]
+      set y [microns [expr {$best_y + $fraction * ($pin_y - $best_y)}]]
+      insert_buffer -buffer_cell $sram_buffer -load_pins [list "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+        -location [list $x $y] -buffer_name sram_clock_${index}_$stage -net_name sram_clock_${index}_$stage
+      set load [[net_driver [$load getNet]] findITerm A]
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # Report each SRAM clock against its launching registers
+  set sram_report "sram tap launch_mean_ps target_ps tap_ps sram_clock_ps lead_ps distance_um launch_registers\n"
+  foreach line $sram_lines {
+    lassign $line name tap launch_mean target tap_arrival distance count
+    set arrival [clock_arrival $name/clk]
+    append sram_report [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f %d\n" $name $tap $launch_mean $target \
+      $tap_arrival $arrival [expr {$launch_mean - $arrival}] $distance $count]
+  }
+  write_report clock_srams.rpt $sram_report
+  puts "clock: SRAM clocks\n$sram_report"
+
+  # Source the constraints again on the built tree
+  # The port delays now count from the mean clock arrival at the registers.
+  set ::clock_tree_built 1
+  read_constraints [file join $root_dir constraints func.sdc]
+  estimate_parasitics -placement
+
+  # Legalize the tree buffers
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  append summary [timing_summary tree]
+
+  # Report skew and the spread of the port registers around the mean arrival
+  sta::redirect_string_begin
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+  set skew_text [sta::redirect_string_end]
+  write_report clock_skew.rpt $skew_text
+
+  set port_report ""
+  foreach clock {core_clk axi_clk} {
+    set arrivals {}
+    set port_arrivals($clock) {}
+    set outside 0
+    set checked 0
+    set worst 0.0
+    set lines ""
+    foreach cell [all_registers -clock $clock -cells] {
+      set cell_name [get_full_name $cell]
+      if {![string match SDFH* [get_property $cell ref_name]]} continue
+      if {$clock eq "core_clk" && [dict exists $axi_registers $cell_name]} continue
+      set arrival [clock_arrival $cell_name/CLK $clock]
+      lappend arrivals $arrival
+      if {[dict exists $port_registers $cell_name]} {
+        lappend port_arrivals($clock) [list $cell_name $arrival]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach entry $port_arrivals($clock) {
+      lassign $entry cell_name arrival
+      set offset [expr {$arrival - $mean}]
+      incr checked
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+      if {abs($offset) > $port_window} {
+        incr outside
+        append lines [format "  %s %+.1f\n" $cell_name $offset]
+      }
+    }
+    append port_report [format "%s registers %d mean %.1f ps, port registers %d, worst %+.1f ps, outside %.0f ps %d\n%s" \
+      $clock [llength $arrivals] $mean $checked $worst $port_window $outside $lines]
+  }
+  write_report clock_ports.rpt $port_report
+  puts "clock: port registers against the mean arrival\n[join [lrange [split $port_report "\n"] 0 40] "\n"]"
+} else {
+  set ::clock_tree_built 1
+  read_constraints [file join $root_dir constraints $mode.sdc]
+  estimate_parasitics -placement
+  append summary [timing_summary tree]
+}
+
+# Repair setup with both corners, or hold at FF alone
+set buffers_before [count_masters BUF*]
+if {$corner eq ""} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  set session_name $mode
+  set output 4_1_cts.odb
+} else {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set session_name ${mode}_$corner
+  set output [dict get {func 4_2_cts.odb shift 4_cts.odb} $mode]
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set added [expr {[count_masters BUF*] - $buffers_before}]
+append summary [timing_summary repaired]
+append summary "repair added $added buffers\n"
+
+write_db [file join $build_dir $output]
+puts "clock: wrote [file join $build_dir $output]"
+
+# Report the worst paths and the SRAM input hold
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock -digits 1
+report_checks -path_delay min -through [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "direction == input"] \
+  -group_path_count 3 -format full_clock -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set timing_text [sta::redirect_string_end]
+write_report clock_timing_$session_name.rpt $timing_text
+write_report clock_summary_$session_name.rpt $summary
+puts "clock: summary\n$summary"

@@ -1,0 +1,99 @@
+# Homer-ACQ routing
+
+source [file join [file dirname [info script]] setup.tcl]
+file mkdir $report_dir
+set_thread_count $thread_count
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Report setup at SS
+# Hold is left to the sessions with one corner, because with both corners loaded axi_clk
+# takes its source latency from one corner and its network latency from the other.
+proc timing_summary {stage} {
+  set line [format "%s: setup WNS %.1f ps TNS %.1f ps at SS" \
+    $stage [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
+  puts "route: $line"
+  return "$line\n"
+}
+
+proc elapsed {start} {
+  return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# Read the design with its clock tree
+read_libraries
+read_db [file join $build_dir 4_cts.odb]
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints [file join $root_dir constraints func.sdc]
+
+# Route globally on M2 to M7, the clock on M4 and up
+set start [clock seconds]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+set summary "global route: [elapsed $start]\n"
+
+# Repair setup with global route parasitics
+# Hold was repaired after the tree with a margin that covers the routed parasitics.
+set start [clock seconds]
+estimate_parasitics -global_routing
+append summary [timing_summary "global route"]
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+append summary [timing_summary "global route repaired"]
+append summary "repair: [elapsed $start]\n"
+
+# Check antennas on the global routes
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing unless the rules change.
+set antenna_violations [check_antennas -report_file [file join $report_dir antenna_global.rpt]]
+if {$antenna_violations} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+write_db [file join $build_dir 5_1_global.odb]
+
+# Route in detail
+set start [clock seconds]
+set drc_report [file join $report_dir route_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if {![grt::have_routes] || ![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+set antenna_violations [check_antennas -report_file [file join $report_dir antenna.rpt]]
+if {$antenna_violations} {
+  error "route: $antenna_violations antenna violations after detailed routing"
+}
+append summary "detailed route: [elapsed $start]\n"
+
+# Count the router's markers
+if {![file exists $drc_report]} {
+  error "route: the router wrote no DRC report"
+}
+set file [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+append summary "detailed route markers: $markers\n"
+if {$markers} {
+  puts "route: $markers DRC markers remain, see $drc_report"
+}
+
+# Fill every row
+# Plain fillers only, because decap cells placed after routing can break spacing to wires.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db [file join $build_dir 5_route.odb]
+write_report route_summary.rpt $summary
+puts "route: summary\n$summary"
