@@ -79,3 +79,13 @@ A dash means that the run did not reach the stage that gives the figure.
      - --
      - 5,259
      - ``runs/place.rst``
+   * - cts-route-1
+     - ``938f8e2``
+     - clock tree, hold repair, global route; detailed route stopped in its third iteration
+     - +5.5 (global route)
+     - 0
+     - +3.9 (after the tree)
+     - 0
+     - 2,849 router markers (unfinished)
+     - --
+     - ``runs/backend.rst``

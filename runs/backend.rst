@@ -1,0 +1,83 @@
+First clock tree and routing
+============================
+
+Run cts-route-1 took the placed database of run place-l2-b (commit ``020b8b8``) through
+the clock tree, hold repair and global routing with the scripts of commit ``938f8e2``.
+Detailed routing did not finish: the run was stopped during the router's third
+iteration. There is no routed database, GDS or sign-off run of it.
+
+Hold repair with one corner per session
+---------------------------------------
+
+The first tree run repaired hold with both corners loaded and added 6,744 hold buffers
+without clearing the misses. With both corners in one session OpenSTA gives ``axi_clk``,
+which is generated at the output of its gate, the source latency of one corner and the
+network latency of the other, so the misses were partly artefacts. ``flow/clock.tcl``
+now builds the tree and repairs setup with both corners, then repairs hold in two more
+sessions that load FF alone, one for ``func`` and one for ``shift``::
+
+   tree func: setup WNS -14.2 ps TNS -14.2 ps at SS
+   repaired func: setup WNS 37.5 ps TNS 0.0 ps at SS
+   tree func: hold WNS -112.3 ps TNS -33872.0 ps at FF
+   repaired func: hold WNS 3.9 ps TNS 0.0 ps at FF
+   repair added 6077 buffers
+
+Shift mode met hold at FF (+11.5 ps) without repair.
+
+Clock tree
+----------
+
+The tree builder padded the shallow branches with delay buffers up to about 500 ps of
+insertion at SS, and overshot the ungated port registers by 40 to 70 ps and the AXI gate
+by about 340 ps. The script removes delay buffers chain by chain from the root (24 in
+8 passes). The SRAM clock pins are disconnected before the tree and driven afterwards from
+ungated tree nets. Their lead over the launching registers at SS::
+
+   sram                           lead_ps
+   u_metric_store.u_m0.u_macro    27.2
+   u_sample_store.u_s1.u_macro    12.3
+   u_sample_store.u_s3.u_macro    -1.0
+
+Port registers against the mean arrival (limit 30 ps)::
+
+   core_clk registers 5332 mean 475.7 ps, port registers 382, worst +40.9 ps, outside 30 ps 14
+   axi_clk registers 125 mean 538.4 ps, port registers 125, worst +30.4 ps, outside 30 ps 18
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Tree and setup repair
+     - 4.4 min
+     - setup at SS -14.2 to +37.5 ps
+   * - Hold at FF, ``func``
+     - 1.8 min
+     - -112.3 to +3.9 ps, 6,077 hold buffers, 46,499 cells
+   * - Hold at FF, ``shift``
+     - 0.5 min
+     - +11.5 ps
+   * - Global route
+     - 13 min
+     - overflow 0, 330,543 um, setup at SS +5.5 ps
+   * - Detailed route, iterations 0 and 1
+     - 45 min
+     - 18,823, then 2,919 markers
+   * - Detailed route, iteration 2
+     - stopped at 40%
+     - 2,849 markers
+
+Open
+----
+
+- The hold buffers are five times the plan's estimate of about 1,100 SRAM pins. Before
+  repair the failing endpoints were 774 scan inputs, 505 data inputs and 206 SRAM inputs,
+  from skew between gated groups at FF. Two levels of gating and the padded tree give
+  about 500 ps of insertion delay.
+- 14 port registers on ``core_clk`` (worst +40.9 ps) and 18 on ``axi_clk`` (+30.4 ps) lie
+  beyond 30 ps of the mean arrival.
+- The SRAM lead holds at SS but not at FF.
+- The router's markers were not broken down. The grid's 7,900 stacked vias from M2 to M9,
+  with landing pads on M3 to M7, are the suspected cause, not yet confirmed.
+- Not checked: hold at SS, setup at FF, and hold after routing.

@@ -10,9 +10,10 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Placed design](runs/place.png)
 
-**Status: not signed off.** The design has been taken through global placement. Clock
-tree, routing, GDS and the whole sign-off run have not been done yet, so every sign-off
-item after placement is open. The figures below name the run that made them.
+**Status: not signed off.** The design meets timing at global placement and has been
+taken through the clock tree, hold repair and global routing once. Detailed routing has
+not been finished, so there is no GDS, and every sign-off item that needs the routed
+layout is open. The figures below name the run that made them.
 
 ## Targets and results
 
@@ -26,10 +27,10 @@ item after placement is open. The figures below name the run that made them.
 | Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz (`make check-scan-shift`) | `runs/place.rst` |
 | SLVT share | at most 28% of cells | 11.5% at synthesis, 8.4% after placement | `runs/place.rst` |
 | Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) | `make check-gating`, `runs/place.rst` |
-| Hold at FF | no violation | not run (needs the clock tree) | |
-| Static IR drop | 2% per rail (12.6 mV) | not run (needs routing) | |
+| Hold at FF | no violation | +3.9 ps after the tree, with 6,077 hold buffers; not measured after routing | `runs/backend.rst` |
+| Static IR drop | 2% per rail (12.6 mV) | not run (needs routing); the grid is estimated at 3 mV | `doc/implementation.rst` |
 | Idle power | at most 15% of full load | not run (needs the final netlist) | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not run; detailed routing stopped at 2,849 router markers | `runs/backend.rst` |
 
 | Function | bit-exact against the reference model | 11 of 11 bench runs pass; coverage 99.7% of lines, 99.0% of branches; mutants 28 of 30 and 18 of 20 control | `signoff --only lock,design,bench,coverage,mutants` |
 
@@ -42,8 +43,10 @@ full size with `LANES = 2`, the testbench with every run passing, coverage, muta
 constraints of both modes, and the flow through global placement with timing met at SS
 (ideal clocks). `signoff run --early` passes on the placed database.
 
-Open: clock tree, routing, GDS, the hand-off views, hold at FF, parasitic timing, power,
-IR drop, DRC, LVS and the whole sign-off run. Each open item stands in `signoff/pending`.
+Open: detailed routing, GDS, the hand-off views, hold and setup with extracted
+parasitics, port skew (14 core and 18 AXI port registers lie beyond 30 ps of the mean
+after the tree), power and the idle ratio, IR drop, DRC, LVS and a whole sign-off run on a
+routed layout. Each open item stands in `signoff/pending`.
 `signoff` has shown no fault of its own so far, so no item is open for the tool.
 
 ## Using the repository
