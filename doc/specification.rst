@@ -92,21 +92,21 @@ Sizes and margins
 ==================================== =====================================================
 Quantity                             Value
 ==================================== =====================================================
-Standard cells after synthesis       35,657 cells, 4,343 um2 (2 lanes)
-Standard cells with scan flops       4,986 um2
+Standard cells after synthesis       38,947 cells, 4,632 um2 (2 lanes)
+Standard cells with scan flops       5,259 um2
 SRAMs                                8 x 16.72 x 84 um, 11,236 um2
-Core at 53%                          (4,986 + 11,236) / 0.53 = 30,600 um2
-Core outline                         147.3 x 207.9 um, on the row and site grid
+Core at 53%                          (5,259 + 11,236) / 0.53 = 31,120 um2
+Core outline                         148.5 x 209.8 um, on the row and site grid
 SRAM stacks                          2 x 84 um plus halos, from the south edge to 177 um
-Centre strip between the clusters    24.3 um
-North band above the SRAMs           33.2 um
-West edge pins                       276 (sample bus, dispersion command), 0.75 um apart
+Centre strip between the clusters    25.6 um
+North band above the SRAMs           35.1 um
+West edge pins                       276 (sample bus, dispersion command), 0.76 um apart
 North edge pins                      211 (AXI4-Lite, result, clocks, resets, scan),
                                      0.70 um apart
 ==================================== =====================================================
 
 The figures come from ``build/flow/reports/floorplan.rpt`` of the placement run recorded
-in ``runs/place.rst``. They are smaller than the plan's estimate, because two lanes were
+in ``runs/place.rst`` (run place-l2-b). They are smaller than the plan's estimate, because two lanes were
 chosen, so the centre strip is narrower than the plan's 40 um.
 
 Timing budgets at SS
