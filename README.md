@@ -46,7 +46,10 @@ constraints of both modes, and the flow through global placement with timing met
 Open: detailed routing, GDS, the hand-off views, hold and setup with extracted
 parasitics, port skew (14 core and 18 AXI port registers lie beyond 30 ps of the mean
 after the tree), power and the idle ratio, IR drop, DRC, LVS and a whole sign-off run on a
-routed layout. Each open item stands in `signoff/pending`.
+routed layout. Each open item stands in `signoff/pending`. A whole `signoff run signoff/homer_acq.toml`
+on the commit that added the back end ended SIGNOFF OPEN: lock, design, bench, coverage,
+mutants, size and goals passed, gatesim passed on the synthesized netlist, and every
+check that needs the routed layout was open for lack of it.
 `signoff` has shown no fault of its own so far, so no item is open for the tool.
 
 ## Using the repository
