@@ -68,6 +68,10 @@ Port registers against the mean arrival (limit 30 ps)::
      - stopped at 40%
      - 2,849 markers
 
+A second start of ``flow/route.tcl`` from the same ``4_cts.odb`` at 8 threads gave the
+same setup slack at global route (+5.5 ps) and the same 18,823 markers after the first
+iteration, so the stage repeats exactly. It was stopped in the second iteration.
+
 Open
 ----
 
