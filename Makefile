@@ -10,6 +10,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/layout.mk
 
 SIGNOFF_CONFIG := signoff/homer_acq.toml
 
@@ -36,27 +37,30 @@ ci:
 	$(MAKE) checks
 
 # Project checks that run on the layout, each a make target
-SIGNOFF_SCRIPTS := flow-check checks
+SIGNOFF_SCRIPTS := flow-check checks layout-checks
+SIGNOFF_SCRIPT_VARS := SCAN_NETLIST=build/flow/6_final.v GATING_NETLIST=build/flow/6_final.v
+SIGNOFF_ARGS ?=
 
-# Rebuild from the RTL to GDS and the views, run the sign-off command and the project's
-# own checks, and print what passed and what failed. A failed step doesn't stop the later
-# ones. Only SIGNOFF PASS counts as a pass, because an open or partial run exits with 0.
+# Build from the RTL to GDS and the views, run the sign-off command and the project's own
+# checks, and print what passed and what failed. Each stage reruns when the content of its
+# inputs has changed, so a clean checkout builds everything. A failed step doesn't stop the
+# later ones. Only SIGNOFF PASS counts as a pass, because an open or partial run exits with 0.
 .PHONY: signoff
 signoff:
-	rm -rf build/flow build/signoff/homer_acq
+	rm -rf build/signoff/homer_acq
 	mkdir -p build/signoff
 	@status=0; results=""; \
 	echo "signoff: building the layout and views"; \
 	if $(MAKE) flow-final views; then results="$$results\nPASS  layout and views"; \
 	else results="$$results\nFAIL  layout and views"; status=1; fi; \
 	echo "signoff: running signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/homer_acq 2>&1 | tee build/signoff/homer_acq.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/homer_acq 2>&1 | tee build/signoff/homer_acq.log; \
 	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/homer_acq.log | tail -n 1); \
 	if [ "$$verdict" = "SIGNOFF PASS" ]; then results="$$results\nPASS  $$verdict"; \
 	else results="$$results\nFAIL  $${verdict:-signoff gave no verdict}"; status=1; fi; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: running make $$script"; \
-	  if $(MAKE) $$script; then results="$$results\nPASS  $$script"; \
+	  if $(MAKE) $$script $(SIGNOFF_SCRIPT_VARS); then results="$$results\nPASS  $$script"; \
 	  else results="$$results\nFAIL  $$script"; status=1; fi; \
 	done; \
 	printf "signoff: results$$results\n"; \

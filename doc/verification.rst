@@ -358,6 +358,17 @@ and when it runs out of time. ``FLOW_HOME`` must be set, and every check works i
      - Icarus Verilog on the placed netlist with ``tests/checks/scan_shift_tb.sv``
      - Every chain returns its input after as many cycles as it has flops, inverted when
        that number is odd
+   * - ``check-clock-tree``
+     - OpenROAD on ``build/flow/3_place.odb``, and on ``build/flow/6_final.odb`` with
+       ``build/flow/6_final.spef`` at SS and at FF
+     - Every port register is clocked within 30 ps of the mean arrival of its clock, at
+       both corners
+   * - ``check-sram-hold``
+     - OpenROAD on ``build/flow/6_final.odb`` with its SPEF at FF, in func and shift mode
+     - No input of the eight SRAMs has negative hold slack
+   * - ``check-ir``
+     - Python on the sign-off report ``build/signoff/homer_acq/report.json``
+     - The static drop of VDD and of VSS is at most 12.6 mV
 
 Clock gating and Vt mix
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,6 +448,83 @@ starting from the unknown state. ``scan_out[i]`` must equal the bit sent into
 odd, because each SDFH flop drives only QN. For a failing chain the check reports the
 delay and inversion at which the output does follow the input, if any.
 
+Layout checks
+~~~~~~~~~~~~~
+
+The three layout checks have a make fragment of their own, ``scripts/layout.mk``. They
+work in ``build/layout``, use three threads, and by default read the final database, its
+SPEF and the sign-off report. While the routed database does not exist yet, you can point
+them at an earlier one and let OpenROAD estimate the parasitics:
+
+.. code-block:: sh
+
+   make layout-checks                              # all three
+   make check-clock-tree LAYOUT_ROUTED=build/flow/5_1_global.odb LAYOUT_PARASITICS=global
+   make check-sram-hold LAYOUT_ROUTED=build/flow/4_cts.odb LAYOUT_PARASITICS=placement
+
+``LAYOUT_PARASITICS`` names a SPEF file, or ``global`` or ``placement`` for the estimate
+from global routes or from placement. A SPEF must annotate every net that has a load,
+otherwise the session fails. Each OpenROAD session reads the cells of one corner alone,
+because with both corners loaded OpenSTA gives ``axi_clk`` the source latency of one corner
+and the network latency of the other. A session passes only when it exits with 0 and its
+last line reports a pass, and each has 20 minutes.
+
+Clock tree and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-clock-tree`` reads the placed database for its utilization alone, because the tree
+is not built there, and then the routed database in func mode, once at SS and once at FF.
+Utilization is printed as the cells and SRAMs over the core area, and as the cells over
+the core area that the SRAM footprints leave free. Taps count as cells, fill and decap
+cells are left out.
+
+Latency is the latest rising clock arrival at the clock pin of each scan flop, taken as
+``flow/clock.tcl`` takes it, so the figures of the check and of the clock tree reports
+agree. For each clock the check prints the smallest, mean and largest latency, their
+spread as the skew, and the setup and hold skew of ``report_clock_skew``. Note that
+``report_clock_skew`` counts clock gate pins as sinks and includes uncertainty and CRPR,
+so its figure is larger than the spread of the flops. Flops on ``axi_clk`` count for that
+clock only.
+
+A port register is a flop whose D input is fed from an input port, or whose output drives
+an output port, through combinational logic alone. The check fails when a port register
+arrives more than 30 ps from the mean arrival of its clock at either corner, and lists
+each one with its offset. This covers DR-11 of Homer-ACQ design review.
+
+For each SRAM the check also prints the arrival at its ``clk`` pin and its lead on the
+mean arrival of the flops that launch its inputs. The tree is built for a lead of 25 ps
+(DR-8). The lead is reported, not judged.
+
+SRAM hold at FF
+~~~~~~~~~~~~~~~
+
+``check-sram-hold`` reads the routed database and its SPEF at FF, once in func mode and
+once in shift mode. It takes the hold slack of the 138 address, data and control inputs
+of each of the eight ``fakeram_256x128`` instances, and prints the worst slack of each
+SRAM with the number of negative ones. It fails on any negative slack and on any input
+without a hold check.
+
+The check also counts the hold buffers of the flow, which ``repair_timing`` names
+``hold`` followed by a number. DR-8 estimates about 1,104 of them, one for each SRAM
+input. The count is reported, not judged.
+
+In shift mode, ``scan_en`` at 1 on the test enable of a clock gate makes OpenSTA stop the
+clock there, so no SRAM input would have a hold check. The check therefore removes the
+case value from the ``scan_en`` port and sets SE to 1 on every scan flop instead, which
+leaves the gates passing the clock as they do in shift.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+``check-ir`` reads the ``ir`` check of the sign-off report that ``make signoff`` writes.
+It takes the worst drop of each rail from the items ``drop/VDD`` and ``drop/VSS`` and
+fails when either exceeds 12.6 mV, which is 2% of the 0.63 V slow supply (DR-10). The
+items give the drop as a share of the supply and in mV to three digits, and the check
+judges the larger of the mV figure and the share taken at 0.7 V. It also fails when the
+report, its ``ir`` check or a rail is missing, when an item cannot be read, and when the
+report lists the routed database among its inputs with another checksum than the file
+in the build.
+
 Limits of the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -445,3 +533,10 @@ stimulus with a single hypothesis. The reset check peeks only at flops with a pu
 in the RTL, and its netlist part relies on constant propagation, which can miss a reset
 that only a full proof would find. The scan shift check trusts the chain lengths of the
 report, tests shift only, and does not capture.
+
+The clock tree check takes the latest arrival with the late derate, while the SDC's
+``at_mean_arrival`` takes the midpoint of early and late latency, so the two means differ
+by a few percent of the latency. Its port registers are found in func mode only. The SRAM
+hold check in shift mode rests on SE being set on the flops instead of the port. The IR
+check trusts the sign-off solver and the workload's power, and judges only the worst
+point of each rail.
