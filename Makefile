@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/layout.mk
+include scripts/power.mk
 
 SIGNOFF_CONFIG := signoff/homer_acq.toml
 
@@ -36,9 +37,12 @@ ci:
 	$(MAKE) flow-early
 	$(MAKE) checks
 
-# Project checks that run on the layout, each a make target
-SIGNOFF_SCRIPTS := flow-check checks layout-checks
+# Project checks that run on the layout, each a make target. The first group runs beside
+# the sign-off command, and check-ir reads its report afterwards.
+SIGNOFF_SCRIPTS := flow-check checks check-clock-tree check-sram-hold check-power
+SIGNOFF_REPORT_SCRIPTS := check-ir
 SIGNOFF_SCRIPT_VARS := SCAN_NETLIST=build/flow/6_final.v GATING_NETLIST=build/flow/6_final.v
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 # Build from the RTL to GDS and the views, run the sign-off command and the project's own
@@ -53,14 +57,23 @@ signoff:
 	echo "signoff: building the layout and views"; \
 	if $(MAKE) flow-final views; then results="$$results\nPASS  layout and views"; \
 	else results="$$results\nFAIL  layout and views"; status=1; fi; \
-	echo "signoff: running signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/homer_acq 2>&1 | tee build/signoff/homer_acq.log; \
-	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/homer_acq.log | tail -n 1); \
-	if [ "$$verdict" = "SIGNOFF PASS" ]; then results="$$results\nPASS  $$verdict"; \
-	else results="$$results\nFAIL  $${verdict:-signoff gave no verdict}"; status=1; fi; \
+	echo "signoff: running signoff run $(SIGNOFF_CONFIG), log in build/signoff/homer_acq.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/homer_acq \
+	  > build/signoff/homer_acq.log 2>&1 & signoff_pid=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: running make $$script"; \
 	  if $(MAKE) $$script $(SIGNOFF_SCRIPT_VARS); then results="$$results\nPASS  $$script"; \
+	  else results="$$results\nFAIL  $$script"; status=1; fi; \
+	done; \
+	echo "signoff: waiting for signoff run"; \
+	wait $$signoff_pid; \
+	cat build/signoff/homer_acq.log; \
+	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/homer_acq.log | tail -n 1); \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then results="$$results\nPASS  $$verdict"; \
+	else results="$$results\nFAIL  $${verdict:-signoff gave no verdict}"; status=1; fi; \
+	for script in $(SIGNOFF_REPORT_SCRIPTS); do \
+	  echo "signoff: running make $$script"; \
+	  if $(MAKE) $$script; then results="$$results\nPASS  $$script"; \
 	  else results="$$results\nFAIL  $$script"; status=1; fi; \
 	done; \
 	printf "signoff: results$$results\n"; \

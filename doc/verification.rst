@@ -320,17 +320,20 @@ impossible.
 Own checks
 ----------
 
-Four checks cover what sign-off does not measure: the share of gated flops and of SLVT
-cells, unknown outputs after reset, the reset of units behind closed clock gates, and the
-scan shift. Each is a make target that prints its progress and ends with a line
-``NAME: PASS`` or ``NAME: FAIL``. A check also fails, with the reason on the line before,
-when a tool, a file or a report line is missing or cannot be read, when a tool crashes,
-and when it runs out of time. ``FLOW_HOME`` must be set, and every check works in
-``build/checks``.
+Eight checks cover what sign-off does not measure. Four run on the RTL or a netlist: the
+share of gated flops and of SLVT cells, unknown outputs after reset, the reset of units
+behind closed clock gates, and the scan shift. Four run on the layout: clock tree and
+utilization, SRAM hold at FF, the IR drop of each rail, and idle against full-load power.
+Each is a make target that prints its progress and ends with a line ``NAME: PASS`` or
+``NAME: FAIL``. A check also fails, with the reason on the line before, when a tool, a
+file or a report line is missing or cannot be read, when a tool crashes, and when it runs
+out of time. ``FLOW_HOME`` must be set. The first four work in ``build/checks``, the layout
+checks in ``build/layout`` and the power check in ``build/power``. ``make signoff`` runs all
+eight on the final netlist and layout.
 
 .. code-block:: sh
 
-   make checks                                  # all four
+   make checks                                  # the four on the RTL and netlists
    make check-gating GATING_NETLIST=build/flow/6_final.v
    make check-scan-shift SCAN_NETLIST=build/flow/6_final.v
 
@@ -369,6 +372,11 @@ and when it runs out of time. ``FLOW_HOME`` must be set, and every check works i
    * - ``check-ir``
      - Python on the sign-off report ``build/signoff/homer_acq/report.json``
      - The static drop of VDD and of VSS is at most 12.6 mV
+   * - ``check-power``
+     - Verilator on ``build/flow/6_final.v`` with the testbench's ``workload`` run, and
+       OpenROAD at TT on ``build/flow/6_final.odb`` with ``build/flow/6_final.spef``
+     - The workload passes on the netlist, at least 90% of the pins have activity from
+       each window, and standard-cell power at idle is at most 15% of that at full load
 
 Clock gating and Vt mix
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,8 +533,70 @@ report, its ``ir`` check or a rail is missing, when an item cannot be read, and 
 report lists the routed database among its inputs with another checksum than the file
 in the build.
 
-Limits of the own checks
+Idle and full-load power
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+Homer-ACQ runs only at link bring-up and after loss of lock, so its standard cells at idle
+must draw at most 15% of their power at full load. ``check-power`` measures both from
+the activity of the testbench's ``workload`` run on the final netlist. It works in
+``build/power`` with at most three threads.
+
+.. code-block:: sh
+
+   make check-power
+   make check-power POWER_NETLIST=build/backend/run2/6_final.v \
+     POWER_ODB=build/flow/5_1_global.odb POWER_SPEF=global
+
+The check builds the unchanged testbench with Verilator on the netlist and the project's
+SRAM model. The kit has cell models for RVT only, so the simulated copy of the netlist
+names the RVT model for every LVT and SLVT cell, which has the same logic. A first run
+must end with ``BENCH PASS`` and print the ``FIGURE`` lines of the windows:
+
+================= ===================================================================
+Window            From and to
+================= ===================================================================
+Full load         ``load_start_ns`` to ``load_end_ns``, the ten hypotheses of the
+                  workload case from the end of the first settle time to the result
+Idle              ``idle_start_ns`` to ``idle_end_ns``, 4 us after lock with the sample
+                  bus live and ``STATUS`` polled
+================= ===================================================================
+
+Two more runs of the same binary then write one VCD each. The module
+``tests/checks/power_window.sv`` stands beside the bench as a second top, opens the
+trace at the start of its window and ends the run at the end. The trace holds the nets
+of ``homer_acq_tb.dut`` and the pins of its cells. Verilator 5.046 records no falling
+edge of the bench's clock, so the module writes the same value back at every fall to
+make it visible. The check counts the ``core_clk`` edges in each VCD and fails when they
+differ from two per period by more than two.
+
+OpenROAD reads the database, ``constraints/func.sdc`` with propagated clocks, the SPEF
+(or parasitics estimated from the global routes when ``POWER_SPEF`` is ``global``) and
+the typical NLDM libraries of LVT and SLVT, the RVT clock gate and the SRAM. Each window
+gets its own session, which reads its VCD with the scope ``homer_acq_tb/dut`` and runs
+``report_power``. Standard-cell power is the total without the macro group, and the
+macro group must equal the sum of the eight SRAMs, which is printed as well. The check
+fails when fewer than 90% of the pins are annotated from the VCD, because a wrong scope
+leaves every pin at default activity without an error. It also fails when the database
+and the netlist differ in their cell count, when the idle window does not follow the
+load window, and on any line of the power or annotation report that it cannot read.
+
+The check has been run on the netlist after the clock tree and hold repair
+(``build/backend/run2/6_final.v``) with parasitics estimated from the global routes of
+``build/flow/5_1_global.odb``, not yet on the routed netlist with its SPEF. These
+figures are therefore estimates:
+
+============================ =========== ========= ========================
+Window                       Standard    SRAMs     Pins annotated
+                             cells (mW)  (mW)
+============================ =========== ========= ========================
+Full load (408 to 43,345 ns) 23.29       25.30     98.6%
+Idle (43,489 to 47,501 ns)   2.21        25.24     98.6%
+============================ =========== ========= ========================
+
+The idle ratio is 9.5%. The run took 42 minutes on three threads, of which Verilator
+took 14 minutes to build and OpenROAD 15 minutes to read the 6.3 GB VCD of the full-load
+window. The figures are from a zero-delay simulation, so glitch power is not counted,
+and the SRAM figures rest on the typical view of the macro alone.
 
 The gating check counts structure, not activity. The unknown-output check judges one
 stimulus with a single hypothesis. The reset check peeks only at flops with a public name
