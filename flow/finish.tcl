@@ -7,7 +7,8 @@ set_thread_count $thread_count
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
 set spef [file join $build_dir 6_final.spef]
-set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L}
 
 # Write each timing model in a session with its own corner alone, set by FLOW_CORNER.
 # With both corners loaded, the fast model takes the slow clock-to-output and hides hold.

@@ -7,7 +7,10 @@ file mkdir $report_dir
 set route_threads 14
 set_thread_count $route_threads
 
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill cells of every threshold voltage, since the placer fills a gap only with the implant
+# of its neighbours and stops with DPL-0050 when that flavour is missing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Report setup at SS
 # Hold is left to the sessions with one corner, because with both corners loaded axi_clk
@@ -73,6 +76,7 @@ write_db [file join $build_dir 5_1_global.odb]
 set start [clock seconds]
 set drc_report [file join $report_dir route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+write_db [file join $build_dir 5_2_droute.odb]
 if {![grt::have_routes] || ![design_is_routed]} {
   error "route: the design has unrouted nets"
 }
