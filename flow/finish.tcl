@@ -68,7 +68,7 @@ if {[info exists ::env(FLOW_CORNER)]} {
   # from core_clk to the gate that generates it.
   write_timing_model -library_name ${design}_$corner -cell_name $design [file join $view_dir ${design}_$corner.lib]
   puts "finish: wrote [file join $view_dir ${design}_$corner.lib]"
-  return
+  exit
 }
 
 # Read the routed design
