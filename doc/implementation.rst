@@ -264,7 +264,7 @@ stage's output and the tool versions) in ``build/flow/STAGE.inputs`` and runs ag
 when that hash changes. A fresh checkout with an old build folder therefore redoes only
 the stages whose inputs differ. Each step has a time limit, writes its log to
 ``build/flow/logs``, and removes its output when it fails. Reports go to
-``build/flow/reports``. OpenROAD always runs with 8 threads, so that runs repeat exactly.
+``build/flow/reports``. OpenROAD runs with a fixed thread count, 8 in every stage but detailed routing, which has 14, so that runs repeat exactly.
 The settings of every stage are in ``flow/setup.tcl``.
 
 Synthesis
@@ -419,9 +419,21 @@ layer reduced by 25% for global routing. Setup is repaired on the global routes 
 both corners loaded. Hold is not repaired again, so the hold margin of 8 ps at the clock
 tree stage must cover the difference between estimated and extracted parasitics. The ASAP7
 technology LEF has no antenna rules, so the antenna check after routing finds nothing by
-construction. Every row is filled with ``FILLER_ASAP7_75t_L`` and
-``FILLERxp5_ASAP7_75t_L``, without decap cells, which can break spacing to wires once
-routing is done.
+construction.
+
+Detailed routing runs on 14 threads and stops after iteration 8. The supply reaches the
+rails through stacked vias from M9 to M2, one at each crossing of a rail with an M9 strap,
+and their landing pads on M3 stand in the way of the signal wires. After the first
+iteration, 4,330 of the 4,427 shorts on M3 were against such a pad. The router clears
+nearly all of them by iteration 6 and then stays at about 60 markers, so further
+iterations would only add time. The markers that remain are written to
+``build/flow/reports/route_drc.rpt``, and the routed database before fill is kept as
+``5_2_droute.odb``.
+
+Every row is then filled with the plain fill cells of all three threshold voltages
+(``FILLER`` and ``FILLERxp5``, ``_L``, ``_SL`` and ``_R``). The placer fills a gap only
+with the implant of its neighbours and stops when that flavour is missing. Decap cells are
+not used, because placed after routing they can break spacing to wires.
 
 Final database and views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,6 +496,10 @@ to 170 um on ``BUFx4_ASAP7_75t_L``, scale differently from the gated register br
 In the worst SRAM hold check at FF the clock of ``u_sample_store.u_s3.u_macro`` arrives
 29 ps after that of its launching register, so the lead at SS does not hold at FF.
 
-Not run yet: the end of detailed routing, fill, extraction, the GDS, the
-timing models and the sign-off run. Setup at FF and hold at SS after hold repair have not
-been checked in the flow.
+Run clean-3 took the same placed design through routing to the GDS in a clean
+checkout. Detailed routing ended after iteration 8 with 59 markers in 52 minutes on 14
+threads, the final session took 80 seconds, the GDS 12 seconds and each timing model
+35 seconds. The final netlist has 46,503 cells (8,351 buffers, 776 of them in the clock
+tree), 6,121 taps and 360,201 fill cells. Setup at SS with the extracted parasitics is
++29.6 ps. The FF model session found hold at -11.3 ps. The whole sign-off of this layout
+is recorded in ``runs/signoff.rst``.

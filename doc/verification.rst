@@ -544,8 +544,8 @@ the activity of the testbench's ``workload`` run on the final netlist. It works 
 .. code-block:: sh
 
    make check-power
-   make check-power POWER_NETLIST=build/backend/run2/6_final.v \
-     POWER_ODB=build/flow/5_1_global.odb POWER_SPEF=global
+   make check-power POWER_ODB=build/flow/5_1_global.odb POWER_SPEF=global \
+     POWER_NETLIST=NETLIST_OF_THAT_DATABASE
 
 The check builds the unchanged testbench with Verilator on the netlist and the project's
 SRAM model. The kit has cell models for RVT only, so the simulated copy of the netlist
@@ -580,23 +580,38 @@ leaves every pin at default activity without an error. It also fails when the da
 and the netlist differ in their cell count, when the idle window does not follow the
 load window, and on any line of the power or annotation report that it cannot read.
 
-The check has been run on the netlist after the clock tree and hold repair
-(``build/backend/run2/6_final.v``) with parasitics estimated from the global routes of
-``build/flow/5_1_global.odb``, not yet on the routed netlist with its SPEF. These
-figures are therefore estimates:
+In run clean-signoff the check ran on the routed netlist with its SPEF (``make signoff``):
 
 ============================ =========== ========= ========================
 Window                       Standard    SRAMs     Pins annotated
                              cells (mW)  (mW)
 ============================ =========== ========= ========================
-Full load (408 to 43,345 ns) 23.29       25.30     98.6%
-Idle (43,489 to 47,501 ns)   2.21        25.24     98.6%
+Full load (408 to 43,345 ns) 22.401      25.300    98.6%
+Idle (43,489 to 47,501 ns)   2.065       25.238    98.6%
 ============================ =========== ========= ========================
 
-The idle ratio is 9.5%. The run took 42 minutes on three threads, of which Verilator
-took 14 minutes to build and OpenROAD 15 minutes to read the 6.3 GB VCD of the full-load
-window. The figures are from a zero-delay simulation, so glitch power is not counted,
-and the SRAM figures rest on the typical view of the macro alone.
+The idle ratio is 9.22%. The run took 31 minutes on three threads, of which Verilator
+took 9 minutes to build and OpenROAD 11 minutes to read the activity of both windows.
+The figures are from a zero-delay simulation, so glitch power is not counted, and the
+SRAM figures rest on the typical view of the macro alone.
+
+Faults that the layout checks catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout check was run once on a damaged input in ``build/layout`` or ``build/power``
+and failed on it. ``check-clock-tree`` failed on a database cut short (OpenROAD exits
+with 139), on a SPEF with 27 loaded nets of ``u_regs`` removed, and on a missing
+``6_final.odb``. ``check-sram-hold`` failed on the database after the tree with the 215
+hold buffers ahead of ``u_s0`` removed (57 negative inputs, worst -20.4 ps), where the
+unchanged database passes, and when its sessions were given five seconds. ``check-ir``
+failed on hand-made reports with a rail over 12.6 mV, with only the share given (1.85%,
+12.95 mV), without ``VSS``, with an unreadable item, without the ``ir`` check, with
+broken JSON, with a missing file and with another checksum of the database.
+``check-power`` failed when the idle window was set to the load window and when the VCD
+was read with a wrong scope (0 of 149,480 pins annotated).
+
+Limits of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gating check counts structure, not activity. The unknown-output check judges one
 stimulus with a single hypothesis. The reset check peeks only at flops with a public name
@@ -609,4 +624,5 @@ The clock tree check takes the latest arrival with the late derate, while the SD
 by a few percent of the latency. Its port registers are found in func mode only. The SRAM
 hold check in shift mode rests on SE being set on the flops instead of the port. The IR
 check trusts the sign-off solver and the workload's power, and judges only the worst
-point of each rail.
+point of each rail, which sign-off feeds over every M9 pin shape rather than from bump
+positions. The power check was not tried with a missing tool or file or with a time-out.

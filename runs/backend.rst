@@ -85,3 +85,84 @@ Open
 - The router's markers were not broken down. The grid's 7,900 stacked vias from M2 to M9,
   with landing pads on M3 to M7, are the suspected cause, not yet confirmed.
 - Not checked: hold at SS, setup at FF, and hold after routing.
+
+Detailed routing from a clean checkout
+======================================
+
+Run clean-1 built the level in a fresh checkout with an empty build folder (commit
+``108e8af``, ``make views``). Synthesis, placement, the clock tree and global routing
+gave the same figures as run cts-route-1: 6,077 hold buffers, hold at FF +3.9 ps, global
+route 330,543 um with no overflow and setup at SS +5.5 ps. The router, on 8 threads with
+up to 64 iterations, then went from 18,824 markers to 59 and stalled::
+
+   [INFO DRT-0199]   Number of violations = 18824.
+   [INFO DRT-0199]   Number of violations = 2919.
+   [INFO DRT-0199]   Number of violations = 2644.
+   [INFO DRT-0199]   Number of violations = 446.
+   [INFO DRT-0199]   Number of violations = 105.
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 59.
+   [INFO DRT-0199]   Number of violations = 59.
+   [INFO DRT-0195] Start 9th stubborn tiles iteration.
+       Completing 10% with 59 violations.
+       elapsed time = 00:05:49
+
+At five minutes or more for each further iteration the stage would have run into its
+three-hour limit, so the run was stopped.
+
+Cause
+-----
+
+A separate session routed ``5_1_global.odb`` for one iteration and wrote the router's
+report, which gave the same 18,823 markers. Nearly all markers on M3 are against the
+supply::
+
+   violation type: Short
+           srcs: net:net3304 net:VDD
+           bbox = (32.4720, 96.9130) - (32.4900, 96.9470) on Layer M3
+
+   Short on M3            4,427, of them 4,330 against VDD or VSS
+   Metal spacing on M3    1,352, of them 1,277 against VDD or VSS
+
+The grid joins the M9 straps to the rails with a via stack at each crossing, about
+7,900 in all, and each stack has a landing pad on M3 to M7. The marker columns lie on the
+M9 straps (x = 32.47 and 40.46 um, one strap pitch apart). The router works its way
+round the pads by iteration 6, which is why it converges slowly rather than failing.
+
+Fix
+---
+
+``flow/route.tcl`` now stops detailed routing after iteration 8 and routes on 14
+threads. Run clean-2 (commit ``89ab084``) repeated the marker counts above exactly on 14
+threads, in 58 minutes for the detailed route, and then stopped in the fill step::
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The placer fills a gap with cells of its neighbours' implant, and only LVT fill cells were
+given. With the fill cells of all three threshold voltages the database after the tree
+filled without error (360,221 cells), and the route stage now writes ``5_2_droute.odb``
+before the fill, so that a failure there no longer loses the route. Run clean-3 (commit
+``72f29ff``) is the run that went on to the GDS and the sign-off (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Iterations
+     - Markers left
+     - Detailed route
+     - Outcome
+   * - clean-1
+     - 8
+     - 0 to 9 (stopped)
+     - 59
+     - over 100 min
+     - stopped, no database
+   * - clean-2
+     - 14
+     - 0 to 8
+     - 59
+     - 58 min
+     - stopped in the fill step

@@ -89,3 +89,45 @@ A dash means that the run did not reach the stage that gives the figure.
      - 2,849 router markers (unfinished)
      - --
      - ``runs/backend.rst``
+   * - clean-1
+     - ``108e8af``
+     - clean checkout, to detailed route; stopped at 59 markers in iteration 9
+     - +5.5 (global route)
+     - 0
+     - +3.9 (after the tree)
+     - 0
+     - 59 router markers (stopped)
+     - --
+     - ``runs/backend.rst``
+   * - clean-2
+     - ``89ab084``
+     - route stage again, 8 iterations on 14 threads; stopped in the fill step (DPL-0050)
+     - +5.5 (global route)
+     - 0
+     - --
+     - 0
+     - 59 router markers
+     - --
+     - ``runs/backend.rst``
+   * - clean-3, clean-4
+     - ``72f29ff``, ``7cc9df5``
+     - route, final database, GDS and timing models (clean-4 reran the final stage after
+       the model session's fix)
+     - +29.6 (extracted)
+     - 0
+     - -11.3 (FF model session)
+     - 0
+     - 59 router markers
+     - 6,024.6 (sign-off)
+     - ``runs/backend.rst``
+   * - clean-signoff
+     - ``7cc9df5``
+     - ``make signoff`` with ``--record``: the whole sign-off in both modes and the own
+       checks
+     - +29.6
+     - 0
+     - -62.1 (shift, SS); -13.8 (func, FF)
+     - 0
+     - 59 router markers, 29,505 DRC markers, 2 LVS shorts
+     - 6,024.6
+     - ``runs/signoff.rst``
