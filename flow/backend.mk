@@ -11,12 +11,15 @@ BACKEND_CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_ROOT)/constraints/func.sdc
   $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl clock.tcl)
 BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl route.tcl)
-BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
+BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl)
+BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk)
 
-.PHONY: flow-cts flow-route flow-final views
+.PHONY: flow-cts flow-route flow-eco flow-final views
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-route: $(FLOW_BUILD)/5_route.odb
+flow-eco: $(FLOW_BUILD)/5_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/6_final.gds $(BACKEND_VIEWS)/homer_acq_ss.lib $(BACKEND_VIEWS)/homer_acq_ff.lib
 
@@ -26,7 +29,10 @@ $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/3_place.odb flow-force
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/4_cts.odb flow-force
 	$(call flow_hash,$(BACKEND_ROUTE_INPUTS),openroad -version)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_route.odb flow-force
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/5_route.odb flow-force
+	$(call flow_hash,$(BACKEND_ECO_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_eco.odb flow-force
 	$(call flow_hash,$(BACKEND_FINAL_INPUTS),openroad -version; klayout -v)
 
 # Build the tree and repair setup, then repair hold at FF in func and in shift mode
@@ -37,6 +43,11 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,5_route,10800,$(OPENROAD_RUN) flow/route.tcl)
+
+# Repair hold at FF over the extracted routed wires, in func mode and then in shift mode
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call flow_run,5_3_eco_func,5400,env FLOW_MODE=func $(OPENROAD_RUN) flow/eco.tcl)
+	$(call flow_run,5_4_eco_shift,5400,env FLOW_MODE=shift $(OPENROAD_RUN) flow/eco.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,6_1_final,3600,$(OPENROAD_RUN) flow/finish.tcl)

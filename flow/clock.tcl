@@ -28,9 +28,12 @@ set sram_buffer BUFx4_ASAP7_75t_L
 set sram_stage_length 60.0
 set sram_stage_delay 60.0
 set port_window 30.0
+set port_target 15.0
+set port_overshoot 5.0
 set chain_passes 12
 set setup_margin 5.0
 set hold_margin 8.0
+set sram_chain_derate 1.20
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
@@ -146,7 +149,7 @@ proc read_corner {corner} {
   foreach lib [corner_libraries $name $::logic_vts] {
     read_liberty $lib
   }
-  read_liberty [file join $::lib_dir asap7sc7p5t_SEQ_${::gate_vt}_${name}_nldm_220123.lib]
+  read_liberty [seq_library $::gate_vt $name]
   read_liberty $::macro_lib
 }
 
@@ -403,6 +406,117 @@ if {$corner eq ""} {
   write_report clock_srams.rpt $sram_report
   puts "clock: SRAM clocks\n$sram_report"
 
+  # Move registers off branch nets
+  # Taking a delay buffer out moves its loads to the net above, so a few registers end up on
+  # a net that also drives leaf buffers and spans up to 40 um (one clock pin had 92 ps of
+  # slew against 60). Each such register moves to the nearest leaf buffer on the same net.
+  set sink_report ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        set leaf [expr {$output ne "NULL"}]
+        if {$leaf} {
+          set has_register 0
+          foreach load [$output getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_master [[[$load getInst] getMaster] getName]
+            if {[string match BUF* $load_master] || [string match ICG* $load_master]} {
+              set leaf 0
+            } elseif {[string match SDFH* $load_master]} {
+              set has_register 1
+            }
+          }
+          if {$leaf && $has_register} {
+            lappend leaves $inst
+          }
+        }
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} continue
+    foreach iterm $registers {
+      lassign [instance_centre [$iterm getInst]] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [instance_centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      append sink_report [format "%s from %s to %s %.1f um\n" [[$iterm getInst] getName] [$net getName] \
+        [[[$best findITerm Y] getNet] getName] [microns $best_distance]]
+    }
+  }
+  write_report clock_sinks.rpt $sink_report
+  puts "clock: registers moved off branch nets\n$sink_report"
+  estimate_parasitics -placement
+
+  # Lift late port register leaves
+  # Port budgets count from the mean arrival, and every port register must be clocked within
+  # 30 ps of it. A core_clk leaf buffer whose port registers arrive on average more than
+  # $port_target after the mean is moved up one level of the tree, to the input net of the
+  # buffer that drives it, which advances it by about that buffer's delay, unless that would
+  # take them more than $port_overshoot before the mean. Moving the registers themselves up
+  # loaded the upper net and delayed every other leaf on it. On axi_clk every register is a
+  # port register, so a lift moves the mean with it.
+  set lift_report ""
+  foreach clock {core_clk} {
+    set arrivals {}
+    set leaf_offsets {}
+    foreach cell [all_registers -clock $clock -cells] {
+      set cell_name [get_full_name $cell]
+      if {![string match SDFH* [get_property $cell ref_name]]} continue
+      if {$clock eq "core_clk" && [dict exists $axi_registers $cell_name]} continue
+      dict set arrivals $cell_name [clock_arrival $cell_name/CLK $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {cell_name arrival} $arrivals {
+      if {![dict exists $port_registers $cell_name]} continue
+      set net [[[$block findInst [string map {[ {\[} ] {\]}} $cell_name]] findITerm CLK] getNet]
+      set leaf [net_driver $net]
+      if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+      dict lappend leaf_offsets [$leaf getName] [expr {$arrival - $mean}]
+    }
+    dict for {leaf_name offsets} $leaf_offsets {
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$offset <= $port_target} continue
+      set leaf [$block findInst $leaf_name]
+      set upper [net_driver [[$leaf findITerm A] getNet]]
+      if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+        append lift_report [format "%s %s port registers %d offset %+.1f ps kept, driven by a gate or the port\n" \
+          $clock $leaf_name [llength $offsets] $offset]
+        continue
+      }
+      set stage [expr {[clock_arrival [$upper getName]/Y $clock] - [clock_arrival [$upper getName]/A $clock]}]
+      if {$offset - $stage < -$port_overshoot} {
+        append lift_report [format "%s %s port registers %d offset %+.1f ps kept, a level is %.1f ps\n" \
+          $clock $leaf_name [llength $offsets] $offset $stage]
+        continue
+      }
+      set iterm [$leaf findITerm A]
+      $iterm disconnect
+      $iterm connect [[$upper findITerm A] getNet]
+      append lift_report [format "%s %s port registers %d offset %+.1f ps lifted above %s by %.1f ps\n" \
+        $clock $leaf_name [llength $offsets] $offset [$upper getName] $stage]
+    }
+    estimate_parasitics -placement
+  }
+  write_report clock_lifts.rpt $lift_report
+  puts "clock: port register leaves lifted\n$lift_report"
+
+
   # Source the constraints again on the built tree
   # The port delays now count from the mean clock arrival at the registers.
   set ::clock_tree_built 1
@@ -462,6 +576,11 @@ if {$corner eq ""} {
 } else {
   set ::clock_tree_built 1
   read_constraints [file join $root_dir constraints $mode.sdc]
+
+  # Derate the SRAM clock chains late while repairing hold
+  # Their routed delay came out up to 15 ps over the placed estimate, which left SRAM
+  # inputs short of hold at FF after routing.
+  set_timing_derate -cell_delay -late $sram_chain_derate [get_cells sram_clock_*]
   estimate_parasitics -placement
   append summary [timing_summary tree]
 }

@@ -26,10 +26,9 @@ if {[info exists ::env(FLOW_CORNER)]} {
     read_lef $lef
   }
   read_lef $macro_lef
-  foreach lib [corner_libraries $name $logic_vts] {
+  foreach lib [corner_libraries $name $final_vts] {
     read_liberty $lib
   }
-  read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${gate_vt}_${name}_nldm_220123.lib]
   read_liberty $macro_lib
   read_db [file join $build_dir 6_final.odb]
   read_spef $spef
@@ -72,8 +71,8 @@ if {[info exists ::env(FLOW_CORNER)]} {
 }
 
 # Read the routed design
-read_libraries
-read_db [file join $build_dir 5_route.odb]
+read_libraries $final_vts
+read_db [file join $build_dir 5_eco.odb]
 set block [ord::get_db_block]
 source [file join $platform_dir setRC.tcl]
 set ::clock_tree_built 1

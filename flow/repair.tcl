@@ -15,9 +15,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Repair slew, capacitance and fanout, then legalize
 # Lift the case analysis on scan_en while repairing, because the resizer leaves a constant
 # net alone and scan_en fans out to every scan flop and clock gate.
+# Buffer every data input at its pin, so that no input port drives logic straight, and keep
+# 10% of slew and capacitance in hand for the routed wires, which came out up to 9% over the
+# placed estimate on a net of 80 loads.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+buffer_ports -inputs -buffer_cell $port_buffer
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

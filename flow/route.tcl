@@ -49,7 +49,7 @@ set summary "global route: [elapsed $start]\n"
 set start [clock seconds]
 estimate_parasitics -global_routing
 append summary [timing_summary "global route"]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement

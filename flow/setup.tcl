@@ -29,9 +29,41 @@ proc corner_libraries {corner vts} {
       lappend files [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
     }
     lappend files [file join $::lib_dir asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-    lappend files [file join $::lib_dir asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    lappend files [seq_library $vt $corner]
   }
   return $files
+}
+
+# The sequential library of a Vt and corner, as a run-time copy in the build folder without
+# the 'when' condition on the clock gates' CLK to GCLK arcs. With it, OpenSTA passes no edge
+# through a gate whose SE is held at 1, so in shift mode every gated flop would go untimed
+# here while the sign-off times it. The copy is rewritten only when its content changes.
+proc seq_library {vt corner} {
+  set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set file [open [file join $::lib_dir $name]]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text "" text]
+  if {$count != 40} {
+    error "seq_library: expected 40 clock gate conditions in $name, found $count"
+  }
+  set dir [file join $::build_dir liberty]
+  file mkdir $dir
+  set path [file join $dir $name]
+  if {[file exists $path]} {
+    set file [open $path]
+    set old [read $file]
+    close $file
+    if {$old eq $text} {
+      return $path
+    }
+  }
+  set temp $path.[pid]
+  set file [open $temp w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $temp $path
+  return $path
 }
 
 # Corners
@@ -40,6 +72,9 @@ set corner_names {ss SS ff FF}
 set logic_vts {LVT SLVT}
 set flop_vt LVT
 set gate_vt RVT
+# The hold repair on the routed database swaps cells to RVT, so every session from there on
+# reads the RVT logic libraries too
+set final_vts {LVT SLVT RVT}
 
 # Synthesis
 set clock_period 889
@@ -84,14 +119,22 @@ set north_pin_layer M5
 set rail_width 0.018
 set rail_pitch 0.54
 set m8_strap_width 0.08
-set m8_strap_rows 62
+set m8_strap_rows 64
 set m9_strap_width 0.8
 set m9_strap_pitch 8.0
 set supply_pin_layer M9
-set stack_cut_pitch {0.078 0.078}
+# Via stacks from the M9 straps to the rails: two cuts a layer at 0.114 um, which V8's
+# 57 nm spacing needs, so that the pads on M3 to M7 stay about 0.15 um wide and M7's stays
+# under its 0.64 um maximum width
+set stack_cut_pitch {0.114 0.114}
+set stack_columns 2
+# Four at most on the SRAM stripes: five at 0.114 um make an M5 pad 20 minimum widths wide,
+# which M5.W.3 forbids, and seven an M7 pad wider than 0.64 um
+set sram_stack_columns 4
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Placement
+set port_buffer BUFx2_ASAP7_75t_L
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_R DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 
@@ -102,7 +145,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Read the technology, the cells and both corners into OpenROAD.
-proc read_libraries {} {
+proc read_libraries {{vts ""}} {
+  if {$vts eq ""} {
+    set vts $::logic_vts
+  }
   # Silence the kit's Liberty warnings about timing groups on output pins
   suppress_message STA 1212
   read_lef $::tech_lef
@@ -114,10 +160,12 @@ proc read_libraries {} {
   define_corners {*}$::corners
   foreach corner $::corners {
     set name [dict get $::corner_names $corner]
-    foreach lib [corner_libraries $name $::logic_vts] {
+    foreach lib [corner_libraries $name $vts] {
       read_liberty -corner $corner $lib
     }
-    read_liberty -corner $corner [file join $::lib_dir asap7sc7p5t_SEQ_${::gate_vt}_${name}_nldm_220123.lib]
+    if {$::gate_vt ni $vts} {
+      read_liberty -corner $corner [seq_library $::gate_vt $name]
+    }
     read_liberty -corner $corner $::macro_lib
   }
 }

@@ -27,8 +27,8 @@ proc check_file {path} {
 # the source latency of one corner and the network latency of the other.
 proc read_corner {corner} {
   set name [dict get $::corner_names $corner]
-  set files [corner_libraries $name $::logic_vts]
-  lappend files [file join $::lib_dir asap7sc7p5t_SEQ_${::gate_vt}_${name}_nldm_220123.lib] $::macro_lib
+  set files [corner_libraries $name $::final_vts]
+  lappend files $::macro_lib
   foreach file $files {
     check_file $file
   }

@@ -18,10 +18,9 @@ proc stop {message} {
 
 # Read the typical libraries
 suppress_message STA 1212
-foreach lib [corner_libraries TT $logic_vts] {
+foreach lib [corner_libraries TT $final_vts] {
   read_liberty $lib
 }
-read_liberty [file join $lib_dir asap7sc7p5t_SEQ_${gate_vt}_TT_nldm_220123.lib]
 read_liberty $macro_lib
 
 # Read the database and compare it with the simulated netlist
