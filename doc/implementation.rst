@@ -101,15 +101,24 @@ pads are the only supply shapes on those layers.
 Layer    Width (um)   Pitch (um)  Use
 ======== ============ =========== ========================================================
 M1, M2   0.018        0.54        Cell rails, one VDD and one VSS rail per pitch
-M8       0.08         16.74       Horizontal straps midway between two rails
+M8       0.08         17.28       Horizontal straps midway between two rails
 M9       0.8          8.0         Vertical straps, VDD and VSS 4 um apart, the block pins
 ======== ============ =========== ========================================================
 
 The M8 straps are narrow on purpose. A strap over a rail cuts that rail off from the
 stacks, and a strap wider than 0.08 um between two rails blocks the stacks to them, so
-M8 only joins the M9 straps across the block. The stacks from M2 and from the SRAM pins
-to M9 use a cut pitch of 0.078 um, and the M8 to M9 vias 0.114 um, which the layout
-rules need on the upper cut layers.
+M8 only joins the M9 straps across the block. pdngen places a strap by its centre and
+snaps it to the M8 tracks (0.08 um). With a pitch of 64 rows (17.28 um, 216 tracks)
+every strap lands the same way, 75 nm from the via pads of the rails on either side,
+where M8.S.1 needs 40 nm. A pitch of 62 rows left every fourth strap 35 nm from a pad.
+
+Every cut layer uses a cut pitch of 0.114 um, which V8's 57 nm spacing needs. The stacks
+from M2 to M9 have two cuts on each level, so that their pads on M3 to M7 are about
+0.15 um wide and block few signal tracks. With ten cuts, their 0.8 um pads on M3 held
+most of the detailed router's markers (``runs/backend.rst``), and their M7 pads broke
+the 0.64 um maximum width of M7. The stacks from the SRAM pins have at most four cuts on
+each level, because five at this pitch make an M5 pad exactly 20 minimum widths wide,
+which M5.W.3 forbids.
 
 The grid is sized for the static drop of 12.6 mV, which is 2% of the 0.63 V slow supply.
 The plan takes 80 mW, of which the eight SRAMs draw 4 mW each. The remaining 48 mW
@@ -121,14 +130,15 @@ drops
 
    2.6 uA/um x 27.8 ohm/um x (8 um)^2 / 8 = 0.6 mV.
 
-A stack from a rail to M9 has about ten cuts on each level and 8 ohm in all, and carries
-the 21 uA of 8 um of rail, which adds 0.2 mV. An SRAM takes 6.35 mA through its five
-VDD pin stripes, which two VDD straps cross, so ten stacks of about 4.6 ohm from M4 to M9
-carry 0.64 mA each and drop 2.9 mV. The worst drop inside the block is therefore about
-3 mV, well within 12.6 mV. The parent grid must feed every M9 strap at least every
+A stack from a rail to M9 has two cuts on each level and about 40 ohm in all, and
+carries the 21 uA of 8 um of rail, which adds 0.8 mV. An SRAM takes 6.35 mA through its
+five VDD pin stripes, which two VDD straps cross, so ten stacks of about 8 ohm from M4 to
+M9 (four cuts a level) carry 0.64 mA each and drop 5.1 mV. The worst drop inside the
+block is therefore about 6 mV, within 12.6 mV. The parent grid must feed every M9 strap at least every
 50 um of its length. A VDD strap of 0.8 um at 0.4 ohm a square carries about 33 uA/um,
-and drops another 5 mV midway between feeds 50 um apart. These figures are estimates. The static drop has not yet
-been analysed on the layout.
+and drops another 5 mV midway between feeds 50 um apart. These figures are estimates. The
+sign-off's static analysis of the layout, fed over every M9 pin shape, is recorded in
+``runs/signoff.rst``.
 
 Clocks and constraints
 ----------------------
@@ -233,12 +243,16 @@ when a ``get_ports``, ``get_pins`` or other query matches nothing. After placeme
 ``check_setup`` in functional mode and stops on any unconstrained endpoint, unclocked
 register, missing port delay, loop or unexpanded generated clock.
 
-In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so every register behind a gate, and every pin that such a register feeds, is
-unconstrained there. ``flow/check_shift.tcl`` therefore stops on every other kind of
-problem and only counts the unconstrained endpoints by pin, in
-``build/flow/reports/check_setup_shift_endpoints.rpt``. The shift-mode timing of those
-registers is left to the timing sign-off.
+With the kit's sequential libraries, OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, because the gate's clock arc carries a ``when``
+condition. In shift mode every register behind a gate would then be untimed, although
+the sign-off times it. Every OpenROAD session of the flow therefore reads a run-time copy
+of those libraries in ``build/flow/liberty/`` without that condition (``seq_library`` in
+``flow/setup.tcl``, which checks that it removes exactly 40 of them). Before the copy,
+the shift hold session found no path from the AXI4-Lite inputs, and the sign-off found
+51 to 77 of them short of hold. ``flow/check_shift.tcl`` stops on every kind of problem
+in shift mode but unconstrained endpoints, which it counts by pin in
+``build/flow/reports/check_setup_shift_endpoints.rpt``.
 
 Flow
 ----
@@ -302,12 +316,13 @@ Global placement is timing driven and routability driven, at a target density of
 The flow then writes ``3_1_global.odb`` and continues in a new session, because
 ``repair_design`` crashed (signal 11 in ``dbNetwork::findFlatDbNet``) when it ran in the
 session that had placed the design and stitched the chains. The second session repairs
-slew, capacitance and fanout, legalizes, connects the supply pins of the new buffers,
+slew, capacitance and fanout with a margin of 10%, legalizes, connects the supply pins of the new buffers,
 runs ``check_power_grid`` on both nets, checks the constraints, and writes
 ``3_place.odb`` and ``3_place.def``. It stops on any supply pin left unconnected, as the
 floorplan step does after building the grid. The case analysis on ``scan_en`` is lifted during the
 repair, because the resizer leaves a constant net unbuffered, and ``scan_en`` drives
-every scan flop and clock gate.
+every scan flop and clock gate. Ahead of the repair, every data input gets a
+``BUFx2_ASAP7_75t_L`` at its pin, so that no input port drives logic directly.
 
 Results
 ~~~~~~~
@@ -375,7 +390,9 @@ Target                    Sessions and output
 ========================= ================================================================
 ``flow-cts``              ``flow/clock.tcl`` three times: ``4_1_cts.odb``, ``4_2_cts.odb``,
                           ``4_cts.odb``
-``flow-route``            ``flow/route.tcl``: ``5_1_global.odb``, ``5_route.odb``
+``flow-route``            ``flow/route.tcl``: ``5_1_global.odb``, ``5_2_droute.odb``,
+                          ``5_route.odb``
+``flow-eco``              ``flow/eco.tcl`` twice: ``5_3_eco_func.odb``, ``5_eco.odb``
 ``flow-final``            ``flow/finish.tcl`` and KLayout: ``6_final.odb``, ``.def``,
                           ``.v``, ``.spef``, ``.gds``
 ``views``                 ``flow/finish.tcl`` once for each corner:
@@ -401,32 +418,44 @@ with delay buffers up to the latency of the registers behind two clock gates, ab
 registers, by 40 to 70 ps and on the AXI4-Lite gate by about 340 ps. The first session
 therefore shortens the delay chains, one chain a pass starting nearest the root, until no
 chain leads a group of registers that is more than 30 ps late against the mean arrival.
-The port registers must be clocked within 30 ps of that mean (design review finding
-DR-11), and ``build/flow/reports/clock_ports.rpt`` lists those that are not.
+Taking a delay buffer out moves its loads to the net above, which can leave a register
+on a branch net that also drives leaf buffers and spans 40 um. Each such register is
+moved to the nearest leaf buffer on that net (``clock_sinks.rpt``). One of them had
+92 ps of clock slew against 60 ps in the first sign-off.
+
+The port registers must be clocked within 30 ps of the mean arrival (design review
+finding DR-11). A ``core_clk`` leaf buffer whose port registers arrive on average more
+than 15 ps after the mean is lifted one level, onto the input net of the buffer that
+drives it, unless that would take them more than 5 ps ahead of the mean
+(``clock_lifts.rpt``). Moving the port registers themselves onto an upper net was tried
+first: it loaded that net and delayed every other leaf on it by about 20 ps. On
+``axi_clk`` every register is a port register, so a lift there would move the mean with
+it. ``build/flow/reports/clock_ports.rpt`` lists the port registers outside 30 ps.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the tree
 builder would put them on a macro tree of their own. Afterwards each SRAM is driven
 through a chain of ``BUFx4_ASAP7_75t_L``, one every 60 um, from the ungated tree net
 whose arrival leads the registers that launch the SRAM's inputs by 25 ps (finding DR-8).
 The SRAM clock stays ungated, as the RTL has it. ``clock_srams.rpt`` gives each SRAM's
-tap and lead.
+tap and lead. The hold sessions derate the cells of these chains late by 20%, because
+their routed delay came out up to 15 ps over the placed estimate and left SRAM inputs
+short of hold at FF after routing.
 
 Routing and fill
 ~~~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M7 and the clock on M4 to M7, with the capacity of every
-layer reduced by 25% for global routing. Setup is repaired on the global routes with
-both corners loaded. Hold is not repaired again, so the hold margin of 8 ps at the clock
-tree stage must cover the difference between estimated and extracted parasitics. The ASAP7
-technology LEF has no antenna rules, so the antenna check after routing finds nothing by
-construction.
+layer reduced by 25% for global routing. Slew, capacitance and setup are repaired on the
+global routes with both corners loaded, slew and capacitance with a margin of 10%. The
+ASAP7 technology LEF has no antenna rules, so the antenna check after routing finds
+nothing by construction.
 
 Detailed routing runs on 14 threads and stops after iteration 8. The supply reaches the
 rails through stacked vias from M9 to M2, one at each crossing of a rail with an M9 strap,
-and their landing pads on M3 stand in the way of the signal wires. After the first
-iteration, 4,330 of the 4,427 shorts on M3 were against such a pad. The router clears
-nearly all of them by iteration 6 and then stays at about 60 markers, so further
-iterations would only add time. The markers that remain are written to
+and their landing pads on M3 stand in the way of the signal wires. With pads of ten cuts
+(0.8 um), 4,330 of the 4,427 shorts on M3 after the first iteration were against such a
+pad, and the router stayed at about 60 markers from iteration 6 on. The stacks now have
+two cuts and pads about 0.15 um wide. The markers that remain are written to
 ``build/flow/reports/route_drc.rpt``, and the routed database before fill is kept as
 ``5_2_droute.odb``.
 
@@ -434,6 +463,29 @@ Every row is then filled with the plain fill cells of all three threshold voltag
 (``FILLER`` and ``FILLERxp5``, ``_L``, ``_SL`` and ``_R``). The placer fills a gap only
 with the implant of its neighbours and stops when that flavour is missing. Decap cells are
 not used, because placed after routing they can break spacing to wires.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Hold is repaired once more on the routed database (``flow/eco.tcl``), in a session for
+each mode with the fast corner alone and the parasitics extracted from the routed wires.
+On the first routed layout this session read the same worst func hold at FF as the
+sign-off (-13.8 ps at ``u_sample_store.u_s0.u_macro/wd_in[83]``). For every endpoint
+below +3 ps, the cell with the most setup slack on its worst path is swapped to its RVT
+twin, a round at a time, until no endpoint is left or no cell qualifies. An RVT twin has
+the outline and pins of its cell, so no wire moves and no routing is needed. A cell
+qualifies when the FF setup slack through it, and for a flop also at its D pin, is at
+least 450 ps, which leaves room for the SS delays. In shift the bound is 4,561 ps, the
+same 450 ps plus the difference between the 5,000 ps and 889 ps periods, because every
+path that a swap slows also runs in func. The RVT logic libraries are read by every
+session from this stage on. ``eco_swaps_MODE.rpt`` lists each swap.
+
+The detailed router could not patch this database incrementally. Given twelve hold
+buffers and the incremental global route, it routed every net again over the old wires
+and reached 377,879 markers at 30% of its first iteration, so that attempt was stopped.
+With both corners loaded, the session read hold up to 150 ps worse than the sign-off,
+because ``axi_clk`` mixes the latencies of both corners, so setup is judged from the FF
+slack.
 
 Final database and views
 ~~~~~~~~~~~~~~~~~~~~~~~~

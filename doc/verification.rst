@@ -516,10 +516,13 @@ The check also counts the hold buffers of the flow, which ``repair_timing`` name
 ``hold`` followed by a number. DR-8 estimates about 1,104 of them, one for each SRAM
 input. The count is reported, not judged.
 
-In shift mode, ``scan_en`` at 1 on the test enable of a clock gate makes OpenSTA stop the
-clock there, so no SRAM input would have a hold check. The check therefore removes the
-case value from the ``scan_en`` port and sets SE to 1 on every scan flop instead, which
-leaves the gates passing the clock as they do in shift.
+In shift mode, with the kit's libraries, ``scan_en`` at 1 on the test enable of a clock
+gate makes OpenSTA stop the clock there, so no SRAM input would have a hold check. The
+check therefore removes the case value from the ``scan_en`` port and sets SE to 1 on
+every scan flop instead, which leaves the gates passing the clock as they do in shift.
+It also reads the flow's run-time copy of the sequential libraries, whose clock gate arcs
+have no ``when`` condition (``doc/implementation.rst``), and the RVT logic libraries,
+since the hold repair after routing swaps cells to RVT.
 
 Static IR drop
 ~~~~~~~~~~~~~~

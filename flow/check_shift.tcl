@@ -8,10 +8,10 @@ read_db [file join $build_dir 3_place.odb]
 read_constraints [file join $root_dir constraints shift.sdc]
 
 # Check everything but the unconstrained endpoints
-# With SE held at 1 an ICG passes no clock edge in OpenSTA, so every register behind a gate,
-# and every input that such a register feeds, counts as unconstrained here, as do the D pins
-# that SE deselects. Sign-off times the registers behind gates, so this step only counts the
-# endpoints by pin and leaves their judgement to it.
+# With the kit's libraries an ICG whose SE is held at 1 passes no clock edge in OpenSTA, so
+# every register behind a gate would count as unconstrained here. The run-time copy that
+# read_libraries takes has no such condition, so this step counts whatever endpoints are
+# left by pin and leaves their judgement to sign-off.
 check_constraints shift {-multiple_clock -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints

@@ -12,7 +12,12 @@ set input [dict get {func 5_route.odb shift 5_3_eco_func.odb} $mode]
 set output [dict get {func 5_3_eco_func.odb shift 5_eco.odb} $mode]
 set spef [file join $build_dir eco_$mode.spef]
 set hold_margin 3.0
-set setup_margin 450.0
+
+# Keep 450 ps of FF setup slack through a swapped cell, which leaves room for the SS
+# delays. Every path that a swap slows also runs in func, so in shift, with 5,000 ps
+# against 889, the bound grows by the difference. Judged by the shift slack alone, a swap
+# of cand_metric[15]_reg left func setup at SS 21 ps short.
+set setup_margin [dict get {func 450.0 shift 4561.0} $mode]
 set max_rounds 40
 
 # Read the fast corner alone, RVT included
@@ -70,7 +75,7 @@ proc rvt_twin {master} {
 # An RVT twin has the outline and pins of its cell, so no wire moves. The detailed router
 # can't patch this database: given a few new cells, it routed every net again over the old
 # wires. A swap is taken only where the FF setup slack through the cell is at least
-# $setup_margin, which leaves room for the slower SS delays.
+# $setup_margin.
 set swaps ""
 set swapped 0
 for {set round 1} {$round <= $max_rounds} {incr round} {

@@ -166,3 +166,92 @@ before the fill, so that a failure there no longer loses the route. Run clean-3 
      - 59
      - 58 min
      - stopped in the fill step
+
+Grid, shift timing and hold after routing
+-----------------------------------------
+
+Runs dev-grid, dev-cts and dev-eco tried the fixes for the open items of run
+clean-signoff on its own databases (commit ``d15e79e`` plus the changes, worktree builds),
+before the flow of commit ``2e03c28`` was built again from a clean checkout.
+
+Grid
+~~~~
+
+The DRC markers of clean-signoff lay in the via arrays of the M9 straps: ten cuts at
+0.078 um on every level of the stacks to the rails. Run dev-grid built the floorplan
+alone, streamed it to GDS and ran ``signoff run --only drc`` on it (71 windows; the
+database cells have no placement yet, so ``gds/cells`` fails by construction).
+
+================================ ======== ======== ======== ========
+Grid                             V8.S.1-2 M7.W.2   M8.S.1   M5.W.3
+================================ ======== ======== ======== ========
+clean-signoff (full layout)      26,306   3,053    146      0
+Two cuts at 0.114 um on the      0        643      94       76
+rail stacks
+And at most four on the SRAM     0        0        0        0
+stacks, M8 pitch of 64 rows
+================================ ======== ======== ======== ========
+
+The remaining M7 markers came from the SRAM stacks, seven cuts wide, and M5.W.3 from
+stacks of five cuts, whose M5 pads are exactly 20 minimum widths wide. M8.S.1 came from
+straps that pdngen had snapped 40 nm towards a rail: with a pitch of 62 rows (16.74 um)
+against the 0.08 um tracks, every fourth strap stood 35 nm from a pad. At 64 rows every
+strap stands 75 nm from the pads on both sides.
+
+Shift timing
+~~~~~~~~~~~~
+
+Sign-off found 51 to 77 port endpoints short of hold in shift, worst -62.1 ps from
+``s_axi_bready`` to ``s_axi_bvalid_reg/D``, where the flow's shift session had reported
++11.5 ps. In shift the AXI4-Lite registers are clocked through the AXI gate about 100 ps
+after the mean arrival of ``core_clk``, which the port delays count from. The flow never
+saw those paths: ``report_checks -to s_axi_bvalid_reg/D`` found none, because the kit's
+clock gate arcs carry ``when : "(ENA) + (!ENA * SE)"`` and ``scan_en`` is held at 1.
+With the run-time library copy, the same session on the clean-3 tree::
+
+   clock: tree shift: hold WNS -57.9 ps TNS -2612.1 ps at FF
+   clock: repaired shift: hold WNS 8.0 ps TNS 0.0 ps at FF
+   repair added 338 buffers
+
+Port registers and clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run dev-cts built the tree again on the clean-3 placement. The late port registers sat on
+four leaves of one ungated subtree, about +35 ps after the mean at SS.
+
+=========================================== ================= ==========================
+Tree                                        Worst port        Outside 30 ps
+                                            register (ps)
+=========================================== ================= ==========================
+clean-3                                     +40.9             14
+Port registers moved onto upper nets        +55.8             8
+Leaves lifted one level                     +22.0             0
+=========================================== ================= ==========================
+
+Moving the registers loaded the upper nets and delayed every other leaf on them. Lifting
+a leaf buffer moves one input pin instead. The tree step also moved the register with
+92 ps of clock slew (``u_correlator.g_product[1].g_pol[1].q_old[2]_reg``) from a 42 um
+branch net to the leaf 4.9 um away. With the SRAM clock chains derated late by 20%, the
+func hold session added 6,336 hold buffers (6,077 before) and ended at +5.5 ps.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Run dev-eco took the clean-3 routed database. With FF alone and the extracted wires, the
+session read exactly the sign-off's figure::
+
+   eco: routed func: hold WNS -13.8 ps TNS -57.3 ps at FF
+
+The first version inserted 12 hold buffers and routed incrementally. The detailed router
+took every net again over the old wires (377,879 markers at 30% of iteration 0, 21 GB)
+and was stopped. The second version swaps cells to their RVT twins, which needs no
+routing::
+
+   eco: swapped func: hold WNS -9.3 ps TNS -9.3 ps at FF
+   cells swapped to RVT: 87
+
+The one endpoint left, ``u_s0`` ``wd_in[83]``, had no cell that qualified: its
+launching flop has 375 ps of FF setup slack at D, under the 450 ps bound. Its SRAM clock
+arrives 14 ps after the flop's at FF (245.6 against 231.8 ps), so the lead of DR-8 is
+lost there, which the derated chains in the hold session now cover. With both corners
+loaded the session read hold at -163.5 ps, an artefact of ``axi_clk``.

@@ -131,3 +131,33 @@ A dash means that the run did not reach the stage that gives the figure.
      - 59 router markers, 29,505 DRC markers, 2 LVS shorts
      - 6,024.6
      - ``runs/signoff.rst``
+   * - dev-grid
+     - ``d15e79e`` and the grid of ``2e03c28``
+     - floorplan, GDS of the floorplan, ``signoff run --only drc``
+     - --
+     - --
+     - --
+     - --
+     - 0 markers in the grid (71 windows)
+     - --
+     - ``runs/backend.rst``
+   * - dev-cts
+     - ``d15e79e`` and the tree of ``2e03c28``
+     - clock tree and hold sessions on the clean-3 placement
+     - +37.5 (after the tree)
+     - 0
+     - +5.5 func, +8.0 shift
+     - --
+     - --
+     - --
+     - ``runs/backend.rst``
+   * - dev-eco
+     - ``d15e79e`` and ``flow/eco.tcl`` of ``2e03c28``
+     - hold repair by RVT swaps on the clean-3 routed database
+     - --
+     - --
+     - -13.8 to -9.3 (func, FF)
+     - --
+     - --
+     - --
+     - ``runs/backend.rst``
