@@ -14,7 +14,7 @@ BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc
 BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl)
 BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_ROOT)/constraints/func.sdc \
-  $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk)
+  $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk stream_def.py)
 
 .PHONY: flow-cts flow-route flow-eco flow-final views
 flow-cts: $(FLOW_BUILD)/4_cts.odb
@@ -47,7 +47,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
 # Repair hold at FF over the extracted routed wires, in func mode and then in shift mode
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,5_3_eco_func,5400,env FLOW_MODE=func $(OPENROAD_RUN) flow/eco.tcl)
+	$(call flow_run,5_3_eco_func_apply,1800,env FLOW_MODE=func FLOW_APPLY=1 $(OPENROAD_RUN) flow/eco.tcl)
 	$(call flow_run,5_4_eco_shift,5400,env FLOW_MODE=shift $(OPENROAD_RUN) flow/eco.tcl)
+	$(call flow_run,5_4_eco_shift_apply,1800,env FLOW_MODE=shift FLOW_APPLY=1 $(OPENROAD_RUN) flow/eco.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,6_1_final,3600,$(OPENROAD_RUN) flow/finish.tcl)
@@ -55,12 +57,14 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 # Stream the GDS with the platform's layer map
 # The LEF paths in the technology file count from the DEF's folder, and a GDS streamed
 # with the wrong base loses its vias with warnings only. The SRAM has no layout and stays
-# an empty cell.
+# an empty cell. The DEF is streamed from a copy whose short path ends are widened to the
+# database's shapes, which KLayout would otherwise cut short.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
+	python3 $(FLOW_ROOT)/flow/stream_def.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_stream.def
 	$(call flow_run,6_2_gds,1800,env GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=homer_acq \
-	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= \
+	  -rd in_def=$(FLOW_BUILD)/6_stream.def -rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -q "No orphan cells" $(FLOW_LOGS)/6_2_gds.log || { echo "flow: 6_2_gds left orphan cells"; rm -f $@; exit 1; }
 

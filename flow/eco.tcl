@@ -11,6 +11,40 @@ if {$mode ni {func shift}} {
 set input [dict get {func 5_route.odb shift 5_3_eco_func.odb} $mode]
 set output [dict get {func 5_3_eco_func.odb shift 5_eco.odb} $mode]
 set spef [file join $build_dir eco_$mode.spef]
+set swap_list [file join $build_dir eco_swaps_$mode.txt]
+
+# Apply the chosen swaps to the routed database
+# Extraction drops the router's patches from the database it runs on, so the session that
+# chooses the swaps writes no database, and this one, without extraction, does.
+if {[info exists ::env(FLOW_APPLY)]} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+  read_db [file join $build_dir $input]
+  set block [ord::get_db_block]
+  set file [open $swap_list]
+  set applied 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name twin
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $twin]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco: cannot swap $name to $twin"
+    }
+    if {![$inst swapMaster $master]} {
+      error "eco: swapping $name to $twin failed"
+    }
+    incr applied
+  }
+  close $file
+  write_db [file join $build_dir $output]
+  puts "eco: $mode: applied $applied swaps, wrote [file join $build_dir $output]"
+  exit
+}
+
 set hold_margin 3.0
 
 # Keep 450 ps of FF setup slack through a swapped cell, which leaves room for the SS
@@ -78,6 +112,7 @@ proc rvt_twin {master} {
 # $setup_margin.
 set swaps ""
 set swapped 0
+set swap_names {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
   if {![llength $ends]} break
@@ -134,6 +169,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     lassign $choice name twin line
     replace_cell [sta::find_instance $name] $twin
     append swaps "$line\n"
+    lappend swap_names [list [[sta::sta_to_db_inst [sta::find_instance $name]] getName] $twin]
     incr swapped
   }
   if {![llength $chosen]} break
@@ -148,6 +184,10 @@ report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1
 set text [sta::redirect_string_end]
 write_report eco_hold_$mode.rpt $text
 
-write_db [file join $build_dir $output]
+set file [open $swap_list w]
+foreach entry $swap_names {
+  puts $file [list {*}$entry]
+}
+close $file
 write_report eco_summary_$mode.rpt $summary
 puts "eco: summary\n$summary"

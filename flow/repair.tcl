@@ -12,6 +12,38 @@ read_constraints [file join $root_dir constraints func.sdc]
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Drive each scan output through a buffer of its own
+# The last flop of a chain also feeds logic, and no port may meet logic without a buffer.
+# The buffer starts on the flop and is legalized below.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set flop ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$flop eq ""} {
+    error "place: no flop drives scan_out\[$chain\]"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  $port_net setSigType SIGNAL
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+if {$scan_buffers != $scan_chains} {
+  error "place: buffered $scan_buffers scan outputs instead of $scan_chains"
+}
+
 # Repair slew, capacitance and fanout, then legalize
 # Lift the case analysis on scan_en while repairing, because the resizer leaves a constant
 # net alone and scan_en fans out to every scan flop and clock gate.
