@@ -322,7 +322,9 @@ runs ``check_power_grid`` on both nets, checks the constraints, and writes
 floorplan step does after building the grid. The case analysis on ``scan_en`` is lifted during the
 repair, because the resizer leaves a constant net unbuffered, and ``scan_en`` drives
 every scan flop and clock gate. Ahead of the repair, every data input gets a
-``BUFx2_ASAP7_75t_L`` at its pin, so that no input port drives logic directly.
+``BUFx2_ASAP7_75t_L`` at its pin, so that no input port drives logic directly. The last
+flop of each scan chain also feeds logic, so each ``scan_out`` port gets a buffer of its
+own as well, placed on that flop and legalized with the rest.
 
 Results
 ~~~~~~~
@@ -392,7 +394,8 @@ Target                    Sessions and output
                           ``4_cts.odb``
 ``flow-route``            ``flow/route.tcl``: ``5_1_global.odb``, ``5_2_droute.odb``,
                           ``5_route.odb``
-``flow-eco``              ``flow/eco.tcl`` twice: ``5_3_eco_func.odb``, ``5_eco.odb``
+``flow-eco``              ``flow/eco.tcl`` four times: ``5_3_eco_func.odb``,
+                          ``5_eco.odb``
 ``flow-final``            ``flow/finish.tcl`` and KLayout: ``6_final.odb``, ``.def``,
                           ``.v``, ``.spef``, ``.gds``
 ``views``                 ``flow/finish.tcl`` once for each corner:
@@ -480,6 +483,12 @@ same 450 ps plus the difference between the 5,000 ps and 889 ps periods, because
 path that a swap slows also runs in func. The RVT logic libraries are read by every
 session from this stage on. ``eco_swaps_MODE.rpt`` lists each swap.
 
+Extraction drops the router's patches from the database it runs on, so the session that
+chooses the swaps writes only their list (``eco_swaps_MODE.txt``). A second session
+(``FLOW_APPLY=1``) reads the routed database without extracting and swaps the masters.
+Run clean-5 wrote the extracted database instead, and the sign-off's routing check found
+17,201 Min_Area markers on M2 and no patch in any wire.
+
 The detailed router could not patch this database incrementally. Given twelve hold
 buffers and the incremental global route, it routed every net again over the old wires
 and reached 377,879 markers at 30% of its first iteration, so that attempt was stopped.
@@ -496,6 +505,14 @@ extraction rules, which the platform's settings leave out. The GDS is
 streamed by KLayout with the platform's layer map, pins on datatype 251 and the LEF paths
 of the technology file counted from ``build/flow/``. The SRAMs have no layout and stay
 empty cells in the GDS.
+
+A routed path in the database is a chain of segments, each extended by half the wire
+width at an inner corner, while a DEF path has extensions at its two ends only. Where the
+router ends a path with a segment shorter than half the width and an explicit extension,
+the DEF path stops short of the database's shape, and KLayout joins the short segment
+away. In run clean-5 the GDS lacked five such M2 slivers. ``flow/stream_def.py``
+therefore writes ``6_stream.def``, a copy of the DEF in which each such end is widened to
+the database's shape, and the GDS is streamed from it.
 
 =============================== ===========================================================
 View                            File in ``build/flow/``
@@ -553,5 +570,31 @@ checkout. Detailed routing ended after iteration 8 with 59 markers in 52 minutes
 threads, the final session took 80 seconds, the GDS 12 seconds and each timing model
 35 seconds. The final netlist has 46,503 cells (8,351 buffers, 776 of them in the clock
 tree), 6,121 taps and 360,201 fill cells. Setup at SS with the extracted parasitics is
-+29.6 ps. The FF model session found hold at -11.3 ps. The whole sign-off of this layout
-is recorded in ``runs/signoff.rst``.
++29.6 ps. The FF model session found hold at -11.3 ps.
+
+Run clean-7 built commit ``36b2b72``, with the grid, tree steps and hold repair after
+routing described above, from a clean checkout with an empty build folder in one
+``make signoff``. Its figures, timing estimated as above up to global routing and
+extracted after it:
+
+================================== ===========================================================
+Figure                             Value
+================================== ===========================================================
+Tree, first session                setup WNS -5.6 ps at SS before repair, +15.2 ps after
+Port registers on ``core_clk``     382, mean arrival 474.2 ps at SS, none more than 30 ps from
+                                   it (worst -25.2 ps), four leaves lifted
+Port registers on ``axi_clk``      125, mean arrival 537.5 ps at SS, 13 more than 30 ps from
+                                   it (worst +30.4 ps)
+Hold at FF, func                   -101.5 ps before repair, +5.5 ps after, 5,743 hold buffers
+Hold at FF, shift                  -38.0 ps before repair, +8.0 ps after, 232 hold buffers
+Global route                       2.6 min, setup WNS -30.1 ps at SS, +0.6 ps after 1.4 min
+                                   of repair
+Detailed route                     6,756 markers after the first iteration, then 730, 356,
+                                   18, 1, 1 and 0 after the seventh, 35.6 min
+Hold after routing, FF             func -6.5 ps (TNS -34.2 ps) to -6.1 ps (TNS -13.5 ps) with
+                                   37 RVT swaps; shift no swap left to make
+Final database                     setup WNS +34.1 ps at SS, 46,674 cells (8,519 buffers, 780
+                                   in the clock tree), 6,121 taps, 360,378 fill cells
+================================== ===========================================================
+
+The whole sign-off of this layout is recorded in ``runs/signoff.rst``.

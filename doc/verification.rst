@@ -574,7 +574,8 @@ differ from two per period by more than two.
 
 OpenROAD reads the database, ``constraints/func.sdc`` with propagated clocks, the SPEF
 (or parasitics estimated from the global routes when ``POWER_SPEF`` is ``global``) and
-the typical NLDM libraries of LVT and SLVT, the RVT clock gate and the SRAM. Each window
+the typical NLDM libraries of LVT, SLVT and RVT (the hold repair after routing swaps
+cells to RVT, and the clock gates are RVT) and the SRAM. Each window
 gets its own session, which reads its VCD with the scope ``homer_acq_tb/dut`` and runs
 ``report_power``. Standard-cell power is the total without the macro group, and the
 macro group must equal the sum of the eight SRAMs, which is printed as well. The check
@@ -583,18 +584,19 @@ leaves every pin at default activity without an error. It also fails when the da
 and the netlist differ in their cell count, when the idle window does not follow the
 load window, and on any line of the power or annotation report that it cannot read.
 
-In run clean-signoff the check ran on the routed netlist with its SPEF (``make signoff``):
+In run clean-7 the check ran on the routed netlist with its SPEF (``make signoff``):
 
 ============================ =========== ========= ========================
 Window                       Standard    SRAMs     Pins annotated
                              cells (mW)  (mW)
 ============================ =========== ========= ========================
-Full load (408 to 43,345 ns) 22.401      25.300    98.6%
-Idle (43,489 to 47,501 ns)   2.065       25.238    98.6%
+Full load (408 to 43,345 ns) 22.303      25.300    98.6%
+Idle (43,489 to 47,501 ns)   2.074       25.238    98.6%
 ============================ =========== ========= ========================
 
-The idle ratio is 9.22%. The run took 31 minutes on three threads, of which Verilator
-took 9 minutes to build and OpenROAD 11 minutes to read the activity of both windows.
+The idle ratio is 9.30%. In run clean-signoff, with the earlier layout, the check took
+31 minutes on three threads, of which Verilator took 9 minutes to build and OpenROAD
+11 minutes to read the activity of both windows.
 The figures are from a zero-delay simulation, so glitch power is not counted, and the
 SRAM figures rest on the typical view of the macro alone.
 

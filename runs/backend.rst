@@ -255,3 +255,50 @@ launching flop has 375 ps of FF setup slack at D, under the 450 ps bound. Its SR
 arrives 14 ps after the flop's at FF (245.6 against 231.8 ps), so the lead of DR-8 is
 lost there, which the derated chains in the hold session now cover. With both corners
 loaded the session read hold at -163.5 ps, an artefact of ``axi_clk``.
+
+Run clean-5
+~~~~~~~~~~~
+
+Run clean-5 built commit ``2e03c28`` from a clean checkout with an empty build folder and
+started the whole sign-off on it. The narrow stacks changed detailed routing most:
+
+======================= ============================ ============================
+Iteration               clean-3 (markers)            clean-5 (markers)
+======================= ============================ ============================
+0                       18,824 (4,427 M3 shorts)     6,652 (377 M3 shorts)
+1 to 3                  2,919, 2,644, 446            694, 357, 10
+4 to 8                  105, 71, 60, 59, 59          1, 1, 0 (stopped at 0)
+Detailed route          52 min                       43.5 min
+======================= ============================ ============================
+
+The tree put every ``core_clk`` port register within 30 ps of the mean (worst -25.2 ps
+at the tree), and the hold sessions added 5,743 buffers in func and 232 in shift, where
+the AXI4-Lite port paths are now timed (-38.0 ps before repair, +8.0 ps after). The
+sign-off's clock checks and SRAM hold at FF (``make check-sram-hold``, worst +3.0 ps)
+passed. Four faults showed:
+
+- The shift session of the hold repair swapped ``cand_metric[15]_reg`` to RVT on the
+  strength of its shift setup slack (4,484 ps). Its clock-to-output rose to 133.5 ps at
+  SS, and func setup missed by 21.1 ps at ``_68499_/ENA``, the one slack item that
+  failed. The shift bound now adds the difference of the periods.
+- The hold repair wrote its database after extraction, which drops the router's patches:
+  the routing check found 17,201 Min_Area markers on M2 (644 on M3, 569 on M4) and
+  Corner_Spacing markers, and the note that no wire has a patch.
+- The 16 ``scan_out`` ports met the last flop of their chain, which also feeds logic,
+  without a buffer (electrical ``port_buffers``).
+- KLayout joined away five short M2 path ends (lvs ``gds/wires``: "5 wires, vias or pins
+  of the database are missing from the GDS"). With the widened DEF copy, ``signoff run
+  --only lvs`` on the same layout passed 7 of 7.
+
+Run clean-6 was started on commit ``5e4d8a5``, with the first fix alone, and was stopped
+in global placement once the other three were known.
+
+Run clean-7
+~~~~~~~~~~~
+
+Run clean-7 built commit ``36b2b72`` in one ``make signoff`` from a fresh clone with an
+empty build folder. The router went from 6,756 markers to 730, 356, 18, 1, 1 and 0 in
+35.6 minutes, the hold repair after routing took func hold at FF from -6.5 to -6.1 ps
+with 37 swaps and found nothing to swap in shift, and the DEF copy widened no path end,
+since the router's patches were kept. Setup at SS came out at +34.1 ps. The sign-off
+ended SIGNOFF OPEN with hold alone open (``runs/signoff.rst``).

@@ -161,3 +161,38 @@ A dash means that the run did not reach the stage that gives the figure.
      - --
      - --
      - ``runs/backend.rst``
+   * - clean-5
+     - ``2e03c28``
+     - ``make signoff``, clean checkout: new grid, tree steps and hold repair after
+       routing; the sign-off ended SIGNOFF FAIL (``make`` was stopped with run clean-6,
+       and the own checks after ``check-power`` did not run)
+     - -21.1 (extracted)
+     - -21.1
+     - +3.1 (FF model session)
+     - 0
+     - 0 router markers; sign-off routing and lvs failed (patches lost, GDS slivers)
+     - --
+     - ``runs/backend.rst``
+   * - clean-6
+     - ``5e4d8a5``
+     - ``make signoff``, clean checkout; stopped in global placement for the fixes of
+       ``36b2b72``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/backend.rst``
+   * - clean-7
+     - ``36b2b72``
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder: the layout to GDS and the views (68 min), the whole sign-off in both modes
+       (34 min) and the own checks; SIGNOFF OPEN
+     - +34.1 (sign-off, extracted)
+     - 0
+     - -6.1 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,016.2 (sign-off)
+     - ``runs/signoff.rst``
