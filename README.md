@@ -31,7 +31,7 @@ registers up to 0.5 ps beyond its 30 ps at SS. Both stand in `signoff/pending`.
 | Outline | 1.4 high to 1 wide | die 152.8 x 214.1 um, 1.401 | `runs/place.rst` |
 | Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-7 |
 | Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-7 |
-| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0 (25 core and 6 AXI reset checks each); on `1_synth.v`, the clock gates in front of the 106 core and 63 AXI reset flops (4 and 1, the `axi_clk` gate exempt) have their enables held at 1 by the registered reset, shown by constant propagation (`make check-reset-gates`) | clean-7 |
+| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0 (25 core and 6 AXI reset checks each); on `1_synth.v`, constant propagation shows every clock gate in front of the 106 core and 63 AXI reset flops held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-7 |
 | SLVT share | at most 28% of cells | 7.5% of the routed netlist | `make check-gating`, clean-7 |
 | Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-7 |
 | Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 33.9 ps on `core_clk` against its 44.5 ps, 26.3 ps on `axi_clk`; own check: 2 `core_clk` registers at +30.5 ps at SS, all within +18.5 ps at FF | clean-7 |
