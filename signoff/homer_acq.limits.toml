@@ -85,3 +85,14 @@ macro_mw.fakeram_256x128 = 4.0
 figure = "hypothesis_cycles_over_budget"
 value = "bench_hypothesis_cycles - (1152 + 8192 / bench_lanes)"
 max = 0
+
+# Outline fixed at RTL freeze: 53% starting utilization, 1.4 high to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 32721.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
