@@ -41,7 +41,8 @@ ci:
 # the sign-off command, and check-ir reads its report afterwards.
 SIGNOFF_SCRIPTS := flow-check checks check-clock-tree check-sram-hold check-power
 SIGNOFF_REPORT_SCRIPTS := check-ir
-SIGNOFF_SCRIPT_VARS := SCAN_NETLIST=build/flow/6_final.v GATING_NETLIST=build/flow/6_final.v
+SIGNOFF_SCRIPT_VARS := SCAN_NETLIST=build/flow/6_final.v SCAN_CHAINS=build/flow/reports/scan_chains_tree.rpt \
+  GATING_NETLIST=build/flow/6_final.v
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 

@@ -1,6 +1,10 @@
 # Homer-ACQ clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 file mkdir $report_dir
 set_thread_count $thread_count
 
@@ -24,23 +28,31 @@ if {$mode ni {func shift} || $corner ni {"" ff} || ($mode eq "shift" && $corner 
 
 set tree_buffer BUFx12_ASAP7_75t_L
 set sram_lead 25.0
+set sram_lead_min 15.0
+set sram_lead_max 35.0
+set sram_trim_passes 4
 set sram_buffer BUFx4_ASAP7_75t_L
 set sram_stage_length 60.0
 set sram_stage_delay 60.0
 set port_window 30.0
 set port_target 15.0
 set port_overshoot 5.0
-set chain_passes 12
 set setup_margin 5.0
-set hold_margin 8.0
+set hold_margin 10.0
 set sram_chain_derate 1.20
+set gate_tile_columns 4
+set gate_tile_rows 6
+set gate_min_registers 8
+set balance_buffer BUFx12_ASAP7_75t_L
+set balance_stage {24.0 14.0}
+set balance_passes 3
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
 # Return the latest arrival of a rising clock edge at a pin, in ps.
-proc clock_arrival {pin_name {clock core_clk}} {
+proc clock_arrival {pin_name {clock core_clk} {scene ""}} {
   sta::worst_slack -max
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -50,8 +62,8 @@ proc clock_arrival {pin_name {clock core_clk}} {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock
-        && ($latest eq "" || [$path arrival] > $latest)} {
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_scene name] && $name eq $clock
+        && ($scene eq "" || $path_scene eq $scene) && ($latest eq "" || [$path arrival] > $latest)} {
       set latest [$path arrival]
     }
   }
@@ -60,6 +72,23 @@ proc clock_arrival {pin_name {clock core_clk}} {
     error "clock: no $clock edge arrives at $pin_name"
   }
   return [sta::time_sta_ui $latest]
+}
+
+# Return the arrivals at a register's clock pin at SS and FF, AXI4-Lite registers by the
+# core_clk arrival at their gate.
+proc register_arrival {iterm} {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]
+  set arrivals {}
+  foreach scene {ss ff} {
+    if {[dict exists $::axi_registers $name]} {
+      set gate_in [clock_arrival $::axi_gate_name/CLK core_clk $scene]
+      set gate_out [clock_arrival $::axi_gate_name/GCLK axi_clk $scene]
+      lappend arrivals [expr {$gate_in + [clock_arrival $name/CLK axi_clk $scene] - $gate_out}]
+    } else {
+      lappend arrivals [clock_arrival $name/CLK core_clk $scene]
+    }
+  }
+  return $arrivals
 }
 
 # Return the instance that drives a net, or an empty string for a port.
@@ -75,43 +104,6 @@ proc net_driver {net} {
 proc instance_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Take a buffer out of a clock net, moving its loads to its input net.
-proc remove_clock_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Return the registers, by their timing names, that a clock net reaches through buffers
-# and clock gates, up to the next delay chain.
-proc clock_net_registers {net} {
-  set registers {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend registers [string map {\\ ""} [$inst getName]]
-      } elseif {[string match BUF* $master] && ![string match delaybuf* [$inst getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $registers
 }
 
 proc count_masters {pattern} {
@@ -195,9 +187,18 @@ if {$corner eq ""} {
     $iterm disconnect
   }
 
-  # Build the tree
+  # Copy the clock gates to their registers
+  clone_clock_gates $gate_tile_columns $gate_tile_rows $gate_min_registers u_axi_gate.u_icg \
+    [file join $report_dir clock_gates.rpt]
+  detailed_placement
+  check_placement -verbose
+
+  # Build the tree without balancing across the gates
+  # The tree builder balances gated branches by its own delay estimate, which left 70 ps
+  # between gate groups and the AXI4-Lite gate 340 ps late. The groups are balanced below,
+  # by their arrival in timing analysis.
   clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -210,11 +211,9 @@ if {$corner eq ""} {
     dict set port_registers [get_full_name $cell] 1
   }
 
-  # Shorten the delay chains ahead of late register groups
-  # The tree builder pads every shallow branch up to the latency of the registers behind two
-  # clock gates. It overshoots on the ungated groups, which hold most port registers, and by
-  # about 340 ps on the AXI4-Lite gate. The AXI4-Lite registers are measured by the core_clk
-  # arrival at their gate, because axi_clk mixes corners in this session.
+  # Find the AXI4-Lite registers
+  # They are measured by the core_clk arrival at their gate, because axi_clk mixes corners
+  # in this session.
   set axi_registers {}
   foreach cell [all_registers -clock axi_clk -cells] {
     dict set axi_registers [get_full_name $cell] 1
@@ -225,83 +224,10 @@ if {$corner eq ""} {
   }
   set axi_gate_name [$axi_gate getName]
 
-  # Fix one chain a pass, the one nearest the root first, by the registers that it reaches
-  # before the next chain. Chains are nested, and a change upstream moves every group below.
-  set chain_report ""
-  for {set pass 1} {$pass <= $chain_passes} {incr pass} {
-    set core_arrivals {}
-    foreach cell [all_registers -clock core_clk -cells] {
-      set cell_name [get_full_name $cell]
-      if {![string match SDFH* [get_property $cell ref_name]] || [dict exists $axi_registers $cell_name]} continue
-      dict set core_arrivals $cell_name [clock_arrival $cell_name/CLK]
-    }
-    set axi_gate_in [clock_arrival $axi_gate_name/CLK]
-    set axi_gate_out [clock_arrival $axi_gate_name/GCLK axi_clk]
-    dict for {cell_name unused} $axi_registers {
-      dict set core_arrivals $cell_name [expr {$axi_gate_in + [clock_arrival $cell_name/CLK axi_clk] - $axi_gate_out}]
-    }
-    set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_arrivals]] / [dict size $core_arrivals]}]
 
-    set chain_ends {}
-    foreach inst [$block getInsts] {
-      if {![string match delaybuf* [$inst getName]]} continue
-      set next_delay 0
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
-          set next_delay 1
-        }
-      }
-      if {$next_delay} continue
-      set chain_clock core_clk
-      if {[catch {clock_arrival [$inst getName]/Y}]} {
-        set chain_clock axi_clk
-      }
-      set output [clock_arrival [$inst getName]/Y $chain_clock]
-      if {$chain_clock eq "axi_clk"} {
-        set output [expr {$output - $axi_gate_out + $axi_gate_in}]
-      }
-      lappend chain_ends [list $output $inst $chain_clock]
-    }
-
-    set fixed 0
-    foreach entry [lsort -real -index 0 $chain_ends] {
-      lassign $entry output chain_end chain_clock
-      set offsets {}
-      set late_ports 0
-      foreach register [clock_net_registers [[$chain_end findITerm Y] getNet]] {
-        if {![dict exists $core_arrivals $register]} continue
-        set offset [expr {[dict get $core_arrivals $register] - $core_mean}]
-        lappend offsets $offset
-        if {[dict exists $port_registers $register] && $offset > $port_window} {
-          incr late_ports
-        }
-      }
-      if {![llength $offsets]} continue
-      set group_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-      if {!$late_ports && $group_offset < $port_window} continue
-      set chain_name [$chain_end getName]
-      set stage_delay [expr {[clock_arrival $chain_name/Y $chain_clock] - [clock_arrival $chain_name/A $chain_clock]}]
-      set remove [expr {round($group_offset / $stage_delay)}]
-      if {$remove < 1} continue
-      set removed 0
-      set buffer $chain_end
-      while {$removed < $remove && $buffer ne "" && [string match delaybuf* [$buffer getName]]} {
-        set above [net_driver [[$buffer findITerm A] getNet]]
-        remove_clock_buffer $buffer
-        incr removed
-        set buffer $above
-      }
-      append chain_report [format "pass %d %s registers %d mean_ps %.1f group_offset_ps %+.1f late_port_registers %d stage_ps %.1f removed %d\n" \
-        $pass $chain_name [llength $offsets] $core_mean $group_offset $late_ports $stage_delay $removed]
-      set fixed 1
-      break
-    }
-    if {!$fixed} break
-    estimate_parasitics -placement
-  }
-  write_report clock_chains.rpt $chain_report
-  puts "clock: delay chains shortened\n$chain_report"
-  estimate_parasitics -placement
+  # Balance the register groups through the gates
+  balance_tree register_arrival $balance_stage $balance_passes \
+    [file join $report_dir clock_balance.rpt]
 
   # Collect the ungated part of the core_clk tree
   set ungated {}
@@ -394,6 +320,60 @@ if {$corner eq ""} {
     incr index
   }
   estimate_parasitics -placement
+
+  # Trim each SRAM clock into the lead window
+  # The tap is chosen by an estimate of the chain delay, which left one SRAM 25 ps off. A
+  # late SRAM clock loses the first stage of its chain, or with one stage left is moved one
+  # level up the tree, and an early one gains a stage at the pin.
+  set index 0
+  set trim_report ""
+  foreach chain $sram_chains line $sram_lines {
+    set iterm [lindex $chain 0]
+    set launch_mean [lindex $line 2]
+    set name [[$iterm getInst] getName]
+    for {set pass 1} {$pass <= $sram_trim_passes} {incr pass} {
+      set lead [expr {$launch_mean - [clock_arrival $name/clk]}]
+      if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} break
+      set stages {}
+      set driver [net_driver [$iterm getNet]]
+      while {$driver ne "" && [string match sram_clock_${index}_* [$driver getName]]} {
+        set stages [linsert $stages 0 $driver]
+        set driver [net_driver [[$driver findITerm A] getNet]]
+      }
+      set first [lindex $stages 0]
+      if {$lead > $sram_lead_max} {
+        insert_buffer -buffer_cell $sram_buffer -load_pins [list $name/clk] -location [lmap value [instance_centre [$iterm getInst]] {microns $value}] \
+          -buffer_name sram_clock_${index}_trim$pass -net_name sram_clock_${index}_trim$pass
+        set action "stage added"
+      } elseif {[llength $stages] > 1} {
+        set input [[$first findITerm A] getNet]
+        set output [[$first findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $first} {
+            $load disconnect
+            $load connect $input
+          }
+        }
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        set action "first stage removed"
+      } elseif {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set pin [$first findITerm A]
+        $pin disconnect
+        $pin connect [[$driver findITerm A] getNet]
+        set action "lifted above [$driver getName]"
+      } else {
+        set action "kept, no level above"
+        append trim_report [format "%s lead %.1f ps %s\n" $name $lead $action]
+        break
+      }
+      append trim_report [format "%s lead %.1f ps %s\n" $name $lead $action]
+      estimate_parasitics -placement
+    }
+    incr index
+  }
+  write_report clock_sram_trim.rpt $trim_report
+  puts "clock: SRAM clocks trimmed\n$trim_report"
 
   # Report each SRAM clock against its launching registers
   set sram_report "sram tap launch_mean_ps target_ps tap_ps sram_clock_ps lead_ps distance_um launch_registers\n"
@@ -573,6 +553,24 @@ if {$corner eq ""} {
   }
   write_report clock_ports.rpt $port_report
   puts "clock: port registers against the mean arrival\n[join [lrange [split $port_report "\n"] 0 40] "\n"]"
+
+  # Stitch the scan chains again in the order of the tree
+  # AXI4-Lite registers are placed by the core_clk arrival at their gate, as above.
+  set axi_gate_in [clock_arrival $axi_gate_name/CLK]
+  set axi_gate_out [clock_arrival $axi_gate_name/GCLK axi_clk]
+  set scan_arrivals {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set cell_name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $axi_registers $cell_name]} {
+      set arrival [expr {$axi_gate_in + [clock_arrival $cell_name/CLK axi_clk] - $axi_gate_out}]
+    } else {
+      set arrival [clock_arrival $cell_name/CLK]
+    }
+    dict set scan_arrivals [$inst getName] $arrival
+  }
+  order_scan_chains $scan_arrivals [file join $report_dir scan_chains_tree.rpt]
+  estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
   read_constraints [file join $root_dir constraints $mode.sdc]

@@ -166,6 +166,10 @@ if {$flops != $all_flops} {
 }
 
 # Compare each SRAM clock with the flops that launch its inputs
+# The SRAM clock must lead the mean of its launching flops by 10 to 40 ps at SS and by 5 to
+# 25 ps at FF, so that the SRAM's typical-only hold figure never rests on a late clock.
+lassign [dict get {ss {10.0 40.0} ff {5.0 25.0}} $corner] lead_min lead_max
+set leads_outside 0
 set srams [get_cells -filter "ref_name == $macro_name" *]
 if {[llength $srams] != 8} {
   stop "found [llength $srams] instances of $macro_name instead of 8"
@@ -187,12 +191,21 @@ foreach sram $srams {
   }
   set arrival [clock_arrival $name/clk core_clk]
   set launch_mean [mean $launch]
-  puts [format "%s: %s at %s, clock %.1f ps, %d launching flops at %.1f ps mean, lead %+.1f ps (target 25 ps)" \
-    $check_name $name $corner_name $arrival [llength $launch] $launch_mean [expr {$launch_mean - $arrival}]]
+  set lead [expr {$launch_mean - $arrival}]
+  puts [format "%s: %s at %s, clock %.1f ps, %d launching flops at %.1f ps mean, lead %+.1f ps (window %.0f to %.0f ps)" \
+    $check_name $name $corner_name $arrival [llength $launch] $launch_mean $lead $lead_min $lead_max]
+  if {$lead < $lead_min || $lead > $lead_max} {
+    incr leads_outside
+  }
 }
 
 if {$late_ports} {
   puts "$check_name: $late_ports port registers lie beyond $port_window ps of the mean arrival at $corner_name"
+}
+if {$leads_outside} {
+  puts "$check_name: $leads_outside SRAM clocks lie outside the lead window at $corner_name"
+}
+if {$late_ports || $leads_outside} {
   puts "$check_name: $session FAIL"
   exit 1
 }
