@@ -92,6 +92,7 @@ module acq_peak_tb #(
   int latency_max = 0;
   int case_index;
   logic peak_seen;
+  logic candidate_seen;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -153,6 +154,7 @@ module acq_peak_tb #(
       end
     end
     if (cand_valid) begin
+      candidate_seen <= 1'b1;
       if (!peak_seen) begin
         $display("FAIL case %0d candidate without peak", case_index);
         errors++;
@@ -173,46 +175,49 @@ module acq_peak_tb #(
     end
   end
 
-  // Stream every case, every second one with random gaps
+  // Stream the final sums of one case, with random gaps when asked.
   // Drive on the falling edge because Verilator lets a process resumed at the rising edge race the flops
+  int seed = 11;
+
+  task automatic stream_case(int c, int gaps);
+    for (int g = 0; g < OFFSETS / LANES; g++) begin
+      while (gaps != 0 && ($urandom(seed) % 4) == 0) begin
+        seed++;
+        final_valid = 1'b0;
+        @(negedge clk);
+      end
+      seed++;
+      final_valid = 1'b1;
+      final_offset = 11'(g * LANES);
+      final_last = (g == OFFSETS / LANES - 1);
+      for (int k = 0; k < LANES; k++) begin
+        final_s_re[k] = stream[c * OFFSETS + g * LANES + k][21:0];
+        final_s_im[k] = stream[c * OFFSETS + g * LANES + k][43:22];
+        final_s_r[k] = stream[c * OFFSETS + g * LANES + k][63:44];
+      end
+      @(negedge clk);
+    end
+    final_valid = 1'b0;
+    final_offset = 'x;
+    final_s_re = 'x;
+    final_s_im = 'x;
+    final_s_r = 'x;
+  endtask
+
+  // Stream every case, every second one with random gaps
   initial begin
     string folder;
-    int seed;
-    int gaps;
     if (!$value$plusargs("cases=%s", folder)) begin
       $fatal(1, "no +cases=FOLDER");
     end
     load_cases(folder);
-    seed = 11;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
     for (int c = 0; c < cases; c++) begin
       case_index = c;
       peak_seen = 1'b0;
-      gaps = c % 2;
-      for (int g = 0; g < OFFSETS / LANES; g++) begin
-        while (gaps != 0 && ($urandom(seed) % 4) == 0) begin
-          seed++;
-          final_valid = 1'b0;
-          @(negedge clk);
-        end
-        seed++;
-        final_valid = 1'b1;
-        final_offset = 11'(g * LANES);
-        final_last = (g == OFFSETS / LANES - 1);
-        for (int k = 0; k < LANES; k++) begin
-          final_s_re[k] = stream[c * OFFSETS + g * LANES + k][21:0];
-          final_s_im[k] = stream[c * OFFSETS + g * LANES + k][43:22];
-          final_s_r[k] = stream[c * OFFSETS + g * LANES + k][63:44];
-        end
-        @(negedge clk);
-      end
-      final_valid = 1'b0;
-      final_offset = 'x;
-      final_s_re = 'x;
-      final_s_im = 'x;
-      final_s_r = 'x;
+      stream_case(c, c % 2);
       repeat (80) @(negedge clk);
       if (peak_seen !== 1'b1 || u_refine.busy !== 1'b0) begin
         $display("FAIL case %0d no result", c);
@@ -223,6 +228,25 @@ module acq_peak_tb #(
         errors++;
       end
     end
+
+    // Reset for one cycle while the lanes are reduced after the last group. Neither a peak nor a
+    // candidate may follow, since the reset aborts the hypothesis.
+    $display("reset during the lane reduction");
+    case_index = 0;
+    stream_case(0, 0);
+    wait (u_peak.reducing === 1'b1);
+    @(negedge clk);
+    peak_seen = 1'b0;
+    candidate_seen = 1'b0;
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (80) @(negedge clk);
+    if (peak_seen !== 1'b0 || candidate_seen !== 1'b0) begin
+      $display("FAIL peak or candidate after a reset in the reduction");
+      errors++;
+    end
+
     $display("cases %0d, final_last to cand_valid %0d cycles", cases, latency_max);
     if (errors == 0) begin
       $display("UNIT PASS acq_peak");

@@ -2,7 +2,6 @@
 
 module acq_sequencer_tb;
 
-  localparam int PASS_CYCLES = 40;
   localparam int REFINE_CYCLES = 25;
 
   logic core_clk = 1'b0;
@@ -206,6 +205,7 @@ module acq_sequencer_tb;
   int capture_left = 0;
   int capture_length = 300;
   int pass_left = 0;
+  int pass_length = 40;
   int refine_left = 0;
   int armed = 0;
   int captured = 0;
@@ -269,7 +269,7 @@ module acq_sequencer_tb;
         if (pass_buffer != 1'(started % 2) || pass_first != (started == 0) || pass_last != (started == 3)) begin
           fail("pass flags");
         end
-        pass_left <= PASS_CYCLES;
+        pass_left <= pass_length;
         started <= started + 1;
       end
       if (pass_left == 1) begin
@@ -711,8 +711,19 @@ module acq_sequencer_tb;
     wait_result(0);
     axi_write(12'h00c, 32'h2, 4'h1, 0);
 
+    // At two lanes a pass lasts four times as long as a capture, so captures end in mid-pass
+    $display("passes longer than captures");
+    capture_length = 30;
+    pass_length = 150;
+    configure(16'h0400, 16'd5, 8'd2, 16'd4);
+    model_run(16'h0400, 16'd5, 2);
+    axi_write(12'h008, 32'h1, 4'h1, 0);
+    wait_result(0);
+    check_candidates();
+    axi_write(12'h00c, 32'h2, 4'h1, 0);
+
     $display("results transferred %0d", results);
-    if (results != 5) begin
+    if (results != 6) begin
       fail("result transfer count");
     end
     if (errors == 0) begin

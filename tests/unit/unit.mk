@@ -1,8 +1,10 @@
 # Datapath unit benches
 
-UNIT_DP_BUILD := build/rtl_dp/unit
-UNIT_DP_RTL := rtl/acq_sram.sv sim/fakeram_256x128.v rtl/acq_capture.sv rtl/acq_sample_store.sv \
-               rtl/acq_lane.sv rtl/acq_correlator.sv rtl/acq_metric_store.sv
+UNIT_DP_BUILD ?= build/rtl_dp/unit
+UNIT_RTL_DIR ?= rtl
+UNIT_DP_LANES ?= 4 2
+UNIT_DP_RTL = $(addprefix $(UNIT_RTL_DIR)/,acq_sram.sv acq_capture.sv acq_sample_store.sv acq_lane.sv \
+                acq_correlator.sv acq_metric_store.sv) sim/fakeram_256x128.v
 UNIT_DP_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps
 
 # Run a bench into its log, print the log, and pass only on exit status 0 and a last line of UNIT PASS
@@ -35,7 +37,7 @@ unit-datapath-sram:
 # Run captures, passes and accumulation against direct sums at both lane counts
 unit-datapath-lanes:
 	@mkdir -p $(UNIT_DP_BUILD)
-	@for lanes in 4 2; do \
+	@for lanes in $(UNIT_DP_LANES); do \
 	  echo "build acq_datapath_tb LANES=$$lanes"; \
 	  $(UNIT_DP_VERILATOR) --top-module acq_datapath_tb -GLANES=$$lanes --Mdir $(UNIT_DP_BUILD)/datapath_$$lanes \
 	    -o acq_datapath_tb $(UNIT_DP_RTL) tests/unit/acq_datapath_tb.sv > $(UNIT_DP_BUILD)/datapath_$$lanes.build.log 2>&1 \
