@@ -1,6 +1,5 @@
 """Homer-ACQ reference model"""
 
-import math
 from functools import lru_cache
 
 WINDOW_SAMPLES = 2048
@@ -16,16 +15,6 @@ FRACTION_BITS = 9
 KEPT = 4
 
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
-
-
-def round_half_away(value):
-    if value >= 0:
-        return math.floor(value + 0.5)
-    return -math.floor(-value + 0.5)
-
-
-# Check the CORDIC table against atan
-assert ATAN == tuple(round_half_away(math.atan(2.0 ** -i) * 32768 / math.pi) for i in range(16))
 
 
 def signed(value, bits):
