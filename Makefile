@@ -20,22 +20,46 @@ SIGNOFF_CONFIG := signoff/homer_acq.toml
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
-# Sign-off checks that CI runs on every landing
+# Sign-off checks that CI runs on every landing. The bench check runs the eleven runs of
+# make bench, so CI leaves make bench out.
+SIGNOFF_CI_JOBS ?= 6
+
 .PHONY: signoff-ci
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_JOBS) --out build/signoff/ci
 
-# Continuous integration, the test command
-.PHONY: ci
+# Continuous integration, the test command. Two lanes run side by side, each stopping at its
+# first failure: the function checks, and the flow through placement with the checks on its
+# netlists. Every output line carries the name of its lane.
+CI_LANES := ci-function ci-layout
+
+.PHONY: ci ci-function ci-layout
 ci:
+	@start=$$(date +%s); pids=""; \
+	for lane in $(CI_LANES); do \
+	  echo "ci: starting $$lane"; \
+	  ( set -o pipefail; $(MAKE) --no-print-directory $$lane 2>&1 | sed -u "s/^/$$lane | /" ) & pids="$$pids $$!"; \
+	done; \
+	passed=0; failed=0; lanes=($(CI_LANES)); index=0; \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "ci: $${lanes[$$index]} passed"; passed=$$((passed + 1)); \
+	  else echo "ci: $${lanes[$$index]} failed"; failed=$$((failed + 1)); fi; \
+	  index=$$((index + 1)); \
+	done; \
+	echo "ci: lanes done in $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
 	$(MAKE) check-cases
-	$(MAKE) unit-datapath unit-control
-	$(MAKE) bench
+	$(MAKE) -j 3 unit-datapath unit-control unit-survivors
 	$(MAKE) signoff-ci
-	$(MAKE) flow-place
-	$(MAKE) flow-check
-	$(MAKE) flow-early
-	$(MAKE) checks
+	$(MAKE) check-xprop
+
+ci-layout:
+	$(MAKE) flow-synth
+	$(MAKE) -j 3 flow-place check-gating check-reset-gates
+	$(MAKE) -j 3 flow-check flow-early check-scan-shift
 
 # Project checks that run on the layout, each a make target. The first group runs beside
 # the sign-off command, and check-ir reads its report afterwards.
