@@ -4,7 +4,12 @@ Homer-ACQ design review
 The architecture plan was reviewed against the requirements before design work, by
 reading only. Each finding below gives the case that fails, its severity, the fix that
 the design now carries, and the test or run that covers it. DR-12 to DR-14 come from a
-second reading of the plan. Where the covering test is not built yet, the table says so.
+second reading of the plan. Every cover names the run that shows it. Run clean-7 is the
+whole sign-off of the routed layout (``make signoff``, commit ``36b2b72``), whose bench
+check ran the eleven runs on the RTL and whose gatesim check ran them on the synthesized
+and the routed netlist from four power-up states each. Run ci-verif is one ``make ci`` in
+a fresh clone (Homer-ACQ verification, section Continuous integration), which is where
+the unit benches ran.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +30,8 @@ second reading of the plan. Where the covering test is not built yet, the table 
        registers whose ready outputs are flops.
      - Testbench protocol monitors in every run (one transfer per item, payload stable
        while valid), with ready held high across back-to-back transfers and dropped in the
-       first valid cycle (runs ``protocol``, ``workload``, ``resets``).
+       first valid cycle (runs ``protocol``, ``workload``, ``resets``). They pass on the
+       RTL and on the synthesized and routed netlists in run clean-7.
    * - DR-2
      - high
      - The kit's SRAM model ORs each write into the old word and drives X without
@@ -34,8 +40,10 @@ second reading of the plan. Where the covering test is not built yet, the table 
        drives X when not enabled. It is named as the macro's model in
        ``signoff/homer_acq.toml``. Read data is used only in the cycle after the read.
      - Runs ``overwrite`` (all ones, then all zeros, then random) and ``back_to_back``
-       (two hypotheses from power-up with no preload), bit-exact against the model. Unit
-       bench ``unit-datapath-sram``. The final netlist is not simulated yet.
+       (two hypotheses from power-up with no preload), bit-exact against the model, pass
+       on the RTL and, with the project's model of the macro, on the synthesized and
+       routed netlists in run clean-7. Unit bench ``unit-datapath-sram`` passes in run
+       ci-verif.
    * - DR-3
      - high
      - A gated unit gets no clock edge while ``core_rst_n`` is low, so its flags keep
@@ -45,33 +53,37 @@ second reading of the plan. Where the covering test is not built yet, the table 
      - ``make check-reset-gates``: a two-state run from random power-up values (four
        seeds) with every unit ``clock_enable`` forced to 0 in reset, after which every reset
        flop holds its reset value and a run completes bit-exact. On the synthesized
-       netlist, a proof that every gate above a reset flop is open while in reset.
+       netlist, a proof that every gate above a reset flop is open while in reset. Both
+       pass in run clean-7 and in run ci-verif.
    * - DR-4
      - high
      - A clock gate inferred from a write decode stays closed in shift mode, so its
        registers do not shift.
      - After synthesis, the test enable of every clock gate is connected to ``scan_en``
        by query (``flow/synth.tcl``).
-     - ``scripts/check_floorplan.tcl`` finds every clock gate's test enable on
-       ``scan_en``. ``make check-scan-shift`` shifts through all 16 chains of the placed
-       netlist at 200 MHz. The routed netlist is not simulated yet.
+     - ``make flow-check`` (``scripts/check_floorplan.tcl``) finds every clock gate's test
+       enable on ``scan_en`` in the placed database, in run clean-7 and in run ci-verif.
+       ``make check-scan-shift`` shifts through all 16 chains of the routed netlist at
+       200 MHz in run clean-7, and through those of the placed netlist in run ci-verif.
    * - DR-5
      - high
      - Supply straps on M5 and M6 break the layer target (signals M1 to M7, power on M8
        and M9).
      - Straps only on M8 and M9, with stacked vias to the M1 and M2 rails and to the
        SRAMs' M4 pins (``flow/pdn.tcl``).
-     - ``scripts/check_floorplan.tcl`` finds no supply shape on M3 to M7. The static IR
-       report comes with routing.
+     - ``make flow-check`` finds no supply strap on M3 to M7 in the placed database, in
+       run clean-7 and in run ci-verif. In run clean-7 the routed grid passes the sign-off's
+       grid check, and its static IR drop is 8.20 mV on VDD and 4.52 mV on VSS.
    * - DR-6
      - medium
      - At an idle gap of one cycle between passes, the next pass reads bank pair 0 while
        pair 0 is written back.
      - The pairs follow a free-running phase, and a pass starts its reads only in pair
        0's read phase.
-     - Assertion in ``acq_metric_store`` over every run, run ``pass_gaps`` (capture ends
-       swept across the end of a pass) and unit bench ``unit-datapath-schedule``, where a
-       gap of one cycle without the phase rule fires the assertion.
+     - Assertion in ``acq_metric_store`` over every run on the RTL and run ``pass_gaps``
+       (capture ends swept across the end of a pass), which pass in run clean-7. Unit bench
+       ``unit-datapath-schedule``, where a gap of one cycle without the phase rule must fire
+       the assertion, passes in run ci-verif.
    * - DR-7
      - medium
      - Full-scale input gives equal metrics and a zero interpolation denominator. A zero
@@ -80,34 +92,43 @@ second reading of the plan. Where the covering test is not built yet, the table 
        when P is zero, in the model and the RTL.
      - Run ``degenerate`` with the cases ``zero``, ``fullscale``, ``ramp_low`` (peak at
        d = 1) and ``ramp_high`` (peak at d = 2015, including a zero denominator with a
-       nonzero numerator).
+       nonzero numerator), which passes on the RTL and both netlists in run clean-7.
    * - DR-8
      - medium
      - At FF, a scan flop beside an SRAM input misses the 63 ps hold requirement by about
        18 ps on 1,104 pins, and the hold cells are missing from the area budget.
      - The SRAM clock pins are to be hung on the register tree about 25 ps ahead of their
        neighbouring flops, and the remaining hold cells counted.
-     - Not built yet: FF hold report on the SRAM pins after the clock tree, and the
-       hold-repair cell count.
+     - ``make check-sram-hold`` in run clean-7: no SRAM input has negative hold slack at
+       FF in func or shift on the routed database (worst +2.9 ps at ``u_s3``), with 5,975
+       hold buffers against the 1,104 estimated. ``make check-clock-tree`` reports a clock
+       lead of -9.3 to +40.3 ps at SS and -0.8 to +26.1 ps at FF against the planned
+       25 ps, lowest at ``u_s3``, and does not judge it.
    * - DR-9
      - medium
      - The chains were stitched after the database that CI checks, so CI would find no
        chain.
      - The chains are stitched by location within the global placement stage.
-     - ``scripts/check_floorplan.tcl`` traces 16 chains on ``build/flow/3_place.odb``,
-       every flop on exactly one.
+     - ``make flow-check`` traces 16 chains on ``build/flow/3_place.odb``, every flop on
+       exactly one, in run clean-7 and in run ci-verif (5,457 flops, 341 or 342 a chain).
    * - DR-10
      - medium
      - The IR budget was taken at 0.7 V. At 0.63 V, 13.5 mV is 2.1%.
      - The grid is sized for 12.6 mV, 2% of 0.63 V.
-     - Not built yet: the static IR report of the routed design, each rail in mV against
-       12.6 mV.
+     - The sign-off's ir check and ``make check-ir`` in run clean-7: VDD 8.20 mV (1.17%)
+       and VSS 4.52 mV (0.65%) against 12.6 mV. Each rail is fed over every one of its M9
+       pin shapes, since no bump positions are given, so the drop is a lower bound.
    * - DR-11
      - not a fault
      - The result port budget was said to carry the clock insertion delay as well.
      - None needed, since budgets count from the mean clock arrival
        (``at_mean_arrival``). Port registers must be clocked within 30 ps of the mean.
-     - The port budget and port skew items of the timing sign-off, after the clock tree.
+     - In run clean-7 the sign-off's port skew passes (``core_clk`` 33.9 ps against its
+       44.5 ps, ``axi_clk`` 26.3 ps against 88.9 ps), setup is met at every corner, and the
+       hold misses of that run lie on inner scan and comparison inputs. The stricter
+       own ``make check-clock-tree`` reads two ``core_clk`` port registers at +30.1 and
+       +30.5 ps at SS by its own measure, beyond its 30 ps, and stands open in
+       ``signoff/pending``.
    * - DR-12
      - high
      - With the reset term in its enable, the gate that makes ``axi_clk`` passes every
@@ -118,8 +139,9 @@ second reading of the plan. Where the covering test is not built yet, the table 
        reset. Gates below it keep their reset term.
      - A testbench check in every run that no AXI4-Lite output changes across a core edge
        that is not an AXI edge. Run ``resets`` applies four AXI resets during a run, falling
-       and rising just before and just after an AXI edge, with traffic in flight. A planted
-       reset term in the gate's enable fails ``resets``.
+       and rising just before and just after an AXI edge, with traffic in flight. Both pass
+       on the RTL and both netlists in run clean-7. A reset term planted in the gate's
+       enable failed ``resets`` when it was tried, outside the recorded runs.
    * - DR-13
      - high
      - A start written during a core reset is missed if it is a pulse, or restarts an
@@ -131,7 +153,9 @@ second reading of the plan. Where the covering test is not built yet, the table 
      - Run ``resets``: core resets first sampled at the edge that performs a START write
        and at the next edge give exactly one run, and mid-run resets do not restart the
        run. Run ``gaps``: results posted on and between AXI edges (``SETTLE`` 100 and 101)
-       each set DONE and ``irq``. Acceptance in the other phase fails every run.
+       each set DONE and ``irq``. Both pass on the RTL and both netlists in run clean-7.
+       Acceptance in the other phase failed every run when it was tried, outside the
+       recorded runs.
    * - DR-14
      - medium
      - The registered AXI reset clears the holding registers one edge after the ready
@@ -142,4 +166,5 @@ second reading of the plan. Where the covering test is not built yet, the table 
      - Run ``resets``: AW, W and AR presented in the cycle after ``axi_rst_n`` is first
        sampled low are taken exactly two edges after the reset ends and then served. A
        check in every run fails any handshake at an edge where the AXI logic is in reset.
-       Ready flops cleared from the registered reset fail every run.
+       Both pass on the RTL and both netlists in run clean-7. Ready flops cleared from the
+       registered reset failed every run when it was tried, outside the recorded runs.

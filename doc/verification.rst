@@ -21,7 +21,18 @@ the generator changes:
    make check-cases    # regenerate into build/model/cases and compare
 
 ``make check-cases`` fails on any changed, missing or extra file. The whole set is
-generated in a few seconds.
+generated in about ten seconds.
+
+The generator works in integer arithmetic alone, so every machine and Python build writes
+the same files. Noise, phases, tones and decays come from ``model/fixed_math.py``, which
+holds a real number as an integer scaled by 2^96 and sums integer series for sine,
+cosine, exponential, logarithm and arctangent. A value is rounded to a sample with ties to
+even. The random words are taken from Python's Mersenne Twister with ``getrandbits``, in
+the same number and order as the floating-point ``random``, ``uniform``, ``gauss``,
+``randrange`` and ``sample`` took them before, so the committed cases did not change when
+the generator moved to integers. The generator also holds the model's CORDIC table to
+round(atan(2^-i) x 32768 / pi), computed in the same integers. With entry 14 set to 0 it
+stopped with ``CORDIC table ... differs``.
 
 Case files
 ~~~~~~~~~~
@@ -316,6 +327,132 @@ the reset sequences keep responses waiting and reads running through each reset.
 accepted just before a core reset and then aborted leaves no trace at the ports, which is
 why the start writes of the reset sequences are timed to make acceptance before the reset
 impossible.
+
+Unit benches and mutants
+------------------------
+
+The unit benches test units at their own ports, where the top-level bench cannot look.
+Each is a make target that builds with Verilator (Icarus for the SRAM model), prints its
+progress and passes on a last line ``UNIT PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Bench
+     - Covers
+   * - ``unit-datapath-lanes``
+     - ``acq_datapath_tb``, LANES 4 and 2
+     - Captures with gaps and stray frame markers, passes, lane sums and the stored sums
+       against direct sums, and the final stream, which must carry each offset once, only
+       after the fourth pass
+   * - ``unit-datapath-sram``
+     - ``acq_sram_tb``
+     - The project's SRAM model: overwrite, unknown at power-up, unknown output without
+       enable
+   * - ``unit-datapath-schedule``
+     - ``acq_metric_conflict_tb``
+     - Gaps of 0, 2 and 3 cycles between passes, and the bank assertion firing on a gap of
+       one cycle without the phase rule
+   * - ``unit-control-peak``
+     - ``acq_peak_tb``, LANES 4 and 2
+     - Peak and refine against 28 cases from the model (``tests/unit/acq_peak_cases.py``),
+       and a core reset of one cycle during the lane reduction, after which neither a peak
+       nor a candidate may appear
+   * - ``unit-control-sequencer``
+     - ``acq_sequencer_tb``
+     - Sequencer and register file with a stub datapath, which fails a pass started while
+       the previous one runs. One run makes passes five times as long as captures, as at
+       two lanes, so captures end in mid-pass
+   * - ``unit-survivors``
+     - the three benches above on mutated copies of the RTL
+     - Every survivor of the sign-off's mutants (below) is killed
+
+Mutants
+~~~~~~~
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in the control
+logic, and runs the eleven bench runs on each. To repeat it:
+
+.. code-block:: sh
+
+   signoff run signoff/homer_acq.toml --only lock,design,bench,coverage,mutants \
+     --out build/signoff/mut -j 4
+
+Run mut-1 is this command on commit ``f3b7967`` (the frozen RTL of ``020b8b8``). It caught
+29 of 30 (96.7%, three more proved equivalent, two set aside by the tool's rule for RAM
+pins) and 18 of 20 in the control logic (90%, five more proved equivalent), against bars
+of 85% and 70%. Three mutants survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 24 26 32
+
+   * - Mutant
+     - Draw
+     - Unit and line
+     - Change
+     - Killed by
+   * - 16
+     - all
+     - ``acq_correlator``, line 122
+     - ``last`` stuck at 1, so every pass is flagged as the last one
+     - ``unit-datapath-lanes``: final sums appear after the first pass (``ERROR final
+       sum at d=0``)
+   * - 94
+     - control
+     - ``acq_sequencer``, line 91
+     - ``~pass_busy`` stuck at 1 in ``pass_free``, so a pass starts as soon as its capture
+       ends, while the previous pass runs
+     - ``unit-control-sequencer``, run with passes longer than captures (``pass started
+       while busy``)
+   * - 105
+     - control
+     - ``acq_peak``, line 308
+     - The reset of ``reducing`` and ``peak_valid`` lost
+     - ``unit-control-peak``, reset during the lane reduction (``peak or candidate after a
+       reset in the reduction``)
+
+In run clean-7 mutant 8 survived as well: the test enable of the metric store's clock
+gate inverted (``acq_clock_gate``, line 10), which keeps that gate open. This mutant is
+equivalent, and run mut-1 proved it so. With the gate closed, ``group_valid``,
+``data_valid``, ``sum_valid`` and ``write_valid`` are all 0, so at an extra edge every flop
+of ``acq_metric_store`` either keeps its value under its own enable or loads the 0 that it
+already holds (``final_valid`` and ``final_last`` included), and the SRAMs run on the
+ungated clock. The tool's proof of it ends within its time limit in some runs and not in
+others, so the counts of run clean-7 and run ci-verif (section Continuous integration)
+were 28 of 30.
+
+Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
+no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 and
+18 of 20 while the RTL is frozen:
+
+- Mutant 16 lets peak and refine run on the partial sums of passes 1 to 3. Their
+  candidate leaves refine within about 100 cycles after that pass ends, while the next
+  pass still runs for at least 1,024 cycles at two lanes. The sequencer takes a candidate
+  only in state REFINE, which it enters at the end of the fourth pass, so it drops these.
+  The peak search restarts at offset 0 of every pass, so the fourth pass gives the same
+  candidate as without the mutant.
+- Mutant 94 sends a pass request early, but the correlator holds one request and launches
+  it only when the running pass has fed its zeros and the bank phase comes round, as it
+  does for a request sent when that pass has read its window. Capture k + 2 is armed only
+  then and takes at least 256 cycles, so no second request can arrive while one waits.
+  Every pass therefore launches in the same cycle as without the mutant. The sequencer
+  enters REFINE one pass early, where it only waits for the candidate, which still comes
+  from the fourth pass alone.
+- Mutant 105 lets a core reset sampled during the LANES - 1 cycles of the lane reduction
+  pass without stopping it, so refine can run once after the reset. The sequencer is reset
+  to IDLE by the same reset and reaches REFINE only after four new passes, so it drops
+  that candidate too.
+
+``make unit-survivors`` (``tests/unit/survivors.sh``) copies ``rtl/`` to
+``build/unit_survivors/NUMBER/rtl``, replaces the line of each survivor after checking
+that it still reads as expected, and runs its unit bench at LANES 2 on the copy. It passes
+only when each bench fails with the message in the table, so a build error does not count
+as a kill. With the sequencer and peak benches of commit ``f3b7967``, before their new
+runs, mutants 94 and 105 passed their benches and the target ended ``2 of 3 mutants not
+killed`` and ``survivors: FAIL``.
 
 Own checks
 ----------
@@ -631,3 +768,71 @@ hold check in shift mode rests on SE being set on the flops instead of the port.
 check trusts the sign-off solver and the workload's power, and judges only the worst
 point of each rail, which sign-off feeds over every M9 pin shape rather than from bump
 positions. The power check was not tried with a missing tool or file or with a time-out.
+
+Continuous integration
+----------------------
+
+CI runs ``make ci`` (``.ci/run``). It runs two lanes side by side, each stopping at its
+first failure, prefixes every line with the name of its lane, and ends with a line
+``ci: N passed, N failed`` over the lanes. It fails when either lane fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Lane
+     - Steps, in order
+   * - ``ci-function``
+     - ``make check-cases``. The unit benches ``unit-datapath``, ``unit-control`` and
+       ``unit-survivors`` on three jobs. ``make signoff-ci``, the sign-off's lock, design,
+       bench, coverage and mutants checks on six jobs into ``build/signoff/ci``.
+       ``make check-xprop``.
+   * - ``ci-layout``
+     - Synthesis. Then the floorplan and global placement with the repair and the shift
+       check, beside ``check-gating`` and ``check-reset-gates`` on ``1_synth.v``. Then
+       ``flow-check``, ``flow-early`` (``signoff run --early`` on ``3_place.odb``) and
+       ``check-scan-shift`` on the placed netlist, side by side.
+
+``make bench`` is not part of CI, because the sign-off's bench check runs the same eleven
+runs. OpenROAD keeps its eight threads in placement, since a different thread count can
+change the placed result. The placement stage is the longest step, so the layout lane sets
+the time of a CI run.
+
+Run ci-verif is ``make ci`` through ``.ci/run`` in a fresh clone of commit ``731acbf``
+with an empty build folder. It passed in 1,090 s (18.2 minutes), while runs of other
+worktrees kept four to five cores busy (load average 12 at the start and up to 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Step
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 121
+     - 38,947 cells
+   * - Floorplan
+     - 38
+     - utilization 52.9%
+   * - Global placement
+     - 651
+     -
+   * - Repair and shift check
+     - 180
+     - 39,498 cells, 53.9% after placement
+   * - Floorplan check
+     - 14
+     - 9 of 9
+   * - Early sign-off
+     - 95
+     - placement, sdc, constrained and exceptions passed
+   * - Scan shift
+     - beside the two above
+     - 16 chains of 341 or 342 flops
+   * - Function lane
+     - about 710
+     - mutants 28 of 30 and 18 of 20
+
+In that run mutant 8 survived again, with 16, 94 and 105, so the count was 28 of 30. The
+lock check had no locked copy beside the clone and was not applicable.

@@ -28,11 +28,13 @@ expect_kill() {
     echo "survivors: mutant $name passed $target, see $log"
     return 1
   fi
-  if ! grep -m 1 -F "$message" $log; then
+  local seen
+  seen=$(grep -m 1 -F "$message" $log)
+  if [ -z "$seen" ]; then
     echo "survivors: mutant $name failed $target without '$message', see $log"
     return 1
   fi
-  echo "survivors: mutant $name killed by $target"
+  echo "survivors: mutant $name killed by $target, which reported '$seen'"
 }
 
 mkdir -p $build
