@@ -793,6 +793,10 @@ first failure, prefixes every line with the name of its lane, and ends with a li
        ``flow-check``, ``flow-early`` (``signoff run --early`` on ``3_place.odb``) and
        ``check-scan-shift`` on the placed netlist, side by side.
 
+You can run other lanes the same way, for example ``make ci CI_LANES="check-cases
+no-such-target"``, which was tried once and ended with ``ci: no-such-target failed``,
+``ci: 1 passed, 1 failed`` and exit code 2, after the other lane had passed.
+
 ``make bench`` is not part of CI, because the sign-off's bench check runs the same eleven
 runs. OpenROAD keeps its eight threads in placement, since a different thread count can
 change the placed result. The placement stage is the longest step, so the layout lane sets
