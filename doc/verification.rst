@@ -448,7 +448,8 @@ no port-level bench can kill them, and the figures of the sign-off stay at 29 of
 
 ``make unit-survivors`` (``tests/unit/survivors.sh``) copies ``rtl/`` to
 ``build/unit_survivors/NUMBER/rtl``, replaces the line of each survivor after checking
-that it still reads as expected, and runs its unit bench at LANES 2 on the copy. It passes
+that it still reads as expected, and runs its unit bench at LANES 2 on the copy. Mutant 16
+is applied where ``last`` is read (line 150, ``issue.last``), which is its only reader. It passes
 only when each bench fails with the message in the table, so a build error does not count
 as a kill. With the sequencer and peak benches of commit ``f3b7967``, before their new
 runs, mutants 94 and 105 passed their benches and the target ended ``2 of 3 mutants not
