@@ -421,8 +421,8 @@ equivalent, and run mut-1 proved it so. With the gate closed, ``group_valid``,
 of ``acq_metric_store`` either keeps its value under its own enable or loads the 0 that it
 already holds (``final_valid`` and ``final_last`` included), and the SRAMs run on the
 ungated clock. The tool's proof of it ends within its time limit in some runs and not in
-others, so the counts of run clean-7 and run ci-verif (section Continuous integration)
-were 28 of 30.
+others, so the counts of run clean-7 and of runs ci-verif and ci-verif-2 (section
+Continuous integration) were 28 of 30.
 
 Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
 no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 and
@@ -803,41 +803,57 @@ runs. OpenROAD keeps its eight threads in placement, since a different thread co
 change the placed result. The placement stage is the longest step, so the layout lane sets
 the time of a CI run.
 
-Run ci-verif is ``make ci`` through ``.ci/run`` in a fresh clone of commit ``731acbf``
-with an empty build folder. It passed in 1,090 s (18.2 minutes), while runs of other
-worktrees kept four to five cores busy (load average 12 at the start and up to 23).
+Runs ci-verif and ci-verif-2 are ``make ci`` through ``.ci/run``, each in a fresh clone
+with an empty build folder, of commits ``731acbf`` and ``83ce9a6``. Both passed. Runs of
+other worktrees kept four to seven cores busy beside them (load average 7 to 23), so the
+times below are upper bounds for a machine that runs CI alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 30 14 14 42
 
    * - Step
-     - Time (s)
-     - Result
+     - ci-verif (s)
+     - ci-verif-2 (s)
+     - Result in both
    * - Synthesis
      - 121
+     - 112
      - 38,947 cells
    * - Floorplan
      - 38
+     - 48
      - utilization 52.9%
    * - Global placement
      - 651
+     - 605
      -
    * - Repair and shift check
      - 180
-     - 39,498 cells, 53.9% after placement
+     - 136
+     - 39,498 cells, 53.9% after placement, worst setup slack +123.6 ps (estimated
+       parasitics, ideal clocks)
    * - Floorplan check
      - 14
+     - 7
      - 9 of 9
-   * - Early sign-off
-     - 95
+   * - Early sign-off, its sdc check
+     - 81
+     - 64
      - placement, sdc, constrained and exceptions passed
    * - Scan shift
+     - beside the two above
      - beside the two above
      - 16 chains of 341 or 342 flops
    * - Function lane
      - about 710
+     - 665
      - mutants 28 of 30 and 18 of 20
+   * - Whole ``make ci``
+     - 1,090
+     - 973
+     - ``ci: 2 passed, 0 failed``
 
-In that run mutant 8 survived again, with 16, 94 and 105, so the count was 28 of 30. The
-lock check had no locked copy beside the clone and was not applicable.
+In both runs mutant 8 survived again, with 16, 94 and 105, so the count was 28 of 30.
+The lock check had no locked copy beside the clones and was not applicable. The placed
+timing report of the two runs is the same.
