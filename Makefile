@@ -9,6 +9,7 @@ include tests/unit/unit_ctl.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/layout.mk
 include scripts/power.mk

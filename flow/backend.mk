@@ -21,7 +21,8 @@ flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-route: $(FLOW_BUILD)/5_route.odb
 flow-eco: $(FLOW_BUILD)/5_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
-views: $(FLOW_BUILD)/6_final.gds $(BACKEND_VIEWS)/homer_acq_ss.lib $(BACKEND_VIEWS)/homer_acq_ff.lib
+views: $(addprefix $(BACKEND_VIEWS)/,homer_acq.gds homer_acq.v homer_acq.lef homer_acq_func.sdc homer_acq_shift.sdc \
+  homer_acq_ss.spef homer_acq_tt.spef homer_acq_ff.spef homer_acq_ss.lib homer_acq_ff.lib)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/3_place.odb flow-force
 	$(call flow_hash,$(BACKEND_CTS_INPUTS),openroad -version)
@@ -68,6 +69,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -q "No orphan cells" $(FLOW_LOGS)/6_2_gds.log || { echo "flow: 6_2_gds left orphan cells"; rm -f $@; exit 1; }
 
-# Write each timing model in a session of its own
-$(BACKEND_VIEWS)/homer_acq_%.lib: $(FLOW_BUILD)/6_final.odb
-	$(call flow_run,6_3_model_$*,1800,env FLOW_CORNER=$* $(OPENROAD_RUN) flow/finish.tcl)
+# Write each timing model in a session with its corner alone, from the func view constraints
+$(BACKEND_VIEWS)/homer_acq_%.lib: $(FLOW_BUILD)/views.inputs $(BACKEND_VIEWS)/homer_acq_func.sdc
+	$(call flow_run,6_3_model_$*,1800,env FLOW_VIEW=model FLOW_CORNER=$* $(VIEWS_RUN) flow/views.tcl)

@@ -1,74 +1,12 @@
-# Homer-ACQ final database and hand-off views
+# Homer-ACQ final database
 
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $report_dir
 set_thread_count $thread_count
 
-set view_dir [file join $build_dir views]
-file mkdir $view_dir
 set spef [file join $build_dir 6_final.spef]
 set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_L}
-
-# Write each timing model in a session with its own corner alone, set by FLOW_CORNER.
-# With both corners loaded, the fast model takes the slow clock-to-output and hides hold.
-if {[info exists ::env(FLOW_CORNER)]} {
-  set corner $::env(FLOW_CORNER)
-  if {$corner ni $corners} {
-    error "finish: unknown FLOW_CORNER $corner"
-  }
-  set name [dict get $corner_names $corner]
-
-  # Read one corner
-  suppress_message STA 1212
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  read_lef $macro_lef
-  foreach lib [corner_libraries $name $final_vts] {
-    read_liberty $lib
-  }
-  read_liberty $macro_lib
-  read_db [file join $build_dir 6_final.odb]
-  read_spef $spef
-
-  # Read the constraints without their driving cells
-  # write_timing_model counts the clock port's driving cell into every arc, which makes the
-  # model look better for hold than the layout is, and set_drive can't remove it.
-  set file [open [file join $root_dir constraints func.sdc]]
-  set constraints [read $file]
-  close $file
-  set drivers [regexp -all -line {^set_driving_cell .*$} $constraints]
-  if {$drivers != 1} {
-    error "finish: expected one set_driving_cell line in func.sdc, found $drivers"
-  }
-  regsub -line {^set_driving_cell .*$} $constraints "" constraints
-  set view_sdc [file join $view_dir model_$corner.sdc]
-  set file [open $view_sdc w]
-  puts -nonewline $file $constraints
-  close $file
-  set ::clock_tree_built 1
-  read_constraints $view_sdc
-
-  # Report this corner alone, with the ports undriven as in the model
-  sta::redirect_string_begin
-  report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1
-  report_checks -path_delay min -group_path_count 5 -format full_clock -digits 1
-  set timing_text [sta::redirect_string_end]
-  write_report final_timing_$corner.rpt $timing_text
-  set line [format "func at %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" [string toupper $corner] \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-  write_report final_summary_$corner.rpt "$line\n"
-  puts "finish: $line"
-
-  # Write the model
-  # No source latency is set on purpose, because on axi_clk it would replace the latency
-  # from core_clk to the gate that generates it.
-  write_timing_model -library_name ${design}_$corner -cell_name $design [file join $view_dir ${design}_$corner.lib]
-  puts "finish: wrote [file join $view_dir ${design}_$corner.lib]"
-  exit
-}
 
 # Read the routed design
 read_libraries $final_vts
@@ -85,9 +23,7 @@ global_connect
 write_db [file join $build_dir 6_final.odb]
 write_def [file join $build_dir 6_final.def]
 write_verilog -remove_cells $physical_cells [file join $build_dir 6_final.v]
-write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
-write_sdc -no_timestamp [file join $view_dir $design.sdc]
-puts "finish: wrote the database, DEF, netlist, LEF and SDC"
+puts "finish: wrote the database, DEF and netlist"
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -97,7 +33,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef
-file copy -force $spef [file join $view_dir $design.spef]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

@@ -49,3 +49,12 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Hand-off views committed from a build, written by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/homer_acq.lef"
+built = "build/flow/views/homer_acq.lef"
+
+[[rebuilt]]
+committed = "views/homer_acq_*.lib"
+built = "build/flow/views/homer_acq_*.lib"
