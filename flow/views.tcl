@@ -126,6 +126,9 @@ if {$view eq "model"} {
   read_constraints $model_sdc
   puts "views: $drivers driving cells dropped, axi_clk folded into core_clk, $model_sdc"
 
+  # Write the model before any other timing command
+  # A timing report earlier in the same session made the output arcs 14 to 52 ps later
+  # at SS, matching flat timing neither with nor without derates.
   set lib [file join $view_dir ${design}_$corner.lib]
   write_timing_model -library_name ${design}_$corner -cell_name $design $lib
   set text [read_text $lib]
