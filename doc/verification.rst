@@ -600,6 +600,30 @@ The idle ratio is 9.30%. In run clean-signoff, with the earlier layout, the chec
 The figures are from a zero-delay simulation, so glitch power is not counted, and the
 SRAM figures rest on the typical view of the macro alone.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make check-views`` (``scripts/check_views.sh`` and ``scripts/check_views.tcl``) reads
+the views in ``build/flow/views``, or in the folder named by ``VIEWS_CHECK_DIR``, back in
+fresh OpenROAD sessions. It first reads the routed netlist, each mode's SDC and the SPEF
+of SS and FF, stops on any constraint that matches nothing or any loaded net without
+parasitics, and reports the worst setup and hold slack of each port group. It then takes
+the arc of every port at SS and FF twice: flat, from the netlist and SPEF with the func
+SDC without its driving cells, and from a generated top that instantiates the block by
+its abstract and model. The check fails when an arc exists on one side only, or when an
+input's setup or hold arc or an output's latest arc lies more than 10 ps from flat timing
+without derates (``VIEWS_CHECK_TOLERANCE_PS``). The reasons for that tolerance and the
+figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most.
+Given the FF model that clean-7's flow wrote, whose AXI4-Lite ports have no arcs, it
+failed on 258 arcs (``VIEWS_CHECK_DIR=build/views_bad_clean7``), and given an SS model
+written with the driving cells, on all 781 judged arcs at SS.
+
+The sign-off check ``rebuilt`` holds ``views/homer_acq.lef`` and both models in
+``views/`` to the ones in ``build/flow/views``. ``signoff run signoff/homer_acq.toml
+--only rebuilt --out build/signoff/rebuilt`` passed on the clean-7 views (3 of 3 items).
+With the FF model's setup constraint of ``disp_ready`` moved by 5 ps in ``views/`` it
+failed, naming that entry (-39.03414 against -44.03414).
+
 Faults that the layout checks catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

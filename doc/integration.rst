@@ -1,0 +1,362 @@
+Homer-ACQ integration notes
+===========================
+
+Homer-ACQ is the timing, frequency and dispersion acquisition engine of the coherent DSP.
+It is one hardened ASAP7 block, ``homer_acq``, with eight ``fakeram_256x128`` SRAMs,
+clocked at 1.125 GHz by ``core_clk`` and programmed over an AXI4-Lite slave that runs on
+``core_clk`` divided by two. It abuts the bulk dispersion equalizer on its west edge and
+talks to the rest of the DSP on its north edge. The ports and registers are described in
+Homer-ACQ interface.
+
+Every figure in these notes comes from run clean-7 (commit ``36b2b72``), either from its
+own reports or from ``make views`` and ``make check-views`` on its database. The
+figures stand in the tables below and are renewed with each release build.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database
+``build/flow/6_final.odb`` and its parasitics ``build/flow/6_final.spef`` into
+``build/flow/views/``. The stage keeps a hash of its inputs (the database, the SPEF,
+both constraint files, ``flow/setup.tcl`` and ``flow/views.tcl``) and runs again only
+when one of them changes. Each OpenROAD session writes one view.
+
+========================== ================================ =============================================
+File                       View                             Written by
+========================== ================================ =============================================
+``homer_acq.gds``          Layout, SRAMs as empty cells     copy of ``6_final.gds``, streamed by KLayout
+``homer_acq.v``            Netlist, without fill and taps   copy of ``6_final.v``
+``homer_acq.lef``          Abstract                         ``write_abstract_lef -bloat_occupied_layers``
+``homer_acq_func.sdc``     Functional mode constraints      ``write_sdc`` after reading ``func.sdc``
+``homer_acq_shift.sdc``    Scan shift constraints           ``write_sdc`` after reading ``shift.sdc``
+``homer_acq_ss.spef``      Parasitics at SS                 copy of ``6_final.spef``
+``homer_acq_tt.spef``      Parasitics at TT                 copy of ``6_final.spef``
+``homer_acq_ff.spef``      Parasitics at FF                 copy of ``6_final.spef``
+``homer_acq_ss.lib``       Timing model at SS, func mode    ``write_timing_model``, SS alone
+``homer_acq_ff.lib``       Timing model at FF, func mode    ``write_timing_model``, FF alone
+========================== ================================ =============================================
+
+The three SPEF files are the same file. The kit has one set of extraction rules (one
+density model in ``rcx_patterns.rules``), so an extraction at SS, TT or FF gives the same
+parasitics. The sign-off extracted each corner on its own in run clean-7, and its three
+files equal the flow's ``6_final.spef`` byte for byte but for the date line.
+
+Each SDC stands alone. It holds the clocks, case analysis, derates, drivers, loads and
+port delays as they were read on the routed block, and it sources no file. The port
+delays count from a register near the mean clock arrival, named with ``-reference_pin``
+(``u_peak.lane[1].power_3[36]_reg/CLK`` on ``core_clk`` and ``s_axi_wready_reg/CLK`` on
+``axi_clk`` in clean-7), which was chosen with SS and FF loaded together. Read the SDC
+after the netlist, and read the SPEF after the SDC.
+
+Each timing model is written in a session that loads its corner alone, from the func
+SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not counted
+into every arc. The gate that makes ``axi_clk`` sits inside the block, and
+``write_timing_model`` writes arcs only for clocks that enter at a port. The model
+sessions therefore clock the AXI4-Lite registers by ``core_clk`` through that gate, and
+every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
+
+``make views-commit`` copies the abstract and both models into ``views/`` of the
+repository, and the sign-off check ``rebuilt`` holds the committed files to the built
+ones. ``make check-views`` reads the views back (``runs/views.rst``).
+
+Using the models
+~~~~~~~~~~~~~~~~
+
+A model holds the block's arcs without the 5% derates of the block's constraints, and one
+clock-to-output arc for each edge of an output, taken from the latest path. At the top,
+the block's ports therefore look better than they are. The table gives for each port
+group the largest amount in ps by which the model is optimistic against flat timing of
+the block with its derates, measured by ``make check-views`` on the clean-7 views.
+
+================================ ========= ========= ========= =========
+Ports                            Setup SS  Hold SS   Setup FF  Hold FF
+================================ ========= ========= ========= =========
+Sample bus                       29.5      29.2      17.1      17.5
+``disp_ready``                   34.4      27.5      19.9      16.2
+Dispersion command               33.6      50.0      23.1      26.4
+``res_ready``                    32.3      27.9      18.8      16.4
+Result port, ``irq``             32.7      47.6      20.0      26.2
+AXI4-Lite inputs                 38.6      33.9      22.8      20.0
+AXI4-Lite outputs                65.8      55.6      33.6      29.2
+``core_rst_n``, ``axi_phase``    29.2      28.4      16.7      16.9
+``axi_rst_n``                    30.8      28.8      18.0      16.8
+``scan_en``, ``scan_in``         36.0      35.2      20.5      20.8
+``scan_out``                     33.6      55.7      19.4      29.7
+================================ ========= ========= ========= =========
+
+For an input, the model asks for the data that much later (setup) or lets it go that
+much sooner (hold) than the layout. For an output, it makes the latest change that much
+earlier (setup at your receiver) or the earliest change that much later (hold at your
+receiver). The AXI4-Lite outputs include ``s_axi_rdata[18]`` to ``[30]``, whose setup
+figure at SS holds 33 ps of load coupling (What is not signed off). When you time the top
+with the models, add these figures to your margins at the block's ports, or time the
+block's ports flat with the netlist, SPEF and SDC views.
+
+With ideal clocks, before your tree is built, OpenSTA takes the model's clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) off every arc, as
+if your tree already matched the block's insertion delay. Once your tree is built,
+propagate the clocks, and the arcs then count from the ``core_clk`` pin.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 152.820 x 214.110 um (``SIZE`` in the abstract, ``CLASS
+BLOCK``), with its origin at the south-west corner. Signal pins lie on two edges.
+
+========= ====== =============================================================================
+Edge      Layer  Pins, in order
+========= ====== =============================================================================
+West      M4     from south to north: ``smp_data[0]`` at y = 4.668 um to ``smp_data[255]`` at
+                 175.212 um, ``smp_valid``, ``smp_frame``, then ``disp_valid``,
+                 ``disp_value[0]`` to ``[15]`` and ``disp_ready`` at 190.236 um
+North     M5     from west to east: AXI4-Lite (AW from x = 2.508 um, W, B, AR, R), then
+                 ``axi_rst_n``, ``axi_phase``, ``core_clk`` (x = 92.604 um), ``core_rst_n``,
+                 ``scan_en``, ``irq``, ``res_valid``, ``res_ready``, ``res_disp``,
+                 ``res_timing``, ``res_freq`` and ``res_metric`` up to x = 150.300 um
+North     M5     ``scan_in[k]`` and ``scan_out[k]`` side by side, k from 0 (x = 6.012 um) to
+                 15 (x = 146.076 um), among the pins above
+========= ====== =============================================================================
+
+The sample bus follows the equalizer's bit order: sample 0 to 7 from south to north,
+each as X I, X Q, Y I and Y Q, least significant bit first. Pins stand about 0.67 um
+apart on the west edge and 0.67 to 0.72 um apart on the north edge. Each pin is a
+0.024 um wide shape reaching 0.4 um into the block. ``core_clk`` is marked ``USE CLOCK``
+in the abstract.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are the block's M9 straps, 0.8 um wide and running the full height of
+the block. The straps of one net stand 8 um apart, and a ``VDD`` strap lies 4 um from
+each neighbouring ``VSS`` strap.
+
+====== ======= ============================== ========================
+Net    Straps  Left edges (x, um)             Pin shapes in the LEF
+====== ======= ============================== ========================
+VDD    18      7.76, 15.76, ... 143.76        54
+VSS    19      3.76, 11.76, ... 147.76        57
+====== ======= ============================== ========================
+
+The top must connect every strap of both nets, from the Pad layer through V9, or by M9
+straps that continue the block's straps at the north and south edges.
+
+The static drop inside the block is 8.20 mV on ``VDD`` and 4.52 mV on ``VSS`` at the
+workload's power, with each strap fed along its whole length (sign-off, run clean-7). Fed
+at points d apart, a ``VDD`` strap drops about 5 mV x (d / 50 um)^2 more midway between
+them (an estimate from the grid's sizing in Homer-ACQ implementation, section Power
+grid). The drop of your grid adds to both, and all of it must stay within 2% of the
+0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 13 mV in
+the block alone. Feed every strap at least every 20 um (about 0.8 mV more), which leaves
+your grid about 3.6 mV on ``VDD`` and 7.3 mV on ``VSS`` up to the feed points.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks M1 to M9 and the implant layers over x = 0 to 150.66 um and the whole
+height. Signals inside the block use M1 to M7, and the supply uses M1, M2, M8 and M9. Your
+router can cross the block only on the Pad layer. The strip of 2.16 um at the east edge
+is the core margin and holds no shape.
+
+Clocks
+------
+
+============ ============================================ ==========================
+Clock        Source                                       Period
+============ ============================================ ==========================
+``core_clk`` input pin on the north edge                  889 ps, 1.125 GHz
+``axi_clk``  inside the block, ``core_clk`` passed by a    1,778 ps
+             clock gate that ``axi_phase`` enables
+============ ============================================ ==========================
+
+The chip divides its core clock by two for its AXI4-Lite master and drives ``axi_phase``
+high during the ``core_clk`` cycle that ends with a rising edge of its AXI4-Lite clock.
+``axi_phase`` must keep alternating in every cycle, during resets too, because it is the
+only enable of the gate that makes ``axi_clk``. The block's ``axi_clk`` therefore rises
+on the same ``core_clk`` edges as the chip's AXI4-Lite clock.
+
+Clock your AXI4-Lite master with that divided clock, from the same tree as the block's
+``core_clk`` pin, and generated from the chip's core clock so that your timer relates
+them. Inside the block, ``axi_clk`` reaches its registers on average 68 ps (SS) and 40 ps (FF)
+later than ``core_clk`` reaches the core registers, and the AXI4-Lite budgets count from
+the mean ``axi_clk`` arrival. In the models every AXI4-Lite arc is related to ``core_clk``,
+and a transfer spans two ``core_clk`` cycles. Tell your timer so, for example::
+
+   set block_axi_in [get_pins -of_objects [get_cells u_acq] -filter "direction == input && name =~ s_axi_*"]
+   set block_axi_out [get_pins -of_objects [get_cells u_acq] -filter "direction == output && name =~ s_axi_*"]
+   set_multicycle_path 2 -setup -end -to $block_axi_in
+   set_multicycle_path 1 -hold -end -to $block_axi_in
+   set_multicycle_path 2 -setup -start -through $block_axi_out
+   set_multicycle_path 1 -hold -start -through $block_axi_out
+
+These lines were tried once on the read-back top of ``make check-views`` with a virtual
+AXI4-Lite clock of 1,778 ps. Setup was then checked over 1,778 ps and hold at the launch
+edge, both ways. In flat timing with the view SDC, ``axi_clk`` is defined inside the
+block and needs no such exception.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance your clock tree so that the chip's registers that exchange data with the block
+are clocked about the block's mean insertion delay after the block's ``core_clk`` pin.
+The port budgets assume that.
+
+============ ======= ============ ========= ============ ==========================
+Clock        Corner  Earliest     Mean      Latest       Model clock tree path
+============ ======= ============ ========= ============ ==========================
+``core_clk`` SS      401.0        431.4     463.5        341.0 to 479.8
+``core_clk`` FF      231.7        256.2     281.3        203.3 to 286.3
+``axi_clk``  SS      474.9        499.5     528.0
+``axi_clk``  FF      281.7        295.8     309.9
+============ ======= ============ ========= ============ ==========================
+
+The first three columns are the arrivals in ps at the block's flops from the ``core_clk``
+pin, each taken as the latest arrival with the late derate (``make check-clock-tree``, run
+clean-7). The models give the rising edge of their ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``core_clk`` without derates, and since the AXI4-Lite
+registers are clocked by ``core_clk`` in the models, their range reaches the
+``axi_clk`` registers too.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once in its own
+domain. Hold each low for at least two rising edges of its clock. ``core_rst_n`` is
+sampled on ``core_clk`` and ``axi_rst_n`` on ``axi_clk``.
+
+================================ ============================================================
+Reset                            Effect
+================================ ============================================================
+``core_rst_n`` alone             A run in progress is aborted. ``disp_valid``, ``res_valid``
+                                 and ``irq`` fall, and the candidates and status of the core
+                                 domain are cleared. The configuration registers keep their
+                                 values, and a pending start request stays pending and starts
+                                 a run after the reset ends.
+``axi_rst_n`` alone              Every register of the AXI4-Lite domain returns to its reset
+                                 value, the pending start request included. The AW, W and AR
+                                 ready outputs fall at the first edge at which the reset is
+                                 sampled low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall,
+                                 so a response in flight is lost. A run in progress completes
+                                 with the configuration that it copied at its start.
+Both together                    Both domains return to their reset values, with no run,
+                                 pending start, result or response left. After release, the
+                                 block waits for a start written over AXI4-Lite.
+================================ ============================================================
+
+No port takes a transfer while the logic behind it is in reset. The AXI4-Lite ready
+outputs rise at the first edge at which ``axi_rst_n`` is sampled high, and a request in
+the next cycle is served normally. The dispersion command and the result port stay idle
+while the core domain is in reset. ``axi_clk`` keeps running during both resets, since
+its gate is enabled by ``axi_phase`` alone.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at the
+block's registers, not from the clock pin. The block uses the rest of the period, less
+27 ps of setup uncertainty. The minimum delay outside is 0 on every port, and every input
+is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. The table gives the
+setup slack at SS and the hold slack at FF of the view SDC on the routed netlist with its
+SPEF (``make check-views``).
+
+================================ ============ ========= ========= ========= ========= =========
+Ports                            Outside      Inside    Setup SS  Used SS   Hold FF   Hold FF
+                                 (ps)         (ps)      (ps)      (ps)      (ps)      shift (ps)
+================================ ============ ========= ========= ========= ========= =========
+Sample bus, in                   355          534       +240.8    293.2     +14.3     +15.2
+``disp_ready``, in               355          534       +96.4     437.6     +14.2     +15.1
+Dispersion command, out          400          489       +252.2    236.8     +76.0     +75.1
+``res_ready``, in                445          444       +105.8    338.2     +16.3     +17.2
+Result port and ``irq``, out     445          444       +161.3    282.7     +62.6     +61.7
+AXI4-Lite, in                    890          888       +440.6    447.4     +57.0     +2.5
+AXI4-Lite, out                   890          888       +610.5    277.5     +36.6     +64.3
+``core_rst_n``, ``axi_phase``    444.5        444.5     +110.9    333.6     +14.5     +15.4
+``axi_rst_n``                    889          889       +612.2    276.8     +58.0     +3.4
+``scan_en``, ``scan_in``         355.6        533.4     +232.1    301.3     +20.8     +21.7
+``scan_out``                     355.6        533.4     +232.9    300.5     +26.4     +25.5
+================================ ============ ========= ========= ========= ========= =========
+
+Inside is the period less the budget (1,778 ps for the AXI4-Lite ports and
+``axi_rst_n``), and used is inside less the setup slack, the 27 ps of uncertainty
+included. The shift column is hold at FF in shift mode, where every port has 2,000 ps
+outside. ``scan_en`` is held constant in both modes and has no timed path.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and both pins stand side by side on the north edge above the stripe of
+the block that the chain covers. Chains 0 to 14 hold 341 flops and chain 15 holds 342,
+5,457 in all. The scan flop (``SDFHx1``) has only an inverting output, so each flop
+inverts the data it passes.
+
+In shift mode, drive ``core_clk`` at 200 MHz (5 ns) and hold ``scan_en`` at 1 for the
+whole shift. ``scan_en`` drives the test enable of every clock gate, the one that makes
+``axi_clk`` included, so every gate passes every edge and all flops shift on
+``core_clk``. In functional mode ``scan_en`` must be 0. The constraints hold ``scan_en``
+constant in both modes, so its change between shift and capture is not timed. Change it
+with ``core_clk`` stopped, or leave it a full shift period before the next edge. Every
+port has 40% of the shift period (2,000 ps) outside the block in shift mode. The shift
+was simulated through all 16 chains of the routed netlist at 200 MHz (``make
+check-scan-shift``, run clean-7).
+
+The models do not cover shift mode. Time shift with the netlist, the SPEF and
+``homer_acq_shift.sdc``. With the kit's sequential libraries, OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so the flops behind a gate go
+untimed in shift. The flow reads a copy without that ``when`` condition (``seq_library`` in
+``flow/setup.tcl``), the sign-off times those flops as well, and your top must do the
+same.
+
+SRAM model
+----------
+
+The kit gives ``fakeram_256x128`` a typical view only, which every corner reads, with its
+cell delays derated by 10% early and late instead of 5%. Every figure that depends on SRAM
+timing or SRAM power is therefore an estimate: the setup and hold slack of paths that
+start or end at an SRAM, the SRAM clock lead, and the SRAM power below. The port arcs and
+budgets do not rest on the SRAMs, because every port is registered at the boundary.
+
+Power
+-----
+
+Power is taken at TT from the activity of the testbench's sustained workload on the
+routed netlist with its parasitics (``make check-power``, run clean-7). Full load is the
+ten hypotheses of the workload, and idle is 4 us after lock with the sample bus live and
+``STATUS`` polled.
+
+========================== =============== ============= =============================
+Window                     Standard cells  SRAMs         Total
+========================== =============== ============= =============================
+Full load                  22.30 mW        25.30 mW      47.60 mW
+Idle                       2.07 mW         25.24 mW      27.31 mW
+========================== =============== ============= =============================
+
+The SRAM figures are estimates from the typical-only model. The standard cells draw 9.3%
+of their full-load power at idle, against the 15% that the module budget allows. The
+sign-off's power check, which adds 4 mW for each active SRAM, reads 79.77 mW on the same
+workload, of which 1.11 mW is leakage at TT. Size the top's grid for the sign-off's figure.
+
+What is not signed off
+----------------------
+
+Run clean-7 ended ``SIGNOFF OPEN``. These items stand open and are listed in
+``signoff/pending``:
+
+- Hold on the scan input of ``best_timing[17]_reg`` and a few ``best_metric`` inputs,
+  launched by ``cand_metric`` flops: -6.1 ps at FF (5 endpoints), -4.0 ps at TT and
+  -2.4 ps at SS, in both modes. These paths lie inside the block.
+- Two ``core_clk`` port registers lie up to 30.5 ps from the mean arrival at SS by the
+  project's own measure, against 30 ps. The sign-off's port skew passes.
+
+Beyond these, the following is not covered by any sign-off:
+
+- The models leave out the block's derates and the earliest clock-to-output, as given
+  under Using the models. ``make check-views`` judges them against flat timing without
+  derates and reports the rest.
+- ``s_axi_rdata[18]`` to ``[30]`` are driven by buffers on the net of ``s_axi_rdata[17]``
+  or ``[22]``. A model takes each output's load alone, so the load that the top puts on
+  those two pins is not seen in the arcs of the others.
+- No model covers shift mode, and the AXI4-Lite multicycle lines above were tried on a
+  generated top only.
+- The static drop was computed with each strap fed along its length, not from bump
+  positions, and the spacing of the feeds above is an estimate.
+- SRAM timing and power rest on the typical-only model.
