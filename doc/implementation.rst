@@ -414,17 +414,35 @@ AXI4-Lite gate, the source latency of one corner and the network latency of the 
 The port delays follow the mean clock arrival once the tree exists, and OpenSTA can't
 replace them in the session that set them, so each mode also needs a session of its own.
 
+Synthesis gives one clock gate to each register enable, below the five unit gates of the
+RTL, and the registers of one enable spread over up to 160 um. With one instance of each
+gate, the clock crossed the core three times on its way to such a register: to the unit
+gate, out to the enable gate and out again to the registers. The first session therefore
+copies every gate into each tile of a 4 by 6 grid over the core where it clocks registers,
+and places the copy at their centre (``flow/clock_gates.tcl``, ``clock_gates.rpt``). A
+copy serves at least 8 registers, and smaller groups join the nearest copy of their gate.
+A copy of a unit gate that clocks enable gates clocks nothing else. Every copy takes the
+enable and test-enable nets of its original, so the logic is unchanged. The AXI4-Lite gate
+stays single, because ``axi_clk`` is defined on its output.
+
 The tree is made of ``BUFx12_ASAP7_75t_L``, and its wires are estimated on M5 at
-19 ohm/um instead of the platform's 51 ohm/um. The tree builder pads every shallow branch
-with delay buffers up to the latency of the registers behind two clock gates, about
-500 ps at SS. It overshoots on the ungated register groups, which hold most port
-registers, by 40 to 70 ps and on the AXI4-Lite gate by about 340 ps. The first session
-therefore shortens the delay chains, one chain a pass starting nearest the root, until no
-chain leads a group of registers that is more than 30 ps late against the mean arrival.
-Taking a delay buffer out moves its loads to the net above, which can leave a register
-on a branch net that also drives leaf buffers and spans 40 um. Each such register is
-moved to the nearest leaf buffer on that net (``clock_sinks.rpt``). One of them had
-92 ps of clock slew against 60 ps in the first sign-off.
+19 ohm/um instead of the platform's 51 ohm/um. The tree builder does not balance the
+branches behind the gates (``-no_insertion_delay``). Its own balancing worked from its own
+delay model, which left 70 ps between gate groups at SS and the AXI4-Lite gate about
+340 ps late, so that the flow had to take delay buffers out again. Instead, the first
+session takes the mean clock arrival of every register group, the registers behind one
+gate copy or on one leaf of the ungated tree, and delays each group towards the latest
+one with a chain of ``BUFx12_ASAP7_75t_L`` at its gate or leaf (``flow/clock_balance.tcl``,
+``clock_balance.rpt``). The gates on the ungated tree are delayed first, by the whole
+stages that their latest group can take, so that the groups behind them share that part
+of the chain. A stage weighs more at FF than the gates and wires above it do, so a group
+padded to the target at SS arrives late at FF. The number of stages is therefore set by
+the lag at SS and the lag at FF averaged, which leaves a padded group about as early at
+SS as it is late at FF.
+
+Registers left on a branch net that also drives leaf buffers move to the nearest leaf
+buffer on that net (``clock_sinks.rpt``). One such register had 92 ps of clock slew
+against 60 ps in the first sign-off.
 
 The port registers must be clocked within 30 ps of the mean arrival (design review
 finding DR-11). A ``core_clk`` leaf buffer whose port registers arrive on average more
@@ -439,10 +457,56 @@ The SRAM clock pins are taken off ``core_clk`` before the tree is built, because
 builder would put them on a macro tree of their own. Afterwards each SRAM is driven
 through a chain of ``BUFx4_ASAP7_75t_L``, one every 60 um, from the ungated tree net
 whose arrival leads the registers that launch the SRAM's inputs by 25 ps (finding DR-8).
-The SRAM clock stays ungated, as the RTL has it. ``clock_srams.rpt`` gives each SRAM's
-tap and lead. The hold sessions derate the cells of these chains late by 20%, because
-their routed delay came out up to 15 ps over the placed estimate and left SRAM inputs
-short of hold at FF after routing.
+The tap is chosen by an estimate of the chain's delay, so each chain is then trimmed into
+a lead of 15 to 35 ps at SS. A late SRAM clock loses the first stage of its chain, or with
+one stage left moves one level up the tree, and an early one gains a stage at its pin
+(``clock_sram_trim.rpt``). The specification's window is 10 to 40 ps at SS and 5 to 25 ps
+at FF, and ``make check-clock-tree`` fails an SRAM outside it. The SRAM clock stays
+ungated, as the RTL has it. ``clock_srams.rpt`` gives each SRAM's tap and lead. The hold
+sessions derate the cells of these chains late by 20%, because their routed delay came
+out up to 15 ps over the placed estimate and left SRAM inputs short of hold at FF after
+routing.
+
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location at placement, before any tree exists, so most shift
+hops joined two gate groups. In run clean-7, 719 of the 1,368 endpoints short of hold at
+FF before repair were scan inputs, and about 2,400 of the 5,975 hold buffers served them.
+Once the tree is built and balanced, the first session stitches the chains again
+(``flow/scan_order.tcl``). Each chain keeps the flops beside its pins. The other flops
+are grouped by gate copy and leaf net, the groups and leaves are taken in falling order
+of clock arrival, and the flops of a leaf by the nearest next flop, so that a shift hop
+goes to a flop clocked no later than its source. The order is cut into 16 equal chains
+and written to ``build/flow/reports/scan_chains_tree.rpt``, which the scan shift check
+of ``make signoff`` reads.
+
+Hold margin before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold sessions repair hold at FF with a margin of 10 ps. The margin comes from the
+change of hold slack between the placed estimate and the routed wires, taken at FF in
+func on every endpoint of run clean-7: ``4_cts.odb`` with placement parasitics after the
+hold repair, against ``5_route.odb`` with the parasitics extracted from its wires. Near
+failing means a placed slack under 30 ps.
+
+=============== ========== ============ ============= =============== =================
+Endpoints       Count      Mean change  1st pct.      Near failing,   Near failing,
+                                                      1st pct.        worst
+=============== ========== ============ ============= =============== =================
+Register D      5,433      +0.1 ps      -11.3 ps      -8.3 ps         -15.2 ps
+Register SI     5,457      -0.4 ps      -9.2 ps       -7.5 ps         -17.5 ps
+SRAM inputs     1,104      -0.5 ps      -18.9 ps      -16.0 ps        -20.6 ps
+Output ports    137        -8.6 ps      -28.4 ps      none            none
+=============== ========== ============ ============= =============== =================
+
+A margin of 10 ps covers the loss of 99% of the register endpoints near failing, with
+about 2 ps to spare. The SRAM inputs lose more, because their clock chains run long, and
+the hold sessions cover that with the 20% late derate on those chains instead of a larger
+margin for every endpoint.
+The output ports have more than 90 ps of hold slack. In clean-7, with a margin of 8 ps,
+18 endpoints ended below zero after routing. Those that still fall short past the margin
+are repaired on the routed database (below).
 
 Routing and fill
 ~~~~~~~~~~~~~~~~

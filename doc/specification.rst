@@ -133,6 +133,18 @@ derate, about 820 ps of cell and wire delay, of which the flop's clock-to-output
 setup take about 80 ps. The sliding-sum loop of each lane, one 22-bit add with a reload
 multiplexer, is the loop that cannot be pipelined.
 
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is hung on the ungated tree ahead of the registers that launch its
+inputs. The lead, the mean clock arrival of those registers less the arrival at the SRAM
+pin, must lie between 10 and 40 ps at SS and between 5 and 25 ps at FF. The lower bound
+keeps the SRAM clock from arriving after its launching registers. The SRAM has a typical
+view only, so its hold figure at FF is an estimate, and that estimate must not rest on a
+late SRAM clock. The upper bound comes from the setup of the SRAM inputs, which lose the
+lead from the 862 ps of a register path. The flow aims at 25 ps at SS and trims each SRAM
+into 15 to 35 ps, which leaves 5 ps each way for the change from placement to routing.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,104 @@
+Clock structure and hold cells
+==============================
+
+Run clean-7 needed 5,975 hold buffers, about 13% of its placed cells, against about
+1,100 planned for the SRAM inputs. Its ``core_clk`` insertion was 401 to 464 ps at SS,
+and the tree builder padded the tree with 107 delay buffers that a script then partly
+took out again. The runs below start from the placed database of clean-7
+(``3_place.odb``, identical in every clean build since, by its DEF) and change only the
+clock tree stage, so their figures compare directly. Each is one ``make flow-cts`` in the
+development build; hold is at FF in func before and after the hold sessions, setup at SS
+after the first session, all with placement parasitics.
+
+Where the misses came from
+--------------------------
+
+A session with FF alone on clean-7's ``4_1_cts.odb`` listed every endpoint below zero
+hold slack with the innermost clock gate of its launching and capturing registers
+(``scripts/clock_hold_classes.tcl``):
+
+======================== ========= ============ ======================================
+Endpoint                 Count     Worst (ps)   Launch and capture
+======================== ========= ============ ======================================
+Scan input (SI)          719       -101.5       715 between two gate groups, 16 from
+                                                ``scan_in`` ports
+Register data (D)        449       -68.4        every one between two gate groups,
+                                                299 from input ports
+SRAM inputs              200       -36.0        all from registers of another group
+Total                    1,368     TNS -28,833
+======================== ========= ============ ======================================
+
+The mean arrivals of the 45 gate groups spread over 448 to 568 ps at SS and 262 to
+330 ps at FF. The hold buffers that repair placed ran to 1,646 on scan-only nets, 721 on
+nets shared by scan and logic, 2,374 behind input ports and 320 ahead of SRAM inputs,
+counted from the sinks of each buffer chain on ``4_cts.odb``.
+
+Three causes stand out. The chains were stitched by location at placement, before any
+tree existed, so nearly every shift hop joined two gate groups. The registers of one
+enable gate spread over up to 160 um (``_68490_`` clocks 285 registers over 43 x 161 um),
+so each gate had a subtree of up to 78 buffers and 150 ps, and the clock crossed the core
+three times: to the unit gate, out to the enable gate and out again. The tree builder
+then balanced the groups by its own delay estimate, padding every shallow branch with
+``BUFx12`` stages, which left 70 ps between groups and put the AXI4-Lite gate about 340 ps
+late before the delay-chain removal.
+
+Runs
+----
+
+======== ============================================== ============== =============== ============
+Run      Change                                         Hold before    Hold buffers    Setup after
+                                                        repair (ps)    func + shift    tree (ps)
+======== ============================================== ============== =============== ============
+clean-7  tree builder balancing, chain removal,         -101.5 /       5,743 + 232     +15.2
+         chains by location, margin 8 ps               -30,973
+dev-scan chains stitched again after the tree,          -101.5 /       3,765 + 223     +14.7
+         falling arrival by gate and leaf               -22,519
+dev-b1   gate copies in 4 x 6 tiles, no builder         -59.1 /        2,901 + 611     +5.6
+         balancing, groups balanced by SS arrival       -16,892
+dev-b2   groups balanced by SS and FF arrival           -58.4 /        2,975 + 195     +10.6
+         averaged, margin 10 ps                         -14,503
+dev-tree unit gate copies for enable gates apart,       -58.7 /        2,692 + 190     +13.8
+         SRAM clocks trimmed into the lead window       -11,807
+======== ============================================== ============== =============== ============
+
+The hold TNS is the flow's figure of the first hold session. dev-tree is what the flow
+now does (commit ``ca34fa5``). Against clean-7 it has 52% fewer hold buffers, and its
+misses before repair are 26 scan inputs (16 from ``scan_in`` ports), 389 register inputs
+(298 from input ports) and 86 SRAM inputs, 501 in all.
+
+Two further runs were stopped. dev-lift moved the gate of every group later than the
+90th percentile by half a stage one level up the tree, to lower the latest group and the
+target with it. The upper nets grew longer and slower, so the target moved from 491.0 to
+492.0 ps at SS, and the change was dropped. dev-input balanced the groups of input port
+registers by their FF lag alone, to take them earlier at FF. Balancing to the latest
+group at FF made them the latest instead, 27 to 30 ps after the mean at SS, so that run
+was stopped too.
+
+Tree figures
+------------
+
+================================= ======================= =======================
+Figure                            clean-7                 dev-tree
+================================= ======================= =======================
+Clock gates                       45                      160 (115 copies)
+Register groups balanced          45 gate groups          140 gate and leaf groups
+Group means at SS, 10th to 90th   460 to 502 ps           493 to 515 ps
+percentile
+Group means at FF, 10th to 90th   271 to 297 ps           297 to 311 ps
+percentile
+Mean ``core_clk`` arrival at SS   474 ps                  504 ps
+Delay buffers                     107 by the builder,     542 by the flow
+                                  24 taken out
+SRAM clock lead at SS             0.2 to 32.9 ps          18.3 to 34.8 ps
+================================= ======================= =======================
+
+The gate group means come from ``scripts/clock_groups.tcl`` on ``4_1_cts.odb`` with one
+corner loaded, and the SRAM lead from ``clock_srams.rpt``. The skew between gate groups
+is now 22 ps at SS and 14 ps at FF between the 10th and 90th percentiles, against 42 and
+26 ps. The cost is latency and delay buffers: with the tree builder's padding gone, the
+flow pads every group to the latest one, which sits behind a unit gate copy, a three-level
+tree below it and an enable gate, so that the mean arrival rose by 30 ps and the flow added
+542 delay buffers. The latest group, the only one without a delay stage, sets that target.
+Lifting it failed (dev-lift), and a lower target needs a shallower tree below the unit
+gate copies, which is left open. The whole-run figures (insertion at SS and FF after
+routing, cell count, setup and power) are in the record of the run that signs off.
