@@ -486,9 +486,10 @@ Hold margin before routing
 
 The hold sessions repair hold at FF with a margin of 10 ps. The margin comes from the
 change of hold slack between the placed estimate and the routed wires, taken at FF in
-func on every endpoint of run clean-7: ``4_cts.odb`` with placement parasitics after the
-hold repair, against ``5_route.odb`` with the parasitics extracted from its wires. Near
-failing means a placed slack under 30 ps.
+func on every endpoint of run clean-7 (``scripts/hold_change.tcl`` and
+``scripts/hold_change.py``): ``4_cts.odb`` with placement parasitics after the hold
+repair, against ``5_route.odb`` with the parasitics extracted from its wires. Near failing
+means a placed slack under 30 ps.
 
 =============== ========== ============ ============= =============== =================
 Endpoints       Count      Mean change  1st pct.      Near failing,   Near failing,
