@@ -12,7 +12,11 @@ BACKEND_CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_ROOT)/constraints/func.sdc
 BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl route.tcl)
 BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
-  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl)
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl eco_route.tcl)
+BACKEND_ECO_FILES = $(addprefix $(FLOW_BUILD)/,eco_changes_func.txt eco_changes_shift.txt eco_rejected.txt \
+  eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt)
+ECO_RUN := openroad -exit -no_init -threads 4
+ECO_ROUTE_RUN := openroad -exit -no_init -threads 6
 BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk stream_def.py)
 
@@ -44,12 +48,28 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,5_route,10800,$(OPENROAD_RUN) flow/route.tcl)
 
-# Repair hold at FF over the extracted routed wires, in func mode and then in shift mode
+# Choose swaps and hold buffers at FF in func and in shift, then check each at SS in both modes
+define eco_pass
+	$(call flow_run,5_3_eco_choose_func_$(1),1800,env FLOW_STEP=choose FLOW_MODE=func FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_3_eco_choose_shift_$(1),1800,env FLOW_STEP=choose FLOW_MODE=shift FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_3_eco_check_func_$(1),1800,env FLOW_STEP=check FLOW_MODE=func FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_3_eco_check_shift_$(1),1800,env FLOW_STEP=check FLOW_MODE=shift FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+endef
+
+# Repair hold after routing in up to three passes, route the changed nets and report
+# A pass after the first chooses again without the changes that the pass before rejected,
+# and ends at once when that pass rejected nothing.
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
-	$(call flow_run,5_3_eco_func,5400,env FLOW_MODE=func $(OPENROAD_RUN) flow/eco.tcl)
-	$(call flow_run,5_3_eco_func_apply,1800,env FLOW_MODE=func FLOW_APPLY=1 $(OPENROAD_RUN) flow/eco.tcl)
-	$(call flow_run,5_4_eco_shift,5400,env FLOW_MODE=shift $(OPENROAD_RUN) flow/eco.tcl)
-	$(call flow_run,5_4_eco_shift_apply,1800,env FLOW_MODE=shift FLOW_APPLY=1 $(OPENROAD_RUN) flow/eco.tcl)
+	rm -f $(BACKEND_ECO_FILES)
+	$(call eco_pass,1)
+	$(call eco_pass,2)
+	$(call eco_pass,3)
+	$(call flow_run,5_4_eco_route,2400,env FLOW_STEP=route $(ECO_ROUTE_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_eco_report_func_ff,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_eco_report_shift_ff,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_eco_report_func_ss,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_eco_report_shift_ss,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
+	@cat $(FLOW_BUILD)/reports/eco_summary.rpt
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,6_1_final,3600,$(OPENROAD_RUN) flow/finish.tcl)
