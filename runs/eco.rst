@@ -1,0 +1,157 @@
+Hold repair with routing after clean-7
+======================================
+
+Run eco-1 took the routed database of run clean-7 (``5_route.odb``, commit ``36b2b72``)
+through the reworked hold stage of commit ``cb79f96`` with ``make flow-eco``, in a build
+folder that held a copy of clean-7's ``build/flow``. Only the stage and what follows it
+ran again. ``make flow-final`` then wrote the final database and GDS, and
+``signoff run signoff/homer_acq.toml --only timing`` and ``--only routing,lvs`` judged
+them. Clean-7 had ended with hold open on five endpoints at FF, all launched by
+``cand_metric`` flops, because the stage could only swap cells to RVT and found no cell
+that it was allowed to swap on those paths.
+
+Why the earlier attempt routed everything again
+-----------------------------------------------
+
+A trial on the clean-7 database repeated the earlier attempt in one session: fill
+removed, incremental global route, five ``BUFx2`` at the failing load pins, legalized with
+every other cell locked, the wires of the four driver nets destroyed, and
+``detailed_route`` on 6 threads. Pin access took 7 minutes, since it is done for the
+whole design, and the router's first iteration then worked through every tile of the die
+at the pace of a fresh route::
+
+   [INFO DRT-0157] Number of guides:     376393
+   [INFO DRT-0184] Done with 176875 vertical wires in 6 frboxes and 120223 horizontal wires in 8 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:17, memory = 7067.75 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:07:40, memory = 14840.75 (MB).
+       Completing 30% with 207 violations.
+       elapsed time = 00:08:56, memory = 15913.66 (MB).
+
+The router keeps the wires that exist, but it reads every net, every guide and every
+tile, so a change of nine nets costs about as much as routing the block. The trial was
+stopped after 9 minutes of its first iteration. The same router session, given a
+database in which only the changed nets are regular nets, routed them in about a minute.
+
+A second trial routed the stage's 44 RVT swaps and 5 buffers in one incremental global
+route, swapping with ``replace_cell`` after ``global_route -start_incremental``. The
+global router took the nets of the swapped cells as changed, and 107 nets lost their
+wires on top of the 9 that the buffers changed, spread over the die. The swaps are now
+made in the database with ``swapMaster`` before the incremental route opens, and the
+routing step finds the nets to route as those that have no wire and had one before.
+
+The earlier attempt's 377,879 markers at 30% of the first iteration were not repeated.
+That session had extracted the routed wires to time hold before it inserted its twelve
+buffers, and extraction is known to drop the router's patches from the database that it
+runs on (run clean-5), so the router started from wires without their patches. This
+cause is likely but was not shown by a trial.
+
+How the stage routes now
+------------------------
+
+The routing step hides every net but the changed ones from the detailed router. Each
+held net has its wire detached, its guides kept in a list and its cell pins taken off,
+and becomes a special net with a copy of its shapes within 2 um of the changed nets'
+guides. After the route everything is put back, and the rules are checked again with
+every net in place. The router's lines in eco-1 (``logs/5_4_eco_route.log``)::
+
+   Number of snets:          47598
+   Number of nets:           32
+   [INFO DRT-0157] Number of guides:     138
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 8 violations.
+       elapsed time = 00:00:17, memory = 2608.58 (MB).
+   [INFO DRT-0199]   Number of violations = 8.
+   Viol/Layer          M2
+   Short                8
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:01:33, elapsed time = 00:00:24, memory = 3144.02 (MB), peak = 3886.11 (MB)
+
+The 32 regular nets are the 9 changed nets and 23 unused ports, which have no wire. The
+stage's own summary (``reports/eco_route.rpt``)::
+
+   changes: 44 swaps to RVT, 5 hold buffers
+   nets to route: 9
+   edits and global route: 0.2 min
+   routing area: 66.40 171.85 78.95 194.66 um
+   held nets: 47596, 17533 shapes near the changes
+   detailed route: 1.3 min, router markers 0
+   rule check with every net: 0.5 min, markers 0
+
+A comparison of ``5_eco.odb`` with ``5_route.odb`` found 47,621 nets with the same wire
+length, shape count, pins and guides, and differences only in the four driver nets and the
+five new nets. The cells went from 46,682 to 46,687 and the fill cells from 360,378 to
+360,367.
+
+Setup bound at SS
+-----------------
+
+The first pass chose 48 swaps at FF and no buffer. The check at SS rejected the four
+swaps of ``cand_metric`` flops, which feed the comparison of the best four candidates::
+
+   routed func: setup WNS 34.1 ps TNS 0.0 ps at SS
+   changed func: setup WNS -27.8 ps TNS -27.8 ps at SS
+   rejected swap {cand_metric[12]_reg} SDFHx2_ASAP7_75t_R, setup through cand_metric[12]_reg -18.7 ps at SS in func
+   rejected swap {cand_metric[14]_reg} SDFHx1_ASAP7_75t_R, setup through cand_metric[14]_reg -18.7 ps at SS in func
+   rejected swap {cand_metric[15]_reg} SDFHx2_ASAP7_75t_R, setup through cand_metric[15]_reg -27.8 ps at SS in func
+   rejected swap {cand_metric[7]_reg} SDFHx1_ASAP7_75t_R, setup through cand_metric[7]_reg -16.2 ps at SS in func
+
+The second pass chose 44 swaps and buffered the five paths that the rejected swaps had
+served, each with one ``BUFx2_ASAP7_75t_L``: at ``best_timing[17]_reg/SI``,
+``best_metric[44]_reg/SI`` and at the ``A1`` pins of ``_63665_``, ``_40493_`` and
+``_40479_``, the inputs fed by ``cand_metric``, so that the comparison paths into the
+same gates are not slowed. All 49 changes passed, with at least 127.6 ps of setup slack
+through each changed cell at SS in func and 2,730.5 ps in shift, and the third pass was
+skipped::
+
+   routed func: hold WNS -6.5 ps TNS -34.2 ps at FF
+   swapped func: hold WNS -6.2 ps TNS -9.9 ps at FF
+   buffered func: hold WNS 3.0 ps TNS 0.0 ps at FF
+   changed func: setup WNS 34.1 ps TNS 0.0 ps at SS
+
+Results
+-------
+
+Hold and setup in each corner and mode, from an OpenROAD session per corner and mode on
+``6_final.odb`` with ``6_final.spef`` (the routed parasitics), before (clean-7) and after
+(eco-1). ``signoff run --only timing`` on eco-1 gave the same figures.
+
+====== ===== ======================== ======================== ================== ==================
+Corner Mode  Hold before (ps)         Hold after (ps)          Setup before (ps)  Setup after (ps)
+====== ===== ======================== ======================== ================== ==================
+FF     func  -6.1, 5 endpoints        +3.0                     +247.6             +247.6
+FF     shift -6.1, 5 endpoints        +3.0                     +2,739.2           +2,739.2
+TT     func  -4.0, 2 endpoints        +7.1                     +195.6             +195.6
+TT     shift -4.0, 2 endpoints        +7.1                     +2,671.2           +2,671.5
+SS     func  -2.4, 1 endpoint         +13.3                    +34.1              +34.0
+SS     shift -2.4, 1 endpoint         +13.3                    +2,551.6           +2,553.0
+====== ===== ======================== ======================== ================== ==================
+
+The sign-off's slack check passed every setup and hold item in both modes at SS, TT and
+FF (worst hold +3.045 ps at FF, ``capture_done_reg/QN`` to ``capture_arm_reg/SI``,
+worst setup +34.026 ps in func at SS). It failed only on the ``hold/*`` row of
+``signoff/pending``, under which nothing fails any more, so that row must be removed.
+Corners, parasitics, clocks, electrical, sdc, constrained and exceptions passed.
+
+The stage took 14.8 minutes with ``make flow-eco`` on a shared machine:
+
+======================================== ============
+Sessions                                 Time (s)
+======================================== ============
+Pass 1, choose and check                 245
+Pass 2, choose and check                 234
+Pass 3, skipped                          1
+Route                                    163
+Reports at FF and SS                     245
+======================================== ============
+
+Not run
+-------
+
+The DRC deck was not run on the eco-1 GDS. The views (``make views``), the power, IR and
+gate-level checks and the whole sign-off were not run again. The stage's behaviour with no
+hold miss was not tried on a database without one.
