@@ -75,20 +75,23 @@ proc clock_arrival {pin_name {clock core_clk} {scene ""}} {
 }
 
 # Return the arrivals at a register's clock pin at SS and FF, AXI4-Lite registers by the
-# core_clk arrival at their gate.
+# core_clk arrival at their gate
+# With both corners loaded, axi_clk takes the SS latency up to the gate's output at FF too.
+# An AXI4-Lite register is therefore taken as the core_clk arrival at the gate, the gate's
+# delay, and the network delay behind the gate. The gate's delay is read at SS and scaled
+# to FF by the ratio of the arrivals at its input.
 proc register_arrival {iterm} {
   set name [string map {\\ ""} [[$iterm getInst] getName]]
-  set arrivals {}
-  foreach scene {ss ff} {
-    if {[dict exists $::axi_registers $name]} {
-      set gate_in [clock_arrival $::axi_gate_name/CLK core_clk $scene]
-      set gate_out [clock_arrival $::axi_gate_name/GCLK axi_clk $scene]
-      lappend arrivals [expr {$gate_in + [clock_arrival $name/CLK axi_clk $scene] - $gate_out}]
-    } else {
-      lappend arrivals [clock_arrival $name/CLK core_clk $scene]
-    }
+  if {![dict exists $::axi_registers $name]} {
+    return [list [clock_arrival $name/CLK core_clk ss] [clock_arrival $name/CLK core_clk ff]]
   }
-  return $arrivals
+  set gate_in_ss [clock_arrival $::axi_gate_name/CLK core_clk ss]
+  set gate_in_ff [clock_arrival $::axi_gate_name/CLK core_clk ff]
+  set gate_out [clock_arrival $::axi_gate_name/GCLK axi_clk ss]
+  set gate_ss [expr {$gate_out - $gate_in_ss}]
+  set gate_ff [expr {$gate_ss * $gate_in_ff / $gate_in_ss}]
+  return [list [expr {$gate_in_ss + $gate_ss + [clock_arrival $name/CLK axi_clk ss] - $gate_out}] \
+    [expr {$gate_in_ff + $gate_ff + [clock_arrival $name/CLK axi_clk ff] - $gate_out}]]
 }
 
 # Return the instance that drives a net, or an empty string for a port.
@@ -226,7 +229,9 @@ if {$corner eq ""} {
 
 
   # Balance the register groups through the gates
-  balance_tree register_arrival $balance_stage $balance_passes \
+  # The AXI4-Lite gate keeps its delay in front, because its enable is the axi_phase port
+  # with half a period of input delay and misses setup against an early gate clock.
+  balance_tree register_arrival $balance_stage $balance_passes $axi_gate_name \
     [file join $report_dir clock_balance.rpt]
 
   # Collect the ungated part of the core_clk tree
@@ -554,20 +559,11 @@ if {$corner eq ""} {
   write_report clock_ports.rpt $port_report
   puts "clock: port registers against the mean arrival\n[join [lrange [split $port_report "\n"] 0 40] "\n"]"
 
-  # Stitch the scan chains again in the order of the tree
-  # AXI4-Lite registers are placed by the core_clk arrival at their gate, as above.
-  set axi_gate_in [clock_arrival $axi_gate_name/CLK]
-  set axi_gate_out [clock_arrival $axi_gate_name/GCLK axi_clk]
+  # Stitch the scan chains again in the order of the tree, by the arrivals at FF
   set scan_arrivals {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set cell_name [string map {\\ ""} [$inst getName]]
-    if {[dict exists $axi_registers $cell_name]} {
-      set arrival [expr {$axi_gate_in + [clock_arrival $cell_name/CLK axi_clk] - $axi_gate_out}]
-    } else {
-      set arrival [clock_arrival $cell_name/CLK]
-    }
-    dict set scan_arrivals [$inst getName] $arrival
+    dict set scan_arrivals [$inst getName] [lindex [register_arrival [$inst findITerm CLK]] 1]
   }
   order_scan_chains $scan_arrivals [file join $report_dir scan_chains_tree.rpt]
   estimate_parasitics -placement

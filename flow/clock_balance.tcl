@@ -116,9 +116,12 @@ proc balance_targets {means} {
 # to the target at SS arrives late at FF. The stages are set by the lag at SS and at FF
 # averaged, which leaves a padded group about as early at SS as it is late at FF. The gates
 # on the ungated tree are delayed first, by the whole stages that their latest group can take,
-# so that the registers behind them share that part of the chain. Each group is then delayed
+# so that the registers behind them share that part of the chain. Their chains go behind the
+# gate, where they stop with it: ahead of the gates, 311 stages ran in every idle cycle and
+# raised the idle clock power from 0.8 to 3.9 mW at global route. The gates named in ahead
+# keep their chains in front, because their enable needs the later clock. Each group is then delayed
 # by what is left, in passes that correct the estimate of a stage.
-proc balance_tree {arrival stages passes report} {
+proc balance_tree {arrival stages passes ahead report} {
   lassign [balance_groups] groups parents
   set means [balance_means $groups $arrival]
   lassign [balance_targets $means] target_ss target_ff first_ss first_ff
@@ -144,7 +147,17 @@ proc balance_tree {arrival stages passes report} {
   dict for {top need} $least {
     set count [expr {int($need)}]
     if {$count < 1} continue
-    balance_delay [list [[$block findInst $top] findITerm CLK]] $count balance_gate
+    if {$top in $ahead} {
+      set pins [list [[$block findInst $top] findITerm CLK]]
+    } else {
+      set pins {}
+      foreach iterm [[[[$block findInst $top] findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins $iterm
+        }
+      }
+    }
+    balance_delay $pins $count balance_gate
     incr added $count
     append lines [format "gate %s %d stages\n" $top $count]
   }
