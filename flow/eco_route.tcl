@@ -66,6 +66,21 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the wires as they are when the changes are swaps alone
+# A swap keeps the outline and pins of its cell, so no net needs routing and the fill
+# cells stay where they are.
+if {!$buffers} {
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  connect_supply_pins
+  write_db $output
+  append summary "swaps alone, no net to route, the wires and fill are kept\n"
+  write_report eco_route.rpt $summary
+  puts "eco: summary\n$summary"
+  exit
+}
+
 # Free the rows and open the incremental global route
 remove_fillers
 global_route -start_incremental

@@ -59,12 +59,38 @@ dev-b2   groups balanced by SS and FF arrival           -58.4 /        2,975 + 1
          averaged, margin 10 ps                         -14,503
 dev-tree unit gate copies for enable gates apart,       -58.7 /        2,692 + 190     +13.8
          SRAM clocks trimmed into the lead window       -11,807
+dev-b6   every group's padding behind its gate          --             --              -22.9
+dev-b7   as dev-b6, the AXI4-Lite gate's padding in     -73.8 /        3,420 + 237     +19.4
+         front of it                                    -17,714
+dev-b8   as dev-b7, AXI4-Lite registers timed with the  -63.2 /        3,370 + 175     +5.5
+         gate's own delay (commit ``389ef7f``)          -17,450
 ======== ============================================== ============== =============== ============
 
-The hold TNS is the flow's figure of the first hold session. dev-tree is what the flow
-now does (commit ``ca34fa5``). Against clean-7 it has 52% fewer hold buffers, and its
-misses before repair are 26 scan inputs (16 from ``scan_in`` ports), 389 register inputs
-(298 from input ports) and 86 SRAM inputs, 501 in all.
+The hold TNS is the flow's figure of the first hold session. dev-tree (commit
+``ca34fa5``) had 52% fewer hold buffers than clean-7, and its misses before repair were 26
+scan inputs (16 from ``scan_in`` ports), 389 register inputs (298 from input ports) and 86
+SRAM inputs, 501 in all.
+
+dev-tree failed the idle power limit. At global route (``make check-power
+POWER_SPEF=global`` on its ``5_1_global.odb``) the standard cells drew 26.84 mW at full
+load and 5.045 mW at idle, 18.8% against 15%, with 3.879 mW of idle clock power against
+0.772 mW in clean-7. Its balancing put each gate's padding in front of the gate, 311
+stages on the ungated tree (402 ungated buffers in all), which toggle in every idle
+cycle. dev-b6 moved every gate's padding behind the gate, onto its output, where it
+stops with the gate: 89 ungated buffers were left. But the AXI4-Lite gate then clocked
+early, and its enable, the ``axi_phase`` port with half a period of input delay, missed
+setup by 22.9 ps at ``u_axi_gate.u_icg/ENA`` after repair. dev-b7 kept that one gate's
+padding in front of it (95 ungated buffers, setup +19.4 ps), but its ``axi_clk``
+registers came out 49 ps later than the ``core_clk`` mean (553.6 against 504.5 ps at SS),
+because the balancing measured them from the gate's input and left out the gate's own
+delay. dev-b8 adds the gate's delay, read at SS and scaled to FF by the arrivals at its
+input, which brought the ``axi_clk`` mean to 526.8 ps and every port register within
+24.9 ps of its clock's mean at SS. Its misses before repair are 27 scan inputs (16 from
+``scan_in`` ports), 426 register inputs (282 from input ports) and 211 SRAM inputs, 664
+in all, TNS -15,669 ps (``scripts/clock_hold_classes.tcl`` at FF in func). It needs 663
+more hold buffers than dev-tree, because each group now carries its own padding and the
+hold buffers no longer share the chains in front of the gates. dev-b8 is what the flow
+does.
 
 Two further runs were stopped. dev-lift moved the gate of every group later than the
 90th percentile by half a stage one level up the tree, to lower the latest group and the
@@ -77,28 +103,33 @@ was stopped too.
 Tree figures
 ------------
 
-================================= ======================= =======================
-Figure                            clean-7                 dev-tree
-================================= ======================= =======================
-Clock gates                       45                      160 (115 copies)
-Register groups balanced          45 gate groups          140 gate and leaf groups
-Group means at SS, 10th to 90th   460 to 502 ps           493 to 515 ps
+================================= =================== =================== ===================
+Figure                            clean-7             dev-tree            dev-b8
+================================= =================== =================== ===================
+Clock gates                       45                  160 (115 copies)    155 (115 copies)
+Register groups balanced          45 gate groups      140 gate and leaf   140 gate and leaf
+                                                      groups              groups
+Group means at SS, 10th to 90th   460 to 502 ps       493 to 515 ps       490 to 516 ps
 percentile
-Group means at FF, 10th to 90th   271 to 297 ps           297 to 311 ps
+Group means at FF, 10th to 90th   271 to 297 ps       297 to 311 ps       295 to 311 ps
 percentile
-Mean ``core_clk`` arrival at SS   474 ps                  504 ps
-Delay buffers                     107 by the builder,     542 by the flow
+Mean ``core_clk`` arrival at SS   474 ps              504 ps              505 ps
+Mean ``axi_clk`` arrival at SS    --                  530 ps              527 ps
+Delay buffers                     107 by the builder, 542 by the flow     536 by the flow
                                   24 taken out
-SRAM clock lead at SS             0.2 to 32.9 ps          18.3 to 34.8 ps
-================================= ======================= =======================
+Buffers on the ungated tree       --                  402                 93
+SRAM clock lead at SS             0.2 to 32.9 ps      18.3 to 34.8 ps     10.6 to 34.8 ps
+================================= =================== =================== ===================
 
 The gate group means come from ``scripts/clock_groups.tcl`` on ``4_1_cts.odb`` with one
-corner loaded, and the SRAM lead from ``clock_srams.rpt``. The skew between gate groups
-is now 22 ps at SS and 14 ps at FF between the 10th and 90th percentiles, against 42 and
-26 ps. The cost is latency and delay buffers: with the tree builder's padding gone, the
-flow pads every group to the latest one, which sits behind a unit gate copy, a three-level
-tree below it and an enable gate, so that the mean arrival rose by 30 ps and the flow added
-542 delay buffers. The latest group, the only one without a delay stage, sets that target.
-Lifting it failed (dev-lift), and a lower target needs a shallower tree below the unit
-gate copies, which is left open. The whole-run figures (insertion at SS and FF after
-routing, cell count, setup and power) are in the record of the run that signs off.
+corner loaded (129 gate groups in dev-b8, which counts the leaf groups with their gate),
+and the SRAM lead from ``clock_srams.rpt``. The skew between gate groups is 22 ps at SS
+and 14 ps at FF in dev-tree, and 25 and 16 ps in dev-b8, between the 10th and 90th
+percentiles, against 42 and 26 ps. The cost is latency and delay buffers: with the tree
+builder's padding gone, the flow pads every group to the latest one, which sits behind a
+unit gate copy, a three-level tree below it and an enable gate, so that the mean arrival
+rose by 30 ps and the flow added 536 to 542 delay buffers. The latest group, the only one
+without a delay stage, sets that target. Lifting it failed (dev-lift), and a lower target
+needs a shallower tree below the unit gate copies, which is left open. The whole-run
+figures (insertion at SS and FF after routing, cell count, setup and power) are in the
+record of the run that signs off.
