@@ -16,12 +16,15 @@ $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/6_final.odb flow-force
 # Copy the layout, netlist and parasitics under the block's name
 # The kit has one set of extraction rules, so the parasitics are the same at SS, TT and FF.
 $(BACKEND_VIEWS)/homer_acq.gds: $(FLOW_BUILD)/6_final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 $(BACKEND_VIEWS)/homer_acq.v: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/6_final.v $@
 
 $(BACKEND_VIEWS)/homer_acq_%.spef: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/6_final.spef $@
 
 $(BACKEND_VIEWS)/homer_acq.lef: $(FLOW_BUILD)/views.inputs

@@ -89,8 +89,10 @@ input, which brought the ``axi_clk`` mean to 526.8 ps and every port register wi
 ``scan_in`` ports), 426 register inputs (282 from input ports) and 211 SRAM inputs, 664
 in all, TNS -15,669 ps (``scripts/clock_hold_classes.tcl`` at FF in func). It needs 663
 more hold buffers than dev-tree, because each group now carries its own padding and the
-hold buffers no longer share the chains in front of the gates. dev-b8 is what the flow
-does.
+hold buffers no longer share the chains in front of the gates. At global route dev-b8
+drew 25.58 mW at full load and 2.787 mW at idle, 10.9% against 15%, with 1.511 mW of idle
+clock power (``make check-power POWER_SPEF=global`` on its ``5_1_global.odb``). dev-b8 is
+what the flow does (commit ``389ef7f``).
 
 Two further runs were stopped. dev-lift moved the gate of every group later than the
 90th percentile by half a stage one level up the tree, to lower the latest group and the
