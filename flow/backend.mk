@@ -16,7 +16,7 @@ BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc
 BACKEND_ECO_FILES = $(addprefix $(FLOW_BUILD)/,eco_changes_func.txt eco_changes_shift.txt eco_rejected.txt \
   eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt)
 ECO_RUN := openroad -exit -no_init -threads 4
-ECO_ROUTE_RUN := openroad -exit -no_init -threads 6
+ECO_ROUTE_RUN := openroad -exit -no_init -threads 14
 BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk stream_def.py)
 
@@ -65,7 +65,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call eco_pass,1)
 	$(call eco_pass,2)
 	$(call eco_pass,3)
-	$(call flow_run,5_4_eco_route,2400,env FLOW_STEP=route $(ECO_ROUTE_RUN) flow/eco.tcl)
+	$(call flow_run,5_4_eco_route,7200,env FLOW_STEP=route $(ECO_ROUTE_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_func_ff,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_shift_ff,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_func_ss,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)

@@ -28,15 +28,22 @@ if {$mode ni {func shift} || $corner ni {"" ff} || ($mode eq "shift" && $corner 
 
 set tree_buffer BUFx12_ASAP7_75t_L
 set sram_lead 25.0
-set sram_lead_min 15.0
-set sram_lead_max 35.0
+set sram_lead_ff 15.0
+set sram_trim_ss {15.0 35.0}
+set sram_trim_ff {8.0 22.0}
 set sram_trim_passes 4
 set sram_buffer BUFx4_ASAP7_75t_L
-set sram_stage_length 60.0
-set sram_stage_delay 60.0
+set sram_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set sram_check_ss {10.0 40.0}
+set sram_check_ff {5.0 25.0}
+set sram_stage_delay {25.5 14.8}
+set sram_tap_radius 90.0
+set sram_distance_cost 0.25
+set sram_chain_offset 2.0
 set port_window 30.0
 set port_target 15.0
 set port_overshoot 5.0
+set port_delay_limit 22.0
 set setup_margin 5.0
 set hold_margin 10.0
 set sram_chain_derate 1.20
@@ -253,144 +260,6 @@ if {$corner eq ""} {
     error "clock: found no buffer on the ungated core_clk tree"
   }
 
-  # Hang each SRAM on the ungated tree ahead of the registers that launch its inputs
-  # The tap is the ungated tree net whose arrival, plus the SRAM's buffer chain, comes
-  # nearest to the lead below the launching registers. The lead keeps the SRAM inputs out
-  # of hold trouble at FF, and the read path, which starts at the SRAM clock, can afford it.
-  set sram_lines {}
-  set sram_chains {}
-  foreach iterm $sram_clocks {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set launch_clocks {}
-    foreach cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
-                    -flat -startpoints_only -only_cells] {
-      set cell_name [get_full_name $cell]
-      if {[string match SDFH* [get_property $cell ref_name]]} {
-        lappend launch_clocks [clock_arrival $cell_name/CLK]
-      }
-    }
-    if {![llength $launch_clocks]} {
-      error "clock: no register launches the inputs of $name"
-    }
-    set launch_mean [expr {[tcl::mathop::+ {*}$launch_clocks] / [llength $launch_clocks]}]
-    set target [expr {$launch_mean - $sram_lead}]
-
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach buffer $ungated {
-      lassign [instance_centre $buffer] x y
-      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set stages [expr {1 + int($distance / $sram_stage_length)}]
-      set arrival [clock_arrival [$buffer getName]/Y]
-      set score [expr {abs($arrival + $stages * $sram_stage_delay - $target)}]
-      if {$best eq "" || $score < $best_score} {
-        set best $buffer
-        set best_score $score
-        set best_arrival $arrival
-        set best_distance $distance
-        set best_stages $stages
-        set best_x $x
-        set best_y $y
-      }
-    }
-    if {$best eq ""} {
-      error "clock: no ungated tree buffer to drive $name/clk"
-    }
-
-    lappend sram_lines [list $name [$best getName] $launch_mean $target $best_arrival $best_distance [llength $launch_clocks]]
-    lappend sram_chains [list $iterm $best $best_stages $best_x $best_y $pin_x $pin_y]
-  }
-
-  # Drive each SRAM clock through a chain of buffers spaced evenly from its tap to the pin
-  foreach chain $sram_chains {
-    lassign $chain iterm best
-    $iterm connect [[$best findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
-  set index 0
-  foreach chain $sram_chains {
-    lassign $chain iterm best best_stages best_x best_y pin_x pin_y
-    set load $iterm
-    for {set stage $best_stages} {$stage >= 1} {incr stage -1} {
-      set fraction [expr {double($stage) / $best_stages}]
-      set x [microns [expr {$best_x + $fraction * ($pin_x - $best_x)}]]
-      set y [microns [expr {$best_y + $fraction * ($pin_y - $best_y)}]]
-      insert_buffer -buffer_cell $sram_buffer -load_pins [list "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
-        -location [list $x $y] -buffer_name sram_clock_${index}_$stage -net_name sram_clock_${index}_$stage
-      set load [[net_driver [$load getNet]] findITerm A]
-    }
-    incr index
-  }
-  estimate_parasitics -placement
-
-  # Trim each SRAM clock into the lead window
-  # The tap is chosen by an estimate of the chain delay, which left one SRAM 25 ps off. A
-  # late SRAM clock loses the first stage of its chain, or with one stage left is moved one
-  # level up the tree, and an early one gains a stage at the pin.
-  set index 0
-  set trim_report ""
-  foreach chain $sram_chains line $sram_lines {
-    set iterm [lindex $chain 0]
-    set launch_mean [lindex $line 2]
-    set name [[$iterm getInst] getName]
-    for {set pass 1} {$pass <= $sram_trim_passes} {incr pass} {
-      set lead [expr {$launch_mean - [clock_arrival $name/clk]}]
-      if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} break
-      set stages {}
-      set driver [net_driver [$iterm getNet]]
-      while {$driver ne "" && [string match sram_clock_${index}_* [$driver getName]]} {
-        set stages [linsert $stages 0 $driver]
-        set driver [net_driver [[$driver findITerm A] getNet]]
-      }
-      set first [lindex $stages 0]
-      if {$lead > $sram_lead_max} {
-        insert_buffer -buffer_cell $sram_buffer -load_pins [list $name/clk] -location [lmap value [instance_centre [$iterm getInst]] {microns $value}] \
-          -buffer_name sram_clock_${index}_trim$pass -net_name sram_clock_${index}_trim$pass
-        set action "stage added"
-      } elseif {[llength $stages] > 1} {
-        set input [[$first findITerm A] getNet]
-        set output [[$first findITerm Y] getNet]
-        foreach load [$output getITerms] {
-          if {[$load getInst] ne $first} {
-            $load disconnect
-            $load connect $input
-          }
-        }
-        odb::dbInst_destroy $first
-        odb::dbNet_destroy $output
-        set action "first stage removed"
-      } elseif {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set pin [$first findITerm A]
-        $pin disconnect
-        $pin connect [[$driver findITerm A] getNet]
-        set action "lifted above [$driver getName]"
-      } else {
-        set action "kept, no level above"
-        append trim_report [format "%s lead %.1f ps %s\n" $name $lead $action]
-        break
-      }
-      append trim_report [format "%s lead %.1f ps %s\n" $name $lead $action]
-      estimate_parasitics -placement
-    }
-    incr index
-  }
-  write_report clock_sram_trim.rpt $trim_report
-  puts "clock: SRAM clocks trimmed\n$trim_report"
-
-  # Report each SRAM clock against its launching registers
-  set sram_report "sram tap launch_mean_ps target_ps tap_ps sram_clock_ps lead_ps distance_um launch_registers\n"
-  foreach line $sram_lines {
-    lassign $line name tap launch_mean target tap_arrival distance count
-    set arrival [clock_arrival $name/clk]
-    append sram_report [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f %d\n" $name $tap $launch_mean $target \
-      $tap_arrival $arrival [expr {$launch_mean - $arrival}] $distance $count]
-  }
-  write_report clock_srams.rpt $sram_report
-  puts "clock: SRAM clocks\n$sram_report"
-
   # Move registers off branch nets
   # Taking a delay buffer out moves its loads to the net above, so a few registers end up on
   # a net that also drives leaf buffers and spans up to 40 um (one clock pin had 92 ps of
@@ -501,11 +370,319 @@ if {$corner eq ""} {
   write_report clock_lifts.rpt $lift_report
   puts "clock: port register leaves lifted\n$lift_report"
 
+  # Delay early port register leaves
+  # A core_clk leaf whose port registers arrive on average more than $port_target before
+  # the mean at SS gets one balance stage in front of it, where the stage keeps them within
+  # $port_delay_limit of the mean at SS and at FF. Routing took the earliest port registers
+  # of run dev-b8 from -24.9 ps at this stage to -30.5 ps. These leaves, behind the copies
+  # of the capture gate, were 16 to 27 ps early at SS and 2 to 5 ps late at FF in dev-b14,
+  # since their paths carry more wire than most. The lift above moves late leaves only.
+  # The SRAMs are hung on the tree after this step, because these registers launch the
+  # inputs of the sample store.
+  set delay_report ""
+  set arrivals_ss {}
+  set arrivals_ff {}
+  set leaf_offsets {}
+  foreach cell [all_registers -clock core_clk -cells] {
+    set cell_name [get_full_name $cell]
+    if {![string match SDFH* [get_property $cell ref_name]] || [dict exists $axi_registers $cell_name]} continue
+    dict set arrivals_ss $cell_name [clock_arrival $cell_name/CLK core_clk ss]
+    dict set arrivals_ff $cell_name [clock_arrival $cell_name/CLK core_clk ff]
+  }
+  set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals_ss]] / [dict size $arrivals_ss]}]
+  set mean_ff [expr {[tcl::mathop::+ {*}[dict values $arrivals_ff]] / [dict size $arrivals_ff]}]
+  dict for {cell_name arrival} $arrivals_ss {
+    if {![dict exists $port_registers $cell_name]} continue
+    set net [[[$block findInst [string map {[ {\[} ] {\]}} $cell_name]] findITerm CLK] getNet]
+    set leaf [net_driver $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    dict lappend leaf_offsets [$leaf getName] [list [expr {$arrival - $mean_ss}] [expr {[dict get $arrivals_ff $cell_name] - $mean_ff}]]
+  }
+  lassign $balance_stage stage_ss stage_ff
+  dict for {leaf_name offsets} $leaf_offsets {
+    set offset_ss [expr {[tcl::mathop::+ {*}[lmap entry $offsets {lindex $entry 0}]] / [llength $offsets]}]
+    set offset_ff [expr {[tcl::mathop::+ {*}[lmap entry $offsets {lindex $entry 1}]] / [llength $offsets]}]
+    if {$offset_ss >= -$port_target} continue
+    if {$offset_ss + $stage_ss > $port_delay_limit || $offset_ff + $stage_ff > $port_delay_limit} {
+      append delay_report [format "%s port registers %d offset %+.1f ps at SS %+.1f ps at FF kept, a stage is too long\n" \
+        $leaf_name [llength $offsets] $offset_ss $offset_ff]
+      continue
+    }
+    balance_delay [list [[$block findInst $leaf_name] findITerm A]] 1 port_delay
+    append delay_report [format "%s port registers %d offset %+.1f ps at SS %+.1f ps at FF delayed by a stage\n" \
+      $leaf_name [llength $offsets] $offset_ss $offset_ff]
+  }
+  estimate_parasitics -placement
+  write_report clock_port_delays.rpt $delay_report
+  puts "clock: early port register leaves\n$delay_report"
+
+
+  # Hang each SRAM on the ungated tree ahead of the registers that launch its inputs
+  # The lead keeps the SRAM inputs out of hold trouble at FF, and the read path, which
+  # starts at the SRAM clock, can afford it. Each SRAM takes a tap on the ungated tree near
+  # its clock pin and a chain of buffers placed beside the pin, so that its clock path, like
+  # the registers', is mostly cells and keeps its lead at SS and FF alike. Run dev-b8 took
+  # taps up to 208 um away with long wires between its stages: routed, two SRAMs led by
+  # up to 64 ps at SS, against 28 ps estimated, and one lagged by 3 ps at FF. The tap and
+  # the number of stages are chosen by the lead at SS and at FF, with a cost for distance.
+  set sram_lines {}
+  set sram_chains {}
+  foreach iterm $sram_clocks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set launch_ss {}
+    set launch_ff {}
+    set launch_cells {}
+    foreach cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
+                    -flat -startpoints_only -only_cells] {
+      set cell_name [get_full_name $cell]
+      if {[string match SDFH* [get_property $cell ref_name]]} {
+        lappend launch_cells $cell_name
+        lappend launch_ss [clock_arrival $cell_name/CLK core_clk ss]
+        lappend launch_ff [clock_arrival $cell_name/CLK core_clk ff]
+      }
+    }
+    if {![llength $launch_ss]} {
+      error "clock: no register launches the inputs of $name"
+    }
+    set mean_ss [expr {[tcl::mathop::+ {*}$launch_ss] / [llength $launch_ss]}]
+    set mean_ff [expr {[tcl::mathop::+ {*}$launch_ff] / [llength $launch_ff]}]
+    set target_ss [expr {$mean_ss - $sram_lead}]
+    set target_ff [expr {$mean_ff - $sram_lead_ff}]
+
+    # The chain stands beside the pin, on the side of the macro where the pin lies
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set offset [expr {int($sram_chain_offset * $::dbu)}]
+    if {$pin_x - [$macro_box xMin] <= [$macro_box xMax] - $pin_x} {
+      set chain_x [microns [expr {[$macro_box xMin] - $offset}]]
+    } else {
+      set chain_x [microns [expr {[$macro_box xMax] + $offset}]]
+    }
+    set chain_y [microns $pin_y]
+
+    lassign $sram_stage_delay stage_ss stage_ff
+    set best ""
+    foreach buffer $ungated {
+      lassign [instance_centre $buffer] x y
+      set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$distance > $sram_tap_radius} continue
+      set arrival_ss [clock_arrival [$buffer getName]/Y core_clk ss]
+      set arrival_ff [clock_arrival [$buffer getName]/Y core_clk ff]
+      set stages [expr {max(1, round((($target_ss - $arrival_ss) / $stage_ss + ($target_ff - $arrival_ff) / $stage_ff) / 2.0))}]
+      set score [expr {abs($arrival_ss + $stages * $stage_ss - $target_ss) + abs($arrival_ff + $stages * $stage_ff - $target_ff) \
+        + $sram_distance_cost * $distance}]
+      if {$best eq "" || $score < $best_score} {
+        set best $buffer
+        set best_score $score
+        set best_arrival $arrival_ss
+        set best_distance $distance
+        set best_stages $stages
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no ungated tree buffer within $sram_tap_radius um of $name/clk"
+    }
+
+    lassign [instance_centre $best] tap_x tap_y
+    lappend sram_lines [list $name [$best getName] $mean_ss $mean_ff $target_ss $best_arrival $best_distance [llength $launch_ss] $launch_cells]
+    lappend sram_chains [list $iterm $best $best_stages $chain_x $chain_y [microns $tap_x] [microns $tap_y]]
+  }
+
+  # Drive each SRAM clock from its tap through its chain
+  foreach chain $sram_chains {
+    lassign $chain iterm best
+    $iterm connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  set sram_stage_count 0
+  proc sram_stage {iterm index x y} {
+    incr ::sram_stage_count
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $::sram_buffer -load_pins [list $load] -location [list $x $y] \
+      -buffer_name sram_clock_${index}_$::sram_stage_count -net_name sram_clock_${index}_$::sram_stage_count
+  }
+  # The first stage stands at the tap, so that the tap drives one input and no long wire,
+  # and the tree that was balanced before keeps its delays. The other stages stand at the pin.
+  set index 0
+  foreach chain $sram_chains {
+    lassign $chain iterm best stages chain_x chain_y tap_x tap_y
+    sram_stage $iterm $index $tap_x $tap_y
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      sram_stage $iterm $index $chain_x $chain_y
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # Trim each SRAM clock into the lead window at SS and FF
+  # Each pass measures every SRAM and changes all of them before the next estimate. The
+  # coarse passes add stages at the pin where an SRAM leads by too much and take out the
+  # stages next to the tap where it leads by too little, as many as the stage delay says.
+  # A stage is about 25 ps at SS and 15 ps at FF, about the width of the window at FF, so
+  # the fine pass then tries each size in sram_trim_sizes for the stage at the pin and keeps
+  # the one that leaves the most margin to the specification's windows at SS and FF.
+  proc sram_leads {} {
+    set leads {}
+    foreach line $::sram_lines {
+      set name [lindex $line 0]
+      set cells [lindex $line 8]
+      set mean_ss [expr {[tcl::mathop::+ {*}[lmap cell $cells {clock_arrival $cell/CLK core_clk ss}]] / [llength $cells]}]
+      set mean_ff [expr {[tcl::mathop::+ {*}[lmap cell $cells {clock_arrival $cell/CLK core_clk ff}]] / [llength $cells]}]
+      lappend leads [list [expr {$mean_ss - [clock_arrival $name/clk core_clk ss]}] \
+        [expr {$mean_ff - [clock_arrival $name/clk core_clk ff]}]]
+    }
+    return $leads
+  }
+  proc sram_chain_stages {iterm index} {
+    set chain_stages {}
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "" && [string match sram_clock_${index}_* [$driver getName]]} {
+      set chain_stages [linsert $chain_stages 0 $driver]
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    return $chain_stages
+  }
+  proc sram_in_window {lead_ss lead_ff} {
+    expr {$lead_ss >= [lindex $::sram_trim_ss 0] && $lead_ss <= [lindex $::sram_trim_ss 1] &&
+          $lead_ff >= [lindex $::sram_trim_ff 0] && $lead_ff <= [lindex $::sram_trim_ff 1]}
+  }
+  # The score is the least margin to the edges of the specification's windows, negated
+  proc sram_score {lead_ss lead_ff} {
+    lassign $::sram_check_ss low_ss high_ss
+    lassign $::sram_check_ff low_ff high_ff
+    expr {-min($lead_ss - $low_ss, $high_ss - $lead_ss, $lead_ff - $low_ff, $high_ff - $lead_ff)}
+  }
+  set trim_report ""
+  lassign $sram_stage_delay stage_ss stage_ff
+  for {set pass 1} {$pass <= $sram_trim_passes} {incr pass} {
+    set changed 0
+    set index 0
+    foreach chain $sram_chains line $sram_lines lead [sram_leads] {
+      lassign $chain iterm best stages chain_x chain_y
+      set name [lindex $line 0]
+      lassign $lead lead_ss lead_ff
+      set count [expr {round((($lead_ss - $sram_lead) / $stage_ss + ($lead_ff - $sram_lead_ff) / $stage_ff) / 2.0)}]
+      set chain_stages [sram_chain_stages $iterm $index]
+      set late [expr {$lead_ss < [lindex $sram_trim_ss 0] || $lead_ff < [lindex $sram_trim_ff 0]}]
+      if {$count < 0} {
+        set count [expr {max($count, 1 - [llength $chain_stages])}]
+      }
+      set first [lindex $chain_stages 0]
+      set upper [net_driver [[$first findITerm A] getNet]]
+      if {[sram_in_window $lead_ss $lead_ff]} {
+        incr index
+        continue
+      }
+      if {$late && [llength $chain_stages] == 1 && $upper ne "" && [string match BUF* [[$upper getMaster] getName]]
+          && [llength [[[$upper findITerm Y] getNet] getITerms]] > 2} {
+        # One stage left and still late: move its input one level up the tree
+        set pin [$first findITerm A]
+        $pin disconnect
+        $pin connect [[$upper findITerm A] getNet]
+        append trim_report [format "pass %d %s lead %.1f ps at SS %.1f ps at FF, lifted above %s\n" \
+          $pass $name $lead_ss $lead_ff [$upper getName]]
+        set changed 1
+        incr index
+        continue
+      }
+      if {$count == 0} {
+        incr index
+        continue
+      }
+      if {$count > 0} {
+        for {set stage 0} {$stage < $count} {incr stage} {
+          sram_stage $iterm $index $chain_x $chain_y
+        }
+        set action "$count stages added at the pin"
+      } else {
+        foreach first [lrange $chain_stages 1 [expr {-$count}]] {
+          set input [[$first findITerm A] getNet]
+          set output [[$first findITerm Y] getNet]
+          foreach load [$output getITerms] {
+            if {[$load getInst] ne $first} {
+              $load disconnect
+              $load connect $input
+            }
+          }
+          odb::dbInst_destroy $first
+          odb::dbNet_destroy $output
+        }
+        set action "[expr {-$count}] stages after the first removed"
+      }
+      append trim_report [format "pass %d %s lead %.1f ps at SS %.1f ps at FF, %s\n" $pass $name $lead_ss $lead_ff $action]
+      set changed 1
+      incr index
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+
+  # Fine trim: the size of the stage at the pin
+  set tried {}
+  foreach size $sram_trim_sizes {
+    set index 0
+    foreach chain $sram_chains {
+      set stage [lindex [sram_chain_stages [lindex $chain 0] $index] end]
+      replace_cell [sta::find_instance [$stage getName]] $size
+      incr index
+    }
+    estimate_parasitics -placement
+    lappend tried [sram_leads]
+  }
+  set index 0
+  foreach chain $sram_chains line $sram_lines {
+    set name [lindex $line 0]
+    set best_size ""
+    foreach size $sram_trim_sizes leads $tried {
+      lassign [lindex $leads $index] lead_ss lead_ff
+      set score [sram_score $lead_ss $lead_ff]
+      append trim_report [format "%s pin stage %s lead %.1f ps at SS %.1f ps at FF\n" $name $size $lead_ss $lead_ff]
+      if {$best_size eq "" || $score < $best_score} {
+        set best_size $size
+        set best_score $score
+      }
+    }
+    set stage [lindex [sram_chain_stages [lindex $chain 0] $index] end]
+    replace_cell [sta::find_instance [$stage getName]] $best_size
+    append trim_report [format "%s pin stage %s kept\n" $name $best_size]
+    incr index
+  }
+  estimate_parasitics -placement
+  write_report clock_sram_trim.rpt $trim_report
+  puts "clock: SRAM clocks trimmed\n$trim_report"
+
+  # Report each SRAM clock against its launching registers
+  set sram_report "sram tap launch_ss_ps launch_ff_ps tap_ss_ps sram_clock_ss_ps lead_ss_ps lead_ff_ps distance_um stages launch_registers\n"
+  set index 0
+  foreach line $sram_lines lead [sram_leads] {
+    lassign $line name tap mean_ss mean_ff target_ss tap_arrival distance count
+    lassign $lead lead_ss lead_ff
+    set arrival_ss [clock_arrival $name/clk core_clk ss]
+    set arrival_ff [clock_arrival $name/clk core_clk ff]
+    set stages [llength [get_cells sram_clock_${index}_*]]
+    append sram_report [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f %.1f %d %d\n" $name $tap \
+      [expr {$arrival_ss + $lead_ss}] [expr {$arrival_ff + $lead_ff}] $tap_arrival $arrival_ss $lead_ss $lead_ff $distance $stages $count]
+    incr index
+  }
+  write_report clock_srams.rpt $sram_report
+  puts "clock: SRAM clocks\n$sram_report"
 
   # Source the constraints again on the built tree
   # The port delays now count from the mean clock arrival at the registers.
   set ::clock_tree_built 1
   read_constraints [file join $root_dir constraints func.sdc]
+  estimate_parasitics -placement
+
+  # Repair the slew of the clock gates' test enables
+  # The gate copies share their gate's scan_en and enable nets, which then cross the core.
+  # Under the case analysis of scan_en, repair_design leaves the scan_en nets alone, and in
+  # run dev-b8 the sign-off found 48 gate SE pins at up to 0.59 ns against 0.32 ns.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   estimate_parasitics -placement
 
   # Legalize the tree buffers

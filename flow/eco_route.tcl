@@ -1,7 +1,7 @@
 # Homer-ACQ routing of the hold repair
 
-# Route on six threads, a fixed count so that the stage repeats exactly
-set_thread_count 6
+# Route on 14 threads, as the route stage does, a fixed count so that the stage repeats exactly
+set_thread_count 14
 
 set db [ord::get_db]
 set output [file join $build_dir 5_eco.odb]
@@ -130,137 +130,19 @@ foreach net [$block getNets] {
 append summary "nets to route: [dict size $touched]\n"
 append summary "edits and global route: [elapsed $start]\n"
 
-# Find the area that the changed nets may use: their guides and 2 um around them
-set x1 ""
-dict for {name net} $touched {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {$x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    }
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-}
-if {$x1 eq ""} {
-  error "eco: the changed nets have no global route"
-}
-set margin [expr {2 * [$block getDefUnits]}]
-set area [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-set outer [list [expr {$x1 - 2 * $margin}] [expr {$y1 - 2 * $margin}] [expr {$x2 + 2 * $margin}] [expr {$y2 + 2 * $margin}]]
-append summary [format "routing area: %.2f %.2f %.2f %.2f um\n" {*}[lmap value $area {expr {$value / 1000.0}}]]
-
-proc overlaps {box limits} {
-  lassign $limits x1 y1 x2 y2
-  expr {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2}
-}
-
-# Hide every net that keeps out of that area from the detailed router
-# Given the whole routed design, the detailed router visits every tile of the die, which
-# took about an hour on six threads. The nets whose guides reach into the area stay as they
-# are, so that the router sees them with every rule and may mend them. Every other net has
-# its wire detached, its guides kept in a list and its cell pins taken off for the time of
-# the route, and becomes a special net with a copy of its shapes within 4 um of the
-# changed nets. The pins are taken off because the router stops with DRT-0300 on a signal
-# pin of a special net. The copies alone are not enough near the changes: the router took
-# them as fixed shapes and missed a corner spacing to one of them, which the sign-off's
-# routing check found.
+# Route in detail with every net in place
+# The router keeps the wires that exist and routes the nets that have none. Two ways of
+# routing the changed nets alone were tried on the dev-b8 database with three hold buffers,
+# with every other net hidden from the router and copies of its shapes left as special
+# wires: with copies within 4 um of the changes the sign-off's routing check found 17 shorts
+# and 40 spacing markers, and with copies wherever the rerouted nets ran it still found 10
+# corner spacings to pins of hidden nets, which the router did not see. Both routed with 0
+# markers of the router's own. The whole design is therefore routed, which takes about as
+# long as a fresh route.
 set start [clock seconds]
-set held {}
-set held_shapes 0
-set near_nets 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  set near 0
-  set beside 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[overlaps $box $area]} {
-      set near 1
-      break
-    }
-    if {[overlaps $box $outer]} {
-      set beside 1
-    }
-  }
-  if {$near} {
-    incr near_nets
-    continue
-  }
-  set wire [$net getWire]
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    odb::dbGuide_destroy $guide
-  }
-  set special_wire ""
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  while {$beside && [$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [$shape getBox]
-      if {![overlaps $box $outer]} continue
-      if {$special_wire eq ""} {
-        set special_wire [odb::dbSWire_create $net ROUTED]
-      }
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr held_shapes
-    }
-  }
-  odb::dbWire_detach $wire
-  $net setSpecial
-  set iterms [$net getITerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  lappend held [list $net $wire $guides $special_wire $iterms]
-}
-append summary "nets near the changes: $near_nets\n"
-append summary "held nets: [llength $held], $held_shapes shapes near the changes\n"
-
-# Route the changed nets in detail
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [count_markers $drc_report]
-
-# Give every held net back its wire, guides and pins
-foreach entry $held {
-  lassign $entry net wire guides special_wire iterms
-  if {$special_wire ne ""} {
-    odb::dbSWire_destroy $special_wire
-  }
-  $net clearSpecial
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer gx1 gy1 gx2 gy2 congested jumper connected
-    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] $congested]
-    if {$jumper} {
-      $new_guide setIsJumper 1
-    }
-    if {$connected} {
-      $new_guide setIsConnectedToTerm 1
-    }
-  }
-}
-append summary "detailed route: [elapsed $start], router markers $markers\n"
+append summary "detailed route of the whole design: [elapsed $start], router markers $markers\n"
 if {$markers} {
   error "eco: the detailed router left $markers markers, see $drc_report"
 }

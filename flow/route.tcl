@@ -49,7 +49,10 @@ set summary "global route: [elapsed $start]\n"
 set start [clock seconds]
 estimate_parasitics -global_routing
 append summary [timing_summary "global route"]
+# scan_en is free for the repair, which leaves nets under case analysis alone
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement

@@ -135,3 +135,74 @@ without a delay stage, sets that target. Lifting it failed (dev-lift), and a low
 needs a shallower tree below the unit gate copies, which is left open. The whole-run
 figures (insertion at SS and FF after routing, cell count, setup and power) are in the
 record of the run that signs off.
+
+dev-b8 after routing
+--------------------
+
+dev-b8 was routed, repaired and finished in its own build (``make flow-final views``),
+and ``make signoff`` ran on it without ``--record``. Setup, hold, routing, DRC, LVS, IR and
+power passed; the own clock tree check and the sign-off's slew check failed:
+
+* ``make check-clock-tree`` on ``6_final.odb`` with its SPEF: ``core_clk`` latency 415.5
+  to 486.4 ps at SS (mean 466.5) and 260.8 to 299.3 ps at FF (mean 281.2), ``axi_clk``
+  mean 481.5 and 288.5 ps. Eleven ``u_capture.beat_data`` port registers lay 30.0 to
+  30.5 ps before the mean at SS (-24.9 ps at the tree), none beyond 30 ps at FF (worst
+  +16.1 ps). Three SRAMs lay outside the lead window::
+
+     check-clock-tree: u_metric_store.u_m0.u_macro at SS, clock 406.2 ps, 151 launching flops at 469.9 ps mean, lead +63.7 ps (window 10 to 40 ps)
+     check-clock-tree: u_metric_store.u_m1.u_macro at SS, clock 411.0 ps, 151 launching flops at 469.9 ps mean, lead +58.8 ps (window 10 to 40 ps)
+     check-clock-tree: u_sample_store.u_s0.u_macro at FF, clock 259.2 ps, 154 launching flops at 290.1 ps mean, lead +31.0 ps (window 5 to 25 ps)
+     check-clock-tree: u_metric_store.u_m1.u_macro at FF, clock 253.3 ps, 151 launching flops at 282.3 ps mean, lead +29.0 ps (window 5 to 25 ps)
+     check-clock-tree: u_sample_store.u_s1.u_macro at FF, clock 286.8 ps, 154 launching flops at 283.6 ps mean, lead -3.3 ps (window 5 to 25 ps)
+
+  The tree stage had estimated 27.7 and 18.8 ps for ``u_m0`` and ``u_m1``, whose chains
+  ran 188 and 208 um from a tap across the core with two stages left after trimming. The
+  routed tree came out about 7% faster than the estimate with clock wires at M5, and the
+  long chains far more, so the chains with the most wire moved the most. ``u_s1``, fed
+  through 109 um, led by 26.5 ps at SS but lagged at FF, because wire delay falls less
+  than cell delay from SS to FF.
+* The sign-off's electrical check: 48 clock gate ``SE`` pins at up to 0.588 ns of slew at
+  SS against 0.32 ns (``_68493__t7/SE``), on the ``scan_en`` nets that the gate copies
+  share with their gates. ``repair_design`` leaves nets under case analysis alone.
+* The sign-off's slack check passed every item and failed only on the pending row of hold,
+  under which nothing failed any more.
+
+Power of dev-b8 from the routed netlist with its parasitics (``make check-power``):
+24.66 mW of standard cells at full load and 2.607 mW at idle, 10.6% against 15%, with
+1.408 mW of idle clock power.
+
+SRAM chains and port registers after dev-b8
+--------------------------------------------
+
+The tree stage since then (``flow/clock.tcl``) takes each SRAM's tap within 90 um of its
+pin, puts the first stage at the tap and the others beside the pin, trims the chain at SS
+and FF with stage counts and then with the size of the stage at the pin, and gives early
+port register leaves one balance stage. ``repair_design`` runs with the case analysis of
+``scan_en`` lifted, at the tree and at global route. The tree stage's estimates, from
+``clock_srams.rpt`` with placement parasitics:
+
+========= ============================================= ====================================
+Run       Change                                        SRAM leads at SS / FF (ps)
+========= ============================================= ====================================
+dev-b8    chains one stage every 60 um, taps up to      10.6 to 34.8 at SS, FF not trimmed;
+          208 um away, trimmed at SS                    routed: three SRAMs outside
+dev-b10   taps within 90 um, stages at the pin          two SRAMs at -24.5 and -17.3 at SS
+                                                        (a one-stage chain could not be
+                                                        shortened); the taps' extra load
+                                                        moved every register 17 ps later
+dev-b11   first stage at the tap, leads measured        16.3 to 29.2 at SS, 14.9 to 31.1 at
+          against fresh launch means, lift of a         FF (``u_m2`` 27.1, ``u_s0`` 27.8,
+          one-stage chain                               ``u_s2`` 31.1)
+dev-b12,  SLVT chain                                    stopped in the trim with EST-0104
+dev-b13                                                 (inconsistent parasitics state)
+dev-b14   LVT chain, pin stage chosen by its least      16.3 to 29.2 at SS, 14.9 to 27.8 at
+          margin to the specification's windows         FF (``u_m2`` 26.2, ``u_s0`` 27.8,
+                                                        ``u_s2`` 26.0)
+========= ============================================= ====================================
+
+The SRAMs that lead by too much at FF are those whose launching registers are clocked
+late at FF for their SS arrival: the registers that launch the sample store's inputs sit
+behind the copies of the capture gate, whose leaves were 16 to 27 ps before the mean at SS
+and 2 to 5 ps after it at FF in dev-b14, because their paths carry more wire than most. A
+chain of cells cannot follow both corners there: a stage moves the SS lead 1.7 times as
+much as the FF lead, and a size step 2.2 times, while the window at FF is 20 ps wide.

@@ -48,10 +48,10 @@ buffers, and extraction is known to drop the router's patches from the database 
 runs on (run clean-5), so the router started from wires without their patches. This
 cause is likely but was not shown by a trial.
 
-How the stage routes now
-------------------------
+How eco-1 routed
+----------------
 
-The routing step hides every net but the changed ones from the detailed router. Each
+The routing step of eco-1 hid every net but the changed ones from the detailed router. Each
 held net has its wire detached, its guides kept in a list and its cell pins taken off,
 and becomes a special net with a copy of its shapes within 2 um of the changed nets'
 guides. After the route everything is put back, and the rules are checked again with
@@ -155,3 +155,42 @@ Not run
 The DRC deck was not run on the eco-1 GDS. The views (``make views``), the power, IR and
 gate-level checks and the whole sign-off were not run again. The stage's behaviour with no
 hold miss was not tried on a database without one.
+
+Later runs on the dev-b8 database
+---------------------------------
+
+Run dev-b8 (commit ``389ef7f``, its own build) reached the stage with FF hold at -3.7 ps
+(TNS -10.3 ps) in func after routing. The choice found 26 swaps and no buffer, and the
+routing step stopped::
+
+   Error: eco.tcl, 125 eco: the changed nets have no global route
+
+With swaps alone no net changes, so nothing was left to route. The stage now swaps the
+masters and writes the database with its wires and fill as they were (commit
+``29b174d``). dev-b8 then ended at +3.0 ps of FF hold in both modes, +12.8 ps at SS and
++22.4 ps of func setup at SS (``eco_summary.rpt``), and the sign-off's slack check passed
+every setup and hold item.
+
+The buffer path was then tried on copies of the dev-b8 build, with three hold buffers
+added by hand to the change list (at ``best_timing[17]_reg/SI``, ``best_metric[44]_reg/SI``
+and ``u_peak.lane[1].power_sum_2[17]_reg/SI``), the 26 swaps kept, the routing step run
+alone, and ``signoff run --only routing`` on the final database:
+
+========== ========================================== ========== ========= =================
+Trial      Routing of the changed nets                Router     Time      Sign-off routing
+                                                      markers
+========== ========================================== ========== ========= =================
+eco-3      nets with guides in the area regular, the  0          14.4 min  FAIL: 17 shorts,
+           others hidden, copies of their shapes                           40 spacing
+           within 4 um of the area                                         markers (M2-V4)
+eco-4      as eco-3, copies wherever the regular      0          15.7 min  FAIL: 10 corner
+           nets' guides run (483,729 shapes)                               spacings (M2-M4)
+========== ========================================== ========== ========= =================
+
+Every marker lay between a net that the router had routed again and a net or a cell pin
+that it could not see: ``_02114_ and clknet_0__68502__t22_gclk at 78.941 201.519 um``
+(Corner_Spacing M2) in both. The hidden nets lose their cell pins for the time of the
+route, since the router stops with DRT-0300 on a signal pin of a special net, and the
+router then keeps no spacing to those pins. Routing the changed nets alone with the other
+nets hidden is therefore dropped: when a buffer is added, the stage routes the whole
+design in detail with every net in place, on 14 threads.
