@@ -82,7 +82,11 @@ if {!$buffers} {
 }
 
 # Free the rows and open the incremental global route
+# The layers are those of the route stage. Without them the detailed router of run clean-9
+# read 1,429 spacing markers on M1 and M2 in the routed design before its first iteration.
 remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
 # Insert the hold buffers and note the nets whose pins change
