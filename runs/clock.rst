@@ -105,23 +105,26 @@ was stopped too.
 Tree figures
 ------------
 
-================================= =================== =================== ===================
-Figure                            clean-7             dev-tree            dev-b8
-================================= =================== =================== ===================
-Clock gates                       45                  160 (115 copies)    155 (115 copies)
-Register groups balanced          45 gate groups      140 gate and leaf   140 gate and leaf
-                                                      groups              groups
-Group means at SS, 10th to 90th   460 to 502 ps       493 to 515 ps       490 to 516 ps
+================================= =================== =================== =================== ===================
+Figure                            clean-7             dev-tree            dev-b8              dev-b15, clean-9
+================================= =================== =================== =================== ===================
+Clock gates                       45                  160 (115 copies)    155 (115 copies)    155 (115 copies)
+Register groups balanced          45 gate groups      140 gate and leaf   140 gate and leaf   140 gate and leaf
+                                                      groups              groups              groups
+Group means at SS, 10th to 90th   460 to 502 ps       493 to 515 ps       490 to 516 ps       492 to 515 ps
 percentile
-Group means at FF, 10th to 90th   271 to 297 ps       297 to 311 ps       295 to 311 ps
+Group means at FF, 10th to 90th   271 to 297 ps       297 to 311 ps       295 to 311 ps       295 to 312 ps
 percentile
-Mean ``core_clk`` arrival at SS   474 ps              504 ps              505 ps
-Mean ``axi_clk`` arrival at SS    --                  530 ps              527 ps
-Delay buffers                     107 by the builder, 542 by the flow     536 by the flow
+Mean ``core_clk`` arrival at SS   474 ps              504 ps              505 ps              505 ps
+Mean ``axi_clk`` arrival at SS    --                  530 ps              527 ps              502 ps
+Delay buffers                     107 by the builder, 542 by the flow     536 by the flow     540 by the flow
                                   24 taken out
-Buffers on the ungated tree       --                  402                 93
-SRAM clock lead at SS             0.2 to 32.9 ps      18.3 to 34.8 ps     10.6 to 34.8 ps
-================================= =================== =================== ===================
+Buffers on the ungated tree       --                  402                 93                  93, and 8 SRAM
+                                                                                              chains
+SRAM clock lead at SS             0.2 to 32.9 ps      18.3 to 34.8 ps     10.6 to 34.8 ps     14.9 to 29.2 ps
+SRAM clock lead at FF             --                  --                  --                  13.2 to 28.7 ps
+Hold misses before repair         1,368               501                 664                 533
+================================= =================== =================== =================== ===================
 
 The gate group means come from ``scripts/clock_groups.tcl`` on ``4_1_cts.odb`` with one
 corner loaded (129 gate groups in dev-b8, which counts the leaf groups with their gate),
@@ -198,7 +201,13 @@ dev-b13                                                 (inconsistent parasitics
 dev-b14   LVT chain, pin stage chosen by its least      16.3 to 29.2 at SS, 14.9 to 27.8 at
           margin to the specification's windows         FF (``u_m2`` 26.2, ``u_s0`` 27.8,
                                                         ``u_s2`` 26.0)
+dev-b15   early port register leaves delayed before     14.9 to 29.2 at SS, 13.2 to 28.7 at
+          the SRAMs are hung, within 22 ps of the mean  FF (``u_m2`` 26.2, ``u_s2`` 28.7);
+          at both corners (commit ``118db8d``)          port registers within 16.7 ps at SS
 ========= ============================================= ====================================
+
+dev-b15 is what the flow does. Its tree needed 3,011 hold buffers in func and 134 in
+shift, against 3,370 and 175 in dev-b8, with setup at +6.3 ps after repair.
 
 The SRAMs that lead by too much at FF are those whose launching registers are clocked
 late at FF for their SS arrival: the registers that launch the sample store's inputs sit

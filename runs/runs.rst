@@ -196,3 +196,86 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,016.2 (sign-off)
      - ``runs/signoff.rst``
+   * - dev-scan
+     - before ``ca34fa5``
+     - clock tree from the clean-7 placement: chains stitched again after the tree
+     - +14.7 (tree)
+     - --
+     - -101.5 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - dev-b1, dev-b2
+     - before ``ca34fa5``
+     - clock tree: gate copies, groups balanced by arrival
+     - +5.6, +10.6 (tree)
+     - --
+     - -59.1, -58.4 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - dev-tree
+     - ``ca34fa5``
+     - routed: unit gate copies, SRAM trim; idle power 18.8% at global route
+     - +0.9 (global route)
+     - --
+     - -7.5 after routing (RVT swaps)
+     - 0
+     - 0 router markers
+     - --
+     - ``runs/clock.rst``
+   * - dev-b6, dev-b7
+     - before ``389ef7f``
+     - clock tree: padding behind the gates
+     - -22.9, +19.4 (tree)
+     - --
+     - --, -73.8 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - dev-b8
+     - ``389ef7f``, ``29b174d``
+     - ``make signoff`` in its own build: SIGNOFF FAIL on 48 gate SE slews (and the stale
+       hold row), ``check-clock-tree`` fail
+     - +22.4 (ECO report, extracted)
+     - 0
+     - +3.0 (ECO report, FF)
+     - 0
+     - 0 router markers, DRC pass
+     - --
+     - ``runs/clock.rst``, ``runs/eco.rst``
+   * - eco-3, eco-4
+     - ``dd1b932`` with the stage of ``118db8d`` in trial
+     - ECO routing of three hand-added hold buffers on the dev-b8 database, changed nets
+       alone; sign-off routing check failed (57 and 10 markers)
+     - --
+     - --
+     - --
+     - --
+     - 0 router markers
+     - --
+     - ``runs/eco.rst``
+   * - clean-8
+     - ``dd1b932``
+     - ``make signoff`` from a fresh clone; stopped in detailed routing once dev-b8 had
+       shown its slew and clock tree failures
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - this table
+   * - dev-b10 to dev-b15
+     - before ``118db8d``
+     - clock tree only: SRAM chains near their pins, early port register leaves
+     - +6.3 (dev-b15, tree)
+     - --
+     - -55.4 before repair (dev-b15)
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
