@@ -19,11 +19,12 @@ set routed_spef [file join $build_dir eco_route.spef]
 set final_spef [file join $build_dir eco_final.spef]
 set rejected_list [file join $build_dir eco_rejected.txt]
 
-# Hold is repaired up to +3 ps at FF. A change passes when the setup slack at SS through
-# the changed cell stays at least 15 ps in func and in shift. The margin covers the wires
-# of the new cells, which are not extracted until they are routed, and the rerouted nets
-# that feed them.
-set hold_margin 3.0
+# Hold is repaired up to +8 ps at FF, because a hold buffer has the whole design routed
+# again, which moved slack by up to 7 ps elsewhere. A change passes when the setup slack at
+# SS through the changed cell stays at least 15 ps in func and in shift. The margin covers
+# the wires of the new cells, which are not extracted until they are routed, and the
+# rerouted nets that feed them.
+set hold_margin 8.0
 set setup_margin 15.0
 set max_rounds 40
 

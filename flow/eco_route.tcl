@@ -134,17 +134,23 @@ foreach net [$block getNets] {
 append summary "nets to route: [dict size $touched]\n"
 append summary "edits and global route: [elapsed $start]\n"
 
-# Route in detail with every net in place
-# The router keeps the wires that exist and routes the nets that have none. Two ways of
-# routing the changed nets alone were tried on the dev-b8 database with three hold buffers,
-# with every other net hidden from the router and copies of its shapes left as special
-# wires: with copies within 4 um of the changes the sign-off's routing check found 17 shorts
-# and 40 spacing markers, and with copies wherever the rerouted nets ran it still found 10
-# corner spacings to pins of hidden nets, which the router did not see. Both routed with 0
-# markers of the router's own. The whole design is therefore routed, which takes about as
-# long as a fresh route.
+# Route every net again in detail along its global route
+# The detailed router, given the routed design with the new nets, read 1,429 spacing
+# markers on M1 and M2 in the wires that it kept and did not clear them in run clean-9, nor
+# in a trial on the dev-b8 database. Routing the changed nets alone with the other nets
+# hidden from the router was tried twice on the dev-b8 database, and the sign-off's routing
+# check then found 57 and 10 markers next to the hidden nets and their pins. Every wire is
+# therefore taken out, the guides are kept, and the router routes the design as the route
+# stage does. The hold margin of the choice covers the change that this brings.
 set start [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+append summary "wires taken out: $destroyed\n"
+detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
 set markers [count_markers $drc_report]
 append summary "detailed route of the whole design: [elapsed $start], router markers $markers\n"
 if {$markers} {
