@@ -215,3 +215,52 @@ behind the copies of the capture gate, whose leaves were 16 to 27 ps before the 
 and 2 to 5 ps after it at FF in dev-b14, because their paths carry more wire than most. A
 chain of cells cannot follow both corners there: a stage moves the SS lead 1.7 times as
 much as the FF lead, and a size step 2.2 times, while the window at FF is 20 ps wide.
+
+clean-9 after routing
+---------------------
+
+Run clean-9 built the tree of dev-b15 from a clean checkout and routed it. ``make
+check-clock-tree`` on its ``6_final.odb`` with the SPEF:
+
+=================================== ======================== ========================
+Figure                              SS                       FF
+=================================== ======================== ========================
+``core_clk`` latency, 5,332 flops   407.0 to 479.2 ps,       251.8 to 293.4 ps,
+                                    mean 457.0               mean 274.4
+``axi_clk`` latency, 125 flops      443.1 to 466.1 ps,       268.3 to 284.9 ps,
+                                    mean 457.8               mean 277.4
+Port registers, ``core_clk``        worst +19.7 ps, none     worst +16.7 ps, none
+                                    beyond 30 ps             beyond 30 ps
+Port registers, ``axi_clk``         worst -14.7 ps           worst -9.1 ps
+SRAM clock lead                     +10.6 to +30.8 ps, all   +16.0 to +28.6 ps, two
+                                    within 10 to 40 ps       beyond 25 ps
+=================================== ======================== ========================
+
+The port registers, 30.5 ps early in dev-b8, now lie within 20 ps of the mean at both
+corners, so that item is closed. Two SRAMs still lead by too much at FF::
+
+   check-clock-tree: u_metric_store.u_m1.u_macro at FF, clock 247.2 ps, 151 launching flops at 275.8 ps mean, lead +28.6 ps (window 5 to 25 ps)
+   check-clock-tree: u_sample_store.u_s2.u_macro at FF, clock 261.2 ps, 154 launching flops at 286.3 ps mean, lead +25.1 ps (window 5 to 25 ps)
+
+The tree stage had estimated ``u_m1`` at +16.8 ps at SS and +21.5 ps at FF from a tap
+86.5 um away, and ``u_s2`` at +14.9 and +28.7 ps. At SS the routed leads stayed within
+the window, and at FF they did not. The SRAM lead has now been missed after routing by
+three different trees (clean-7, dev-b8, clean-9), each with the cause given above, and it
+stands in ``signoff/pending`` with the clean-9 figures. Narrowing it further needs the
+SRAM clock paths to carry the same share of wire as their launching registers' paths, or
+those registers' paths less wire, which is left open.
+
+============================== ==================== ====================
+Figure                         clean-7              clean-9
+============================== ==================== ====================
+Hold misses at FF before       1,368, worst -101.5  533, worst -55.4 ps
+repair (tree, func)            ps                   (``clock_hold_classes``)
+Hold buffers before routing    5,743 + 232          3,011 + 134
+Hold changes after routing     37 swaps             298 swaps, 6 buffers
+Mean ``core_clk`` latency, SS  431.4 ps             457.0 ps
+Skew between gate groups,      42 ps at SS, 26 ps   24 ps at SS, 17 ps
+10th to 90th percentile        at FF                at FF (at the tree)
+Port registers beyond 30 ps    2 at SS              none
+SRAM leads outside the window  3 at SS              2 at FF
+============================== ==================== ====================
+

@@ -192,5 +192,52 @@ that it could not see: ``_02114_ and clknet_0__68502__t22_gclk at 78.941 201.519
 (Corner_Spacing M2) in both. The hidden nets lose their cell pins for the time of the
 route, since the router stops with DRT-0300 on a signal pin of a special net, and the
 router then keeps no spacing to those pins. Routing the changed nets alone with the other
-nets hidden is therefore dropped: when a buffer is added, the stage routes the whole
-design in detail with every net in place, on 14 threads.
+nets hidden was therefore dropped.
+
+Run clean-9
+-----------
+
+In run clean-9 (commit ``118db8d``) routing left FF hold at -22.0 ps in func (TNS
+-40.6 ps). Swaps brought it to -14.6 ps, on the input port register
+``axi_phase_q_reg/D`` alone, and the stage buffered that pin with ``HB2xp67_ASAP7_75t_R``.
+The routing step then ran the detailed router on the whole routed design with the new
+nets, which read, before it had changed anything::
+
+   [INFO DRT-0199]   Number of violations = 1429.
+   Viol/Layer          M1     M2
+   Metal Spacing      609    818
+   Short                0      2
+
+A trial on the dev-b8 database (eco-5, three buffers) had read 1,399 such markers and
+still held 1,396 after its second iteration, when it was stopped. Giving the session the
+route stage's layers (commit ``0835fca``) changed nothing: clean-9 read the same 1,429.
+The run was stopped there, in the ECO stage, after 9 minutes of the first iteration.
+
+Since commit ``ad3e288`` the routing step takes out every wire, keeps the global routes,
+and routes the design again as the route stage does, and the choice repairs hold to +8 ps
+rather than +3 ps, because the new route moves the slack of paths that the stage did not
+touch. clean-9 then continued from the ECO stage in the same build folder.
+
+With the new routing step, clean-9's stage chose 298 swaps and 6 hold buffers, the buffer
+at ``axi_phase_q_reg/D`` now an ``HB3xp67_ASAP7_75t_R`` to reach +8 ps. The routing step
+took out the wires of 45,620 nets and routed the design again in 38.5 minutes, from 7,485
+markers after the first iteration to 0::
+
+   changes: 298 swaps to RVT, 6 hold buffers
+   nets to route: 12
+   wires taken out: 45620
+   detailed route of the whole design: 38.5 min, router markers 0
+
+====== ===== ================================= =================================
+Corner Mode  Routed, before the stage (ps)     After the stage (ps)
+====== ===== ================================= =================================
+FF     func  hold -22.0 (TNS -40.6)            hold +5.8
+FF     shift hold after the func changes +1.1  hold +5.8
+SS     func  setup +23.8                       setup +23.4, hold +9.2
+SS     shift setup +2,527.0                    setup +2,530.9, hold +9.2
+====== ===== ================================= =================================
+
+These are the stage's own reports (``eco_summary.rpt``), each from a session with one
+corner and the extracted parasitics of ``5_eco.odb``. The sign-off's figures for the same
+database are in ``runs/signoff.rst``.
+
