@@ -8,8 +8,9 @@ clocked at 1.125 GHz by ``core_clk`` and programmed over an AXI4-Lite slave that
 talks to the rest of the DSP on its north edge. The ports and registers are described in
 Homer-ACQ interface.
 
-Every figure in these notes comes from run clean-7 (commit ``36b2b72``), either from its
-own reports or from ``make views`` and ``make check-views`` on its database. The
+Every figure in these notes comes from run clean-9 (commit ``da7ea4d``), either from its
+own reports or from ``make views`` and ``make check-views`` on its database, unless a
+sentence names another run. The
 figures stand in the tables below and are renewed with each release build.
 
 Views
@@ -140,14 +141,14 @@ VSS    19      3.76, 11.76, ... 147.76        57
 The top must connect every strap of both nets, from the Pad layer through V9, or by M9
 straps that continue the block's straps at the north and south edges.
 
-The static drop inside the block is 8.20 mV on ``VDD`` and 4.52 mV on ``VSS`` at the
-workload's power, with each strap fed along its whole length (sign-off, run clean-7). Fed
+The static drop inside the block is 9.60 mV on ``VDD`` and 6.25 mV on ``VSS`` at the
+workload's power, with each strap fed along its whole length (sign-off). Fed
 at points d apart, a ``VDD`` strap drops about 5 mV x (d / 50 um)^2 more midway between
 them (an estimate from the grid's sizing in Homer-ACQ implementation, section Power
 grid). The drop of your grid adds to both, and all of it must stay within 2% of the
-0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 13 mV in
+0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 14.6 mV in
 the block alone. Feed every strap at least every 20 um (about 0.8 mV more), which leaves
-your grid about 3.6 mV on ``VDD`` and 7.3 mV on ``VSS`` up to the feed points.
+your grid about 2.2 mV on ``VDD`` and 5.5 mV on ``VSS`` up to the feed points.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +298,7 @@ constant in both modes, so its change between shift and capture is not timed. Ch
 with ``core_clk`` stopped, or leave it a full shift period before the next edge. Every
 port has 40% of the shift period (2,000 ps) outside the block in shift mode. The shift
 was simulated through all 16 chains of the routed netlist at 200 MHz (``make
-check-scan-shift``, run clean-7).
+check-scan-shift``).
 
 The models do not cover shift mode. Time shift with the netlist, the SPEF and
 ``homer_acq_shift.sdc``. With the kit's sequential libraries, OpenSTA passes no clock edge
@@ -319,33 +320,35 @@ Power
 -----
 
 Power is taken at TT from the activity of the testbench's sustained workload on the
-routed netlist with its parasitics (``make check-power``, run clean-7). Full load is the
-ten hypotheses of the workload, and idle is 4 us after lock with the sample bus live and
-``STATUS`` polled.
+routed netlist with its parasitics (``make check-power``). Full load is the ten hypotheses
+of the workload, and idle is 4 us after lock with the sample bus live and ``STATUS``
+polled.
 
 ========================== =============== ============= =============================
 Window                     Standard cells  SRAMs         Total
 ========================== =============== ============= =============================
-Full load                  22.30 mW        25.30 mW      47.60 mW
-Idle                       2.07 mW         25.24 mW      27.31 mW
+Full load                  24.63 mW        25.30 mW      49.93 mW
+Idle                       2.57 mW         25.24 mW      27.81 mW
 ========================== =============== ============= =============================
 
-The SRAM figures are estimates from the typical-only model. The standard cells draw 9.3%
+The SRAM figures are estimates from the typical-only model. The standard cells draw 10.4%
 of their full-load power at idle, against the 15% that the module budget allows. The
-sign-off's power check, which adds 4 mW for each active SRAM, reads 79.77 mW on the same
-workload, of which 1.11 mW is leakage at TT. Size the top's grid for the sign-off's figure.
+sign-off's power check, which adds 4 mW for each active SRAM, reads 82.10 mW on the same
+workload, of which 1.12 mW is leakage at TT. Size the top's grid for the sign-off's figure.
 
 What is not signed off
 ----------------------
 
-Run clean-7 ended ``SIGNOFF OPEN``. These items stand open and are listed in
+Run clean-9 ended ``SIGNOFF FAIL``. These items stand open and are listed in
 ``signoff/pending``:
 
-- Hold on the scan input of ``best_timing[17]_reg`` and a few ``best_metric`` inputs,
-  launched by ``cand_metric`` flops: -6.1 ps at FF (5 endpoints), -4.0 ps at TT and
-  -2.4 ps at SS, in both modes. These paths lie inside the block.
-- Two ``core_clk`` port registers lie up to 30.5 ps from the mean arrival at SS by the
-  project's own measure, against 30 ps. The sign-off's port skew passes.
+- Two clock gate test-enable pins on a ``scan_en`` net, ``u_metric_gate.u_icg_g7/SE`` and
+  ``_68506__t7/SE``, have 0.3242 ns of slew at FF against 0.32 ns, in both modes. The
+  net is driven by a buffer of the block's own ``scan_en`` tree. ``scan_en`` is constant
+  in both modes, so no timed path crosses it.
+- Two SRAM clocks lead their launching registers by 28.6 ps (``u_metric_store.u_m1``) and
+  25.1 ps (``u_sample_store.u_s2``) at FF, against the specification's 5 to 25 ps. Their
+  hold at FF passes with +8.0 ps or more on every input, on the typical-only model.
 
 Beyond these, the following is not covered by any sign-off:
 

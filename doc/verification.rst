@@ -422,7 +422,8 @@ of ``acq_metric_store`` either keeps its value under its own enable or loads the
 already holds (``final_valid`` and ``final_last`` included), and the SRAMs run on the
 ungated clock. The tool's proof of it ends within its time limit in some runs and not in
 others, so the counts of run clean-7 and of runs ci-verif and ci-verif-2 (section
-Continuous integration) were 28 of 30.
+Continuous integration) were 28 of 30. In run clean-9 the proof ended and the count was
+29 of 30.
 
 Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
 no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 and
@@ -879,5 +880,7 @@ times below are upper bounds for a machine that runs CI alone.
      - ``ci: 2 passed, 0 failed``
 
 In both runs mutant 8 survived again, with 16, 94 and 105, so the count was 28 of 30.
+Run ci-9, ``.ci/run`` with an empty ``HOME`` in a fresh clone of commit ``118db8d`` on
+15 cores, passed both lanes in 623 s (``ci: 2 passed, 0 failed``).
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

@@ -279,3 +279,27 @@ A dash means that the run did not reach the stage that gives the figure.
      - --
      - --
      - ``runs/clock.rst``
+   * - eco-5
+     - ``118db8d`` stage in trial
+     - ECO routing of three hand-added hold buffers on the dev-b8 database, whole design
+       with every wire kept; stopped at 1,396 router markers after its second iteration
+     - --
+     - --
+     - --
+     - --
+     - 1,396 router markers
+     - --
+     - ``runs/eco.rst``
+   * - clean-9
+     - ``118db8d`` to routing, ``ad3e288`` for the ECO stage, ``da7ea4d`` for the
+       sign-off
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder, stopped in the ECO stage and continued in the same folder; SIGNOFF FAIL on
+       two slews at FF, ``check-clock-tree`` fail on two SRAM leads at FF
+     - +23.4 (sign-off, extracted)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,011.4 (sign-off)
+     - ``runs/signoff.rst``
