@@ -45,9 +45,9 @@ files equal the flow's ``6_final.spef`` byte for byte but for the date line.
 Each SDC stands alone. It holds the clocks, case analysis, derates, drivers, loads and
 port delays as they were read on the routed block, and it sources no file. The port
 delays count from a register near the mean clock arrival, named with ``-reference_pin``
-(``u_peak.lane[1].power_3[36]_reg/CLK`` on ``core_clk`` and ``s_axi_wready_reg/CLK`` on
-``axi_clk`` in clean-7), which was chosen with SS and FF loaded together. Read the SDC
-after the netlist, and read the SPEF after the SDC.
+(``u_peak.lane[1].log_power_4[13]_reg/CLK`` on ``core_clk`` and ``s_axi_rdata[16]_reg/CLK``
+on ``axi_clk``), which was chosen with SS and FF loaded together. Read the SDC after the
+netlist, and read the SPEF after the SDC.
 
 Each timing model is written in a session that loads its corner alone, from the func
 SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not counted
@@ -67,29 +67,31 @@ A model holds the block's arcs without the 5% derates of the block's constraints
 clock-to-output arc for each edge of an output, taken from the latest path. At the top,
 the block's ports therefore look better than they are. The table gives for each port
 group the largest amount in ps by which the model is optimistic against flat timing of
-the block with its derates, measured by ``make check-views`` on the clean-7 views.
+the block with its derates, measured by ``make check-views`` on the clean-9 views.
 
 ================================ ========= ========= ========= =========
 Ports                            Setup SS  Hold SS   Setup FF  Hold FF
 ================================ ========= ========= ========= =========
-Sample bus                       29.5      29.2      17.1      17.5
-``disp_ready``                   34.4      27.5      19.9      16.2
-Dispersion command               33.6      50.0      23.1      26.4
-``res_ready``                    32.3      27.9      18.8      16.4
-Result port, ``irq``             32.7      47.6      20.0      26.2
-AXI4-Lite inputs                 38.6      33.9      22.8      20.0
-AXI4-Lite outputs                65.8      55.6      33.6      29.2
-``core_rst_n``, ``axi_phase``    29.2      28.4      16.7      16.9
-``axi_rst_n``                    30.8      28.8      18.0      16.8
-``scan_en``, ``scan_in``         36.0      35.2      20.5      20.8
-``scan_out``                     33.6      55.7      19.4      29.7
+Sample bus                       28.0      28.2      17.0      17.6
+``disp_ready``                   10.7      27.2      6.7       16.5
+Dispersion command               37.5      53.8      25.2      28.2
+``res_ready``                    33.2      27.5      19.6      16.9
+Result port, ``irq``             34.5      50.3      21.3      28.7
+AXI4-Lite inputs                 36.3      27.5      21.8      16.6
+AXI4-Lite outputs                62.2      54.2      31.8      29.2
+``core_rst_n``, ``axi_phase``    27.4      29.8      16.2      17.2
+``axi_rst_n``                    27.1      27.2      16.3      16.1
+``scan_en``, ``scan_in``         28.3      28.0      16.5      17.0
+``scan_out``                     30.2      60.0      17.8      32.1
 ================================ ========= ========= ========= =========
 
 For an input, the model asks for the data that much later (setup) or lets it go that
 much sooner (hold) than the layout. For an output, it makes the latest change that much
 earlier (setup at your receiver) or the earliest change that much later (hold at your
-receiver). The AXI4-Lite outputs include ``s_axi_rdata[18]`` to ``[30]``, whose setup
-figure at SS holds 33 ps of load coupling (What is not signed off). When you time the top
+receiver). The AXI4-Lite outputs include ``s_axi_rdata[18]`` to ``[30]`` other than
+``[22]``, whose setup figure at SS holds about 35 ps of load coupling (section What is not
+signed off). The setup figures of ``disp_ready`` are small because its worst setup path
+ends at a clock gate, which is clocked ahead of the flops behind it. When you time the top
 with the models, add these figures to your margins at the block's ports, or time the
 block's ports flat with the netlist, SPEF and SDC views.
 
@@ -177,10 +179,10 @@ on the same ``core_clk`` edges as the chip's AXI4-Lite clock.
 
 Clock your AXI4-Lite master with that divided clock, from the same tree as the block's
 ``core_clk`` pin, and generated from the chip's core clock so that your timer relates
-them. Inside the block, ``axi_clk`` reaches its registers on average 68 ps (SS) and 40 ps (FF)
-later than ``core_clk`` reaches the core registers, and the AXI4-Lite budgets count from
-the mean ``axi_clk`` arrival. In the models every AXI4-Lite arc is related to ``core_clk``,
-and a transfer spans two ``core_clk`` cycles. Tell your timer so, for example::
+them. Inside the block, ``axi_clk`` reaches its registers on average 0.8 ps (SS) and
+3.0 ps (FF) later than ``core_clk`` reaches the core registers, and the AXI4-Lite budgets
+count from the mean ``axi_clk`` arrival. In the models every AXI4-Lite arc is related to
+``core_clk``, and a transfer spans two ``core_clk`` cycles. Tell your timer so, for example::
 
    set block_axi_in [get_pins -of_objects [get_cells u_acq] -filter "direction == input && name =~ s_axi_*"]
    set block_axi_out [get_pins -of_objects [get_cells u_acq] -filter "direction == output && name =~ s_axi_*"]
@@ -204,18 +206,18 @@ The port budgets assume that.
 ============ ======= ============ ========= ============ ==========================
 Clock        Corner  Earliest     Mean      Latest       Model clock tree path
 ============ ======= ============ ========= ============ ==========================
-``core_clk`` SS      401.0        431.4     463.5        341.0 to 479.8
-``core_clk`` FF      231.7        256.2     281.3        203.3 to 286.3
-``axi_clk``  SS      474.9        499.5     528.0
-``axi_clk``  FF      281.7        295.8     309.9
+``core_clk`` SS      407.0        457.0     479.2        343.1 to 434.3
+``core_clk`` FF      251.8        274.4     293.4        222.1 to 271.4
+``axi_clk``  SS      443.1        457.8     466.1
+``axi_clk``  FF      268.3        277.4     284.9
 ============ ======= ============ ========= ============ ==========================
 
 The first three columns are the arrivals in ps at the block's flops from the ``core_clk``
-pin, each taken as the latest arrival with the late derate (``make check-clock-tree``, run
-clean-7). The models give the rising edge of their ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``core_clk`` without derates, and since the AXI4-Lite
-registers are clocked by ``core_clk`` in the models, their range reaches the
-``axi_clk`` registers too.
+pin, each taken as the latest arrival with the late derate (``make check-clock-tree``).
+The last column is the rising edge of the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``core_clk``. The models are written without the derates and
+without the clock port's driving cell, so their range is not measured in the same way as
+the first three columns, and it lies below them at both corners.
 
 Resets
 ------
@@ -263,17 +265,17 @@ SPEF (``make check-views``).
 Ports                            Outside      Inside    Setup SS  Used SS   Hold FF   Hold FF
                                  (ps)         (ps)      (ps)      (ps)      (ps)      shift (ps)
 ================================ ============ ========= ========= ========= ========= =========
-Sample bus, in                   355          534       +240.8    293.2     +14.3     +15.2
-``disp_ready``, in               355          534       +96.4     437.6     +14.2     +15.1
-Dispersion command, out          400          489       +252.2    236.8     +76.0     +75.1
-``res_ready``, in                445          444       +105.8    338.2     +16.3     +17.2
-Result port and ``irq``, out     445          444       +161.3    282.7     +62.6     +61.7
-AXI4-Lite, in                    890          888       +440.6    447.4     +57.0     +2.5
-AXI4-Lite, out                   890          888       +610.5    277.5     +36.6     +64.3
-``core_rst_n``, ``axi_phase``    444.5        444.5     +110.9    333.6     +14.5     +15.4
-``axi_rst_n``                    889          889       +612.2    276.8     +58.0     +3.4
-``scan_en``, ``scan_in``         355.6        533.4     +232.1    301.3     +20.8     +21.7
-``scan_out``                     355.6        533.4     +232.9    300.5     +26.4     +25.5
+Sample bus, in                   355          534       +231.3    302.7     +7.2      +7.2
+``disp_ready``, in               355          534       +60.6     473.4     +7.6      +7.6
+Dispersion command, out          400          489       +213.0    276.0     +77.4     +77.4
+``res_ready``, in                445          444       +72.6     371.4     +8.2      +8.2
+Result port and ``irq``, out     445          444       +174.7    269.3     +65.2     +65.1
+AXI4-Lite, in                    890          888       +480.8    407.2     +27.8     +6.2
+AXI4-Lite, out                   890          888       +649.6    238.4     +36.1     +36.2
+``core_rst_n``, ``axi_phase``    444.5        444.5     +42.0     402.5     +9.6      +9.7
+``axi_rst_n``                    889          889       +614.1    274.9     +29.8     +8.2
+``scan_en``, ``scan_in``         355.6        533.4     +262.9    270.5     +6.8      +6.8
+``scan_out``                     355.6        533.4     +323.0    210.4     +36.1     +36.0
 ================================ ============ ========= ========= ========= ========= =========
 
 Inside is the period less the budget (1,778 ps for the AXI4-Lite ports and

@@ -4,16 +4,19 @@ Homer-ACQ release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``. Its RTL is frozen at commit ``020b8b8``, and its
-flow, constraints and committed views are those of commit ``da7ea4d``, from which run
-clean-9 built the layout and ran the whole sign-off. Later commits up to the tag change
-documents, run records and ``signoff/pending`` only.
+Release 1.0 is to be made from the build of run clean-9, and it is withheld until the two
+items below are closed, so no commit carries the tag ``v1.0`` yet. The RTL is frozen at
+commit ``020b8b8``, and the flow, constraints and committed views of the candidate are
+those of commit ``da7ea4d``, from which run clean-9 built the layout and ran the whole
+sign-off. Later commits change documents, run records and ``signoff/pending`` only.
 
-**The release is not signed off.** The sign-off of run clean-9 ended ``SIGNOFF FAIL`` on
-one item, the slew of two clock gate test-enable pins at FF, and the project's own clock
-tree check fails on the clock lead of two SRAMs at FF. Both stand in ``signoff/pending``.
-The release run, ``signoff run signoff/homer_acq.toml --release`` on the same build,
-@RELEASE_VERDICT@
+**The candidate is not signed off.** The sign-off of run clean-9 ended ``SIGNOFF FAIL``
+on one item, the slew of two clock gate test-enable pins at FF, and the project's own
+clock tree check fails on the clock lead of two SRAMs at FF. Both stand in
+``signoff/pending``. The slew item was found in that run and has had no attempt yet, so
+the rule that lets a release go on from the best routed database after three attempts
+does not apply to it. The release run, ``signoff run signoff/homer_acq.toml --release``
+on the same build at commit ``31af344``, @RELEASE_VERDICT@
 
 Main figures
 ------------

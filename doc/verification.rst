@@ -752,7 +752,8 @@ SDC without its driving cells, and from a generated top that instantiates the bl
 its abstract and model. The check fails when an arc exists on one side only, or when an
 input's setup or hold arc or an output's latest arc lies more than 10 ps from flat timing
 without derates (``VIEWS_CHECK_TOLERANCE_PS``). The reasons for that tolerance and the
-figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most.
+figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most, and on the clean-9 views with
+6.4 ps.
 Given the FF model that clean-7's flow wrote, whose AXI4-Lite ports have no arcs, it
 failed on 258 arcs (``VIEWS_CHECK_DIR=build/views_bad_clean7``), and given an SS model
 written with the driving cells, on all 781 judged arcs at SS.

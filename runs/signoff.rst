@@ -114,15 +114,25 @@ Own checks
      - pass
      - standard cells 24.630 mW at full load and 2.569 mW at idle at TT, ratio 10.43% against 15%; 98.5% of the pins annotated
    * - ``check-views``
-     - @VIEWSRESULT@
-     - @VIEWSFIG@
+     - pass
+     - the view SDCs with the routed netlist and SPEF give the sign-off's func slacks (setup
+       +23.4 ps at SS, hold +9.2 ps at SS and +5.8 ps at FF); every judged model arc at SS
+       and FF within 10 ps of flat timing without derates (``runs/views.rst``)
    * - ``check-ir``
-     - @IRRESULT@
+     - pass
      - VDD 9.60 mV, VSS 6.25 mV against 12.6 mV
 
 The ``make signoff`` run ended with this summary::
 
-@SUMMARY@
+   PASS  layout and views
+   PASS  flow-check
+   PASS  checks
+   FAIL  check-clock-tree
+   PASS  check-sram-hold
+   PASS  check-power
+   PASS  check-views
+   FAIL  SIGNOFF FAIL
+   PASS  check-ir
 
 ``make signoff`` counts only SIGNOFF PASS as a pass, so the run exits with 1.
 

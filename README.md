@@ -110,7 +110,7 @@ inputs changes.
 - `doc/implementation.rst`: constraints and flow
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: the hand-off views and how to integrate the block
-- `doc/release_notes.rst`: release 1.0
+- `doc/release_notes.rst`: the release 1.0 candidate, its figures and views, and why it is withheld
 - `views/`: the abstract and the SS and FF timing models of the release
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure
