@@ -16,7 +16,8 @@ clock tree check fails on the clock lead of two SRAMs at FF. Both stand in
 ``signoff/pending``. The slew item was found in that run and has had no attempt yet, so
 the rule that lets a release go on from the best routed database after three attempts
 does not apply to it. The release run, ``signoff run signoff/homer_acq.toml --release``
-on the same build at commit ``31af344``, @RELEASE_VERDICT@
+on the same build at commit ``31af344``, ended ``SIGNOFF FAIL`` with 29 checks passing and
+electrical failing, the listed slew item among the release bars (``runs/signoff.rst``).
 
 Main figures
 ------------

@@ -303,3 +303,14 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,011.4 (sign-off)
      - ``runs/signoff.rst``
+   * - release-9
+     - ``31af344``
+     - ``signoff run --release`` on the clean-9 build: SIGNOFF FAIL, 29 checks pass, the
+       listed slew item fails the release bars
+     - +23.4
+     - 0
+     - +5.8
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,011.4
+     - ``runs/signoff.rst``

@@ -139,7 +139,16 @@ The ``make signoff`` run ended with this summary::
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/homer_acq.toml --release -j 4 --out build/signoff/release`` ran on
+the same build after ``make signoff``, with the clone at commit ``31af344``, whose
+``signoff/pending`` lists the slew item. The release bars admit no open item, so the
+listed slew failed as before, marked open with its pending reason::
+
+   SIGNOFF FAIL homer_acq (not signed off): 29 passed; failed: electrical; not applicable:
+   frozen, antenna, levels, faults
+
+The record check passed there (22 of 22 figures within 2% of ``runs/signoff.csv``). The
+release run took 34 minutes.
 
 Earlier runs
 ------------
