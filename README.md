@@ -20,7 +20,8 @@ FAIL` on one item: two clock gate test-enable pins on a `scan_en` net are 4.2 ps
 and FF in func and shift. Of the own checks, `check-clock-tree` fails because two SRAM
 clocks lead their launching registers by 28.6 and 25.1 ps at FF against the
 specification's 25 ps. Both items stand in `signoff/pending`, and the release run
-(`signoff run --release` on the same build) did not pass either.
+(`signoff run --release` on the same build) did not pass either, so release 1.0 is
+withheld and no commit is tagged `v1.0` (`doc/release_notes.rst`).
 
 ## Targets and results
 
