@@ -22,6 +22,72 @@ proc timing_summary {stage} {
   return "$line\n"
 }
 
+# Slew margin of the scan_en nets at global route
+# These nets cross the core on M3 to the clock gate copies. In run clean-9 the routed slew
+# at a gate's test enable was up to 1.39 times the global-route estimate (0.234 ns estimated,
+# 0.324 ns routed at FF, u_metric_gate.u_icg_g7/SE on net3788), so the 10% margin of the
+# design's repair left two pins over the 0.32 ns limit. At 40% the estimate stays under
+# 0.192 ns, and 1.39 times that is 0.267 ns. The nets are constant in both modes, so their
+# buffers time nothing.
+set scan_enable_slew_margin 40
+
+# Return the nets of the scan_en distribution: the port's net and every net behind a
+# buffer or inverter on it
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    error "route: no port scan_en"
+  }
+  set nets [dict create]
+  set queue [list [$port getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Repair the slew of the scan_en nets alone, with their own margin
+# Every other net is dont_touch for the resizer during this repair and is released after.
+# Returns the number of scan_en nets and of cells added.
+proc repair_scan_enable {margin} {
+  set block [ord::get_db_block]
+  set scan_nets [dict create]
+  foreach net [scan_enable_nets] {
+    dict set scan_nets [$net getName] 1
+  }
+  if {[dict size $scan_nets] < 2} {
+    error "route: found [dict size $scan_nets] scan_en nets"
+  }
+  set marked {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $scan_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend marked $net
+  }
+  set before [llength [$block getInsts]]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  foreach net $marked {
+    $net setDoNotTouch 0
+  }
+  return [list [dict size $scan_nets] [expr {[llength [$block getInsts]] - $before}]]
+}
+
 proc elapsed {start} {
   return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }
@@ -53,6 +119,9 @@ append summary [timing_summary "global route"]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+set scan_enable_repair [repair_scan_enable $scan_enable_slew_margin]
+append summary [format "scan_en nets: %d, buffers added at a %.0f%% slew margin: %d\n" \
+  [lindex $scan_enable_repair 0] $scan_enable_slew_margin [lindex $scan_enable_repair 1]]
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
