@@ -4,9 +4,10 @@ Homer-ACQ design review
 The architecture plan was reviewed against the requirements before design work, by
 reading only. Each finding below gives the case that fails, its severity, the fix that
 the design now carries, and the test or run that covers it. DR-12 to DR-14 come from a
-second reading of the plan. Every cover names the run that shows it. Run clean-9 is the
-whole sign-off of the routed layout (``make signoff``, commit ``da7ea4d``), and run
-clean-7 the one before it (commit ``36b2b72``). In both, the bench check ran the eleven
+second reading of the plan. Every cover names the run that shows it. Run clean-12 is the
+whole sign-off of the routed layout from a clean checkout (``make signoff``, commit
+``e31d0ec``), and runs clean-9 (commit ``da7ea4d``) and clean-7 (commit ``36b2b72``) the
+ones before it. In all three, the bench check ran the eleven
 runs on the RTL, and the gatesim check ran them on the synthesized and the routed netlist
 from four power-up states each. Run ci-verif is one ``make ci`` in
 a fresh clone (Homer-ACQ verification, section Continuous integration), which is where
@@ -32,7 +33,7 @@ the unit benches ran.
      - Testbench protocol monitors in every run (one transfer per item, payload stable
        while valid), with ready held high across back-to-back transfers and dropped in the
        first valid cycle (runs ``protocol``, ``workload``, ``resets``). They pass on the
-       RTL and on the synthesized and routed netlists in runs clean-7 and clean-9.
+       RTL and on the synthesized and routed netlists in runs clean-7, clean-9 and clean-12.
    * - DR-2
      - high
      - The kit's SRAM model ORs each write into the old word and drives X without
@@ -43,7 +44,7 @@ the unit benches ran.
      - Runs ``overwrite`` (all ones, then all zeros, then random) and ``back_to_back``
        (two hypotheses from power-up with no preload), bit-exact against the model, pass
        on the RTL and, with the project's model of the macro, on the synthesized and
-       routed netlists in runs clean-7 and clean-9. Unit bench ``unit-datapath-sram`` passes in run
+       routed netlists in runs clean-7, clean-9 and clean-12. Unit bench ``unit-datapath-sram`` passes in run
        ci-verif.
    * - DR-3
      - high
@@ -55,7 +56,7 @@ the unit benches ran.
        seeds) with every unit ``clock_enable`` forced to 0 in reset, after which every reset
        flop holds its reset value and a run completes bit-exact. On the synthesized
        netlist, a proof that every gate above a reset flop is open while in reset. Both
-       pass in runs clean-7, clean-9 and ci-verif.
+       pass in runs clean-7, clean-9, clean-12 and ci-verif.
    * - DR-4
      - high
      - A clock gate inferred from a write decode stays closed in shift mode, so its
@@ -63,9 +64,9 @@ the unit benches ran.
      - After synthesis, the test enable of every clock gate is connected to ``scan_en``
        by query (``flow/synth.tcl``).
      - ``make flow-check`` (``scripts/check_floorplan.tcl``) finds every clock gate's test
-       enable on ``scan_en`` in the placed database, in runs clean-7, clean-9 and ci-verif.
+       enable on ``scan_en`` in the placed database, in runs clean-7, clean-9, clean-12 and ci-verif.
        ``make check-scan-shift`` shifts through all 16 chains of the routed netlist at
-       200 MHz in runs clean-7 and clean-9, and through those of the placed netlist in run ci-verif.
+       200 MHz in runs clean-7, clean-9 and clean-12, and through those of the placed netlist in run ci-verif.
    * - DR-5
      - high
      - Supply straps on M5 and M6 break the layer target (signals M1 to M7, power on M8
@@ -73,8 +74,8 @@ the unit benches ran.
      - Straps only on M8 and M9, with stacked vias to the M1 and M2 rails and to the
        SRAMs' M4 pins (``flow/pdn.tcl``).
      - ``make flow-check`` finds no supply strap on M3 to M7 in the placed database, in
-       run clean-7 and in run ci-verif. In runs clean-7 and clean-9 the routed grid passes the sign-off's
-       grid check, and its static IR drop is 8.20 mV on VDD and 4.52 mV on VSS.
+       run clean-7 and in run ci-verif. In runs clean-7, clean-9 and clean-12 the routed grid passes the
+       sign-off's grid check (static IR drop under DR-10).
    * - DR-6
      - medium
      - At an idle gap of one cycle between passes, the next pass reads bank pair 0 while
@@ -82,7 +83,7 @@ the unit benches ran.
      - The pairs follow a free-running phase, and a pass starts its reads only in pair
        0's read phase.
      - Assertion in ``acq_metric_store`` over every run on the RTL and run ``pass_gaps``
-       (capture ends swept across the end of a pass), which pass in runs clean-7 and clean-9. Unit bench
+       (capture ends swept across the end of a pass), which pass in runs clean-7, clean-9 and clean-12. Unit bench
        ``unit-datapath-schedule``, where a gap of one cycle without the phase rule must fire
        the assertion, passes in run ci-verif.
    * - DR-7
@@ -93,33 +94,34 @@ the unit benches ran.
        when P is zero, in the model and the RTL.
      - Run ``degenerate`` with the cases ``zero``, ``fullscale``, ``ramp_low`` (peak at
        d = 1) and ``ramp_high`` (peak at d = 2015, including a zero denominator with a
-       nonzero numerator), which passes on the RTL and both netlists in runs clean-7 and clean-9.
+       nonzero numerator), which passes on the RTL and both netlists in runs clean-7, clean-9 and clean-12.
    * - DR-8
      - medium
      - At FF, a scan flop beside an SRAM input misses the 63 ps hold requirement by about
        18 ps on 1,104 pins, and the hold cells are missing from the area budget.
      - The SRAM clock pins are to be hung on the register tree about 25 ps ahead of their
        neighbouring flops, and the remaining hold cells counted.
-     - ``make check-sram-hold`` in run clean-9: no SRAM input has negative hold slack at
-       FF in func or shift on the routed database (worst +8.0 ps at ``u_s3``), with 3,143
+     - ``make check-sram-hold`` in run clean-12: no SRAM input has negative hold slack at
+       FF in func or shift on the routed database (worst +8.2 ps at ``u_s3``), with 3,143
        hold buffers against the 1,104 estimated (5,975 in clean-7). The specification sets
        the lead to 10 to 40 ps at SS and 5 to 25 ps at FF, and ``make check-clock-tree``
-       judges it: in clean-9 every SRAM is within it at SS (+10.6 to +30.8 ps) and two lead
-       by 28.6 and 25.1 ps at FF, which stands open in ``signoff/pending``. The check failed
-       as it should on clean-7's leads (-9.3 to +40.3 ps at SS). These figures rest on the
-       typical-only SRAM model.
+       judges it. In clean-12 ``u_m3`` leads by 7.6 ps at SS, and ``u_m1`` and ``u_s2`` by
+       28.5 and 27.8 ps at FF (clean-9: two at FF, 28.6 and 25.1 ps), which stands open in
+       ``signoff/pending``. The check failed as it should on clean-7's leads (-9.3 to
+       +40.3 ps at SS). These figures rest on the typical-only SRAM model and are
+       estimates.
    * - DR-9
      - medium
      - The chains were stitched after the database that CI checks, so CI would find no
        chain.
      - The chains are stitched by location within the global placement stage.
      - ``make flow-check`` traces 16 chains on ``build/flow/3_place.odb``, every flop on
-       exactly one, in runs clean-7, clean-9 and ci-verif (5,457 flops, 341 or 342 a chain).
+       exactly one, in runs clean-7, clean-9, clean-12 and ci-verif (5,457 flops, 341 or 342 a chain).
    * - DR-10
      - medium
      - The IR budget was taken at 0.7 V. At 0.63 V, 13.5 mV is 2.1%.
      - The grid is sized for 12.6 mV, 2% of 0.63 V.
-     - The sign-off's ir check and ``make check-ir`` in run clean-9: VDD 9.60 mV (1.37%)
+     - The sign-off's ir check and ``make check-ir`` in run clean-12: VDD 9.20 mV (1.31%)
        and VSS 6.25 mV (0.89%) against 12.6 mV. Each rail is fed over every one of its M9
        pin shapes, since no bump positions are given, so the drop is a lower bound.
    * - DR-11
@@ -127,10 +129,10 @@ the unit benches ran.
      - The result port budget was said to carry the clock insertion delay as well.
      - None needed, since budgets count from the mean clock arrival
        (``at_mean_arrival``). Port registers must be clocked within 30 ps of the mean.
-     - In run clean-9 the sign-off's port skew passes (``core_clk`` 20.2 ps against its
-       44.5 ps, ``axi_clk`` 12.8 ps against 88.9 ps), and setup and hold are met at every
+     - In run clean-12 the sign-off's port skew passes (``core_clk`` 19.3 ps against its
+       44.5 ps, ``axi_clk`` 12.7 ps against 88.9 ps), and setup and hold are met at every
        corner. The stricter own ``make check-clock-tree`` finds every port register within
-       19.7 ps of its clock's mean at SS and 16.7 ps at FF. In clean-7 it had read two
+       18.8 ps of its clock's mean at SS and 19.6 ps at FF. In clean-7 it had read two
        ``core_clk`` port registers at +30.1 and +30.5 ps at SS.
    * - DR-12
      - high
@@ -143,7 +145,7 @@ the unit benches ran.
      - A testbench check in every run that no AXI4-Lite output changes across a core edge
        that is not an AXI edge. Run ``resets`` applies four AXI resets during a run, falling
        and rising just before and just after an AXI edge, with traffic in flight. Both pass
-       on the RTL and both netlists in runs clean-7 and clean-9. A reset term planted in the gate's
+       on the RTL and both netlists in runs clean-7, clean-9 and clean-12. A reset term planted in the gate's
        enable failed ``resets`` when it was tried, outside the recorded runs.
    * - DR-13
      - high
@@ -156,7 +158,7 @@ the unit benches ran.
      - Run ``resets``: core resets first sampled at the edge that performs a START write
        and at the next edge give exactly one run, and mid-run resets do not restart the
        run. Run ``gaps``: results posted on and between AXI edges (``SETTLE`` 100 and 101)
-       each set DONE and ``irq``. Both pass on the RTL and both netlists in runs clean-7 and clean-9.
+       each set DONE and ``irq``. Both pass on the RTL and both netlists in runs clean-7, clean-9 and clean-12.
        Acceptance in the other phase failed every run when it was tried, outside the
        recorded runs.
    * - DR-14
@@ -169,5 +171,5 @@ the unit benches ran.
      - Run ``resets``: AW, W and AR presented in the cycle after ``axi_rst_n`` is first
        sampled low are taken exactly two edges after the reset ends and then served. A
        check in every run fails any handshake at an edge where the AXI logic is in reset.
-       Both pass on the RTL and both netlists in runs clean-7 and clean-9. Ready flops cleared from the
+       Both pass on the RTL and both netlists in runs clean-7, clean-9 and clean-12. Ready flops cleared from the
        registered reset failed every run when it was tried, outside the recorded runs.

@@ -423,11 +423,11 @@ already holds (``final_valid`` and ``final_last`` included), and the SRAMs run o
 ungated clock. The tool's proof of it ends within its time limit in some runs and not in
 others, so the counts of run clean-7 and of runs ci-verif and ci-verif-2 (section
 Continuous integration) were 28 of 30. In run clean-9 the proof ended and the count was
-29 of 30.
+29 of 30, and in run clean-12 it did not, and the count was 28 of 30 again.
 
 Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
-no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 and
-18 of 20 while the RTL is frozen:
+no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 (28
+when the proof of mutant 8 does not end) and 18 of 20 while the RTL is frozen:
 
 - Mutant 16 lets peak and refine run on the partial sums of passes 1 to 3. Their
   candidate leaves refine within about 100 cycles after that pass ends, while the next
@@ -752,8 +752,8 @@ SDC without its driving cells, and from a generated top that instantiates the bl
 its abstract and model. The check fails when an arc exists on one side only, or when an
 input's setup or hold arc or an output's latest arc lies more than 10 ps from flat timing
 without derates (``VIEWS_CHECK_TOLERANCE_PS``). The reasons for that tolerance and the
-figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most, and on the clean-9 views with
-6.4 ps.
+figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most, on
+the clean-9 views with 6.4 ps, and on the clean-12 views with 6.5 ps.
 Given the FF model that clean-7's flow wrote, whose AXI4-Lite ports have no arcs, it
 failed on 258 arcs (``VIEWS_CHECK_DIR=build/views_bad_clean7``), and given an SS model
 written with the driving cells, on all 781 judged arcs at SS.

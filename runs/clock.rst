@@ -246,21 +246,81 @@ The tree stage had estimated ``u_m1`` at +16.8 ps at SS and +21.5 ps at FF from 
 86.5 um away, and ``u_s2`` at +14.9 and +28.7 ps. At SS the routed leads stayed within
 the window, and at FF they did not. The SRAM lead has now been missed after routing by
 three different trees (clean-7, dev-b8, clean-9), each with the cause given above, and it
-stands in ``signoff/pending`` with the clean-9 figures. Narrowing it further needs the
+stands in ``signoff/pending``, now with the clean-12 figures. Narrowing it further needs the
 SRAM clock paths to carry the same share of wire as their launching registers' paths, or
 those registers' paths less wire, which is left open.
 
-============================== ==================== ====================
-Figure                         clean-7              clean-9
-============================== ==================== ====================
-Hold misses at FF before       1,368, worst -101.5  533, worst -55.4 ps
+============================== ==================== ==================== ====================
+Figure                         clean-7              clean-9              clean-12
+============================== ==================== ==================== ====================
+Hold misses at FF before       1,368, worst -101.5  533, worst -55.4 ps  533, worst -55.4 ps
 repair (tree, func)            ps                   (``clock_hold_classes``)
-Hold buffers before routing    5,743 + 232          3,011 + 134
-Hold changes after routing     37 swaps             298 swaps, 6 buffers
-Mean ``core_clk`` latency, SS  431.4 ps             457.0 ps
-Skew between gate groups,      42 ps at SS, 26 ps   24 ps at SS, 17 ps
-10th to 90th percentile        at FF                at FF (at the tree)
-Port registers beyond 30 ps    2 at SS              none
-SRAM leads outside the window  3 at SS              2 at FF
-============================== ==================== ====================
+Hold buffers before routing    5,743 + 232          3,011 + 134          3,011 + 134
+Hold changes after routing     37 swaps             298 swaps, 6 buffers 297 swaps, 4 buffers
+Mean ``core_clk`` latency, SS  431.4 ps             457.0 ps             457.8 ps
+Skew between gate groups,      42 ps at SS, 26 ps   24 ps at SS, 17 ps   as clean-9 (same
+10th to 90th percentile        at FF                at FF (at the tree)  tree)
+Port registers beyond 30 ps    2 at SS              none                 none
+SRAM leads outside the window  3 at SS              2 at FF              1 at SS, 2 at FF
+============================== ==================== ==================== ====================
 
+clean-12 after routing
+----------------------
+
+Run clean-12 (commit ``e31d0ec``, from a clean checkout) built the same tree as clean-9:
+the tree stage's log gives the same figures (setup +6.3 ps after repair, hold -55.4 ps at
+FF before repair, 3,011 and 134 hold buffers). Only the
+route differs, since the ``scan_en`` nets got 8 more buffers at global route. ``make
+check-clock-tree`` on its ``6_final.odb`` with the SPEF:
+
+=================================== ======================== ========================
+Figure                              SS                       FF
+=================================== ======================== ========================
+``core_clk`` latency, 5,332 flops   411.4 to 479.5 ps,       252.1 to 294.5 ps,
+                                    mean 457.8               mean 274.9
+``axi_clk`` latency, 125 flops      443.4 to 466.4 ps,       268.5 to 285.0 ps,
+                                    mean 458.0               mean 277.5
+Port registers, ``core_clk``        worst +18.8 ps, none     worst +19.6 ps, none
+                                    beyond 30 ps             beyond 30 ps
+Port registers, ``axi_clk``         worst -14.6 ps           worst -9.0 ps
+SRAM clock lead                     +7.6 to +30.1 ps, one    +14.3 to +28.5 ps, two
+                                    under 10 ps              beyond 25 ps
+=================================== ======================== ========================
+
+::
+
+   check-clock-tree: u_metric_store.u_m3.u_macro at SS, clock 452.8 ps, 151 launching flops at 460.5 ps mean, lead +7.6 ps (window 10 to 40 ps)
+   check-clock-tree: u_metric_store.u_m1.u_macro at FF, clock 247.3 ps, 151 launching flops at 275.8 ps mean, lead +28.5 ps (window 5 to 25 ps)
+   check-clock-tree: u_sample_store.u_s2.u_macro at FF, clock 261.4 ps, 154 launching flops at 289.2 ps mean, lead +27.8 ps (window 5 to 25 ps)
+
+========== ============ ============ ============ ============
+SRAM       clean-9 SS   clean-12 SS  clean-9 FF   clean-12 FF
+========== ============ ============ ============ ============
+``u_m0``   +12.8        +12.0        +17.1        +16.5
+``u_m1``   +29.9        +29.9        +28.6        +28.5
+``u_m2``   +15.8        +15.3        +18.9        +18.8
+``u_m3``   +10.6        +7.6         +16.0        +14.3
+``u_s0``   +30.8        +30.1        +20.8        +20.2
+``u_s1``   +24.8        +23.6        +19.5        +18.4
+``u_s2``   +11.8        +15.3        +25.1        +27.8
+``u_s3``   +22.2        +22.6        +16.3        +16.6
+========== ============ ============ ============ ============
+
+With the same tree, the route alone moved the leads by up to 3.5 ps (``u_s2`` at SS),
+which took ``u_m3`` out of the window at SS and ``u_s2`` further out at FF. A lead set at
+the tree therefore carries about 3 ps of routing noise on each side, on top of the
+corner spread that the earlier runs describe, and the FF window of 20 ps leaves little
+room for both. The same check on clean-12's routed database before the hold repair
+(``5_route.odb`` with the stage's extraction) read ``u_m3`` +7.6 ps at SS and ``u_m1``
++28.4 and ``u_s2`` +27.6 ps at FF; the repair's reroute moved the eight leads by 0.9 ps at
+most (``u_s1`` at FF).
+
+Clean-12 is no fourth attempt: it routes the tree of clean-9 again. A fourth attempt would
+trim the leads on the final route, where they no longer move. A change of threshold
+voltage keeps a cell's footprint and needs no new route, but it moves a chain stage by
+about 7.7 ps at SS and 2.4 ps at FF (LVT to RVT, measured on clean-9's routed
+database), three times as much at SS as at FF, so it can bring ``u_m1`` into the window
+(two stages) but not ``u_s2``, whose SS lead has 5.3 ps to spare while its FF lead must
+fall by 2.8 ps. A resize moves SS and FF in a ratio of about 2.2 and needs a route of the
+changed nets; combining one faster threshold voltage with one smaller size on the same
+chain would give the ratio under 2 that ``u_s2`` needs. This was not tried.

@@ -241,3 +241,39 @@ These are the stage's own reports (``eco_summary.rpt``), each from a session wit
 corner and the extracted parasitics of ``5_eco.odb``. The sign-off's figures for the same
 database are in ``runs/signoff.rst``.
 
+
+Run clean-12
+------------
+
+Run clean-12 (commit ``e31d0ec``, from a clean checkout) ran the stage as part of its one
+``make signoff``. Routing left FF hold at -21.2 ps in func (TNS -33.3 ps), at
+``axi_phase_q_reg/D``. Swaps brought it to -13.8 ps, and three hold buffers to +8.0 ps;
+the func changes left shift at +1.1 ps, and one more buffer and 73 swaps brought shift to
++8.0 ps. The SS setup check of each pass rejected no change::
+
+   changes: 297 swaps to RVT, 4 hold buffers
+   nets to route: 8
+   wires taken out: 45630
+   detailed route of the whole design: 53.8 min, router markers 0
+
+The buffers stand at ``axi_phase_q_reg/D`` (``HB3xp67_ASAP7_75t_R``, -13.8 to +15.9 ps),
+``u_peak.lane_left[30]_reg/SI`` and ``u_peak.lane[1].log_power_4[14]_reg/SI`` in func,
+and at the hold buffer ``hold5171`` in front of ``u_capture.beat_data[222]_reg/D`` in
+shift (``build/flow/reports/eco_changes_func.rpt`` and ``eco_changes_shift.rpt``).
+
+====== ===== ================================= =================================
+Corner Mode  Routed, before the stage (ps)     After the stage (ps)
+====== ===== ================================= =================================
+FF     func  hold -21.2 (TNS -33.3)            hold +3.6
+FF     shift hold after the func changes +1.1  hold +3.6
+SS     func  setup +23.3                       setup +22.8, hold +13.2
+SS     shift setup +2,526.4                    setup +2,528.8, hold +13.2
+====== ===== ================================= =================================
+
+As in clean-9, the route of the whole design that follows a hold buffer moves the slack of
+paths that the stage did not touch: the stage chose its changes for +8 ps, and the new
+route left +3.6 ps at FF. The sign-off of the same database gives the same figures
+(``runs/signoff.rst``). The detailed route of the whole design took 53.8 minutes here,
+against 35.6 minutes for the same flow in run clean-10 on the machine that was replaced,
+and the route stage's detailed route 47.2 against 33.6 minutes; the results repeat, the
+times do not.
