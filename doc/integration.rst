@@ -8,10 +8,11 @@ clocked at 1.125 GHz by ``core_clk`` and programmed over an AXI4-Lite slave that
 talks to the rest of the DSP on its north edge. The ports and registers are described in
 Homer-ACQ interface.
 
-Every figure in these notes comes from run clean-9 (commit ``da7ea4d``), either from its
-own reports or from ``make views`` and ``make check-views`` on its database, unless a
-sentence names another run. The
-figures stand in the tables below and are renewed with each release build.
+Every figure in these notes comes from run clean-12, one ``make signoff`` in a fresh
+clone of commit ``e31d0ec``, unless a sentence names another run. The figures come from
+its sign-off reports and from ``make views`` and ``make check-views``, which ran as steps
+of that command on its database. They stand in the tables below and are renewed with each
+release build.
 
 Views
 -----
@@ -40,14 +41,15 @@ File                       View                             Written by
 The three SPEF files are the same file. The kit has one set of extraction rules (one
 density model in ``rcx_patterns.rules``), so an extraction at SS, TT or FF gives the same
 parasitics. The sign-off extracted each corner on its own in run clean-7, and its three
-files equal the flow's ``6_final.spef`` byte for byte but for the date line.
+files equal the flow's ``6_final.spef`` byte for byte but for the date line. The same holds
+for the sign-off files of run clean-12.
 
 Each SDC stands alone. It holds the clocks, case analysis, derates, drivers, loads and
 port delays as they were read on the routed block, and it sources no file. The port
 delays count from a register near the mean clock arrival, named with ``-reference_pin``
-(``u_peak.lane[1].log_power_4[13]_reg/CLK`` on ``core_clk`` and ``s_axi_rdata[16]_reg/CLK``
-on ``axi_clk``), which was chosen with SS and FF loaded together. Read the SDC after the
-netlist, and read the SPEF after the SDC.
+(``u_peak.lane[0].s_re_3[2]_reg/CLK`` on ``core_clk`` and ``s_axi_rdata[16]_reg/CLK`` on
+``axi_clk`` in the func SDC of run clean-12), which was chosen with SS and FF loaded
+together. Read the SDC after the netlist, and read the SPEF after the SDC.
 
 Each timing model is written in a session that loads its corner alone, from the func
 SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not counted
@@ -58,7 +60,10 @@ every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
 
 ``make views-commit`` copies the abstract and both models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. ``make check-views`` reads the views back (``runs/views.rst``).
+ones. The committed models were written by run clean-10 (commit ``b41bb3f``), and the
+abstract has been unchanged since commit ``da7ea4d``. The abstract and models that run
+clean-12 built are byte for byte equal to them. ``make check-views`` reads the views back
+(``runs/views.rst``).
 
 Using the models
 ~~~~~~~~~~~~~~~~
@@ -67,33 +72,34 @@ A model holds the block's arcs without the 5% derates of the block's constraints
 clock-to-output arc for each edge of an output, taken from the latest path. At the top,
 the block's ports therefore look better than they are. The table gives for each port
 group the largest amount in ps by which the model is optimistic against flat timing of
-the block with its derates, measured by ``make check-views`` on the clean-9 views.
+the block with its derates, measured by ``make check-views`` on the views of run
+clean-12.
 
 ================================ ========= ========= ========= =========
 Ports                            Setup SS  Hold SS   Setup FF  Hold FF
 ================================ ========= ========= ========= =========
-Sample bus                       28.0      28.2      17.0      17.6
+Sample bus                       28.5      28.2      17.2      17.8
 ``disp_ready``                   10.7      27.2      6.7       16.5
-Dispersion command               37.5      53.8      25.2      28.2
-``res_ready``                    33.2      27.5      19.6      16.9
-Result port, ``irq``             34.5      50.3      21.3      28.7
-AXI4-Lite inputs                 36.3      27.5      21.8      16.6
+Dispersion command               37.3      54.0      24.9      28.3
+``res_ready``                    33.0      27.2      19.5      16.8
+Result port, ``irq``             34.4      50.0      21.3      28.5
+AXI4-Lite inputs                 36.3      27.3      21.8      16.6
 AXI4-Lite outputs                62.2      54.2      31.8      29.2
-``core_rst_n``, ``axi_phase``    27.4      29.8      16.2      17.2
-``axi_rst_n``                    27.1      27.2      16.3      16.1
-``scan_en``, ``scan_in``         28.3      28.0      16.5      17.0
-``scan_out``                     30.2      60.0      17.8      32.1
+``core_rst_n``, ``axi_phase``    27.1      29.7      16.2      17.1
+``axi_rst_n``                    26.8      27.0      16.3      16.0
+``scan_en``, ``scan_in``         28.0      27.9      16.4      16.9
+``scan_out``                     30.3      60.0      17.8      32.1
 ================================ ========= ========= ========= =========
 
 For an input, the model asks for the data that much later (setup) or lets it go that
 much sooner (hold) than the layout. For an output, it makes the latest change that much
 earlier (setup at your receiver) or the earliest change that much later (hold at your
 receiver). The AXI4-Lite outputs include ``s_axi_rdata[18]`` to ``[30]`` other than
-``[22]``, whose setup figure at SS holds about 35 ps of load coupling (section What is not
-signed off). The setup figures of ``disp_ready`` are small because its worst setup path
-ends at a clock gate, which is clocked ahead of the flops behind it. When you time the top
-with the models, add these figures to your margins at the block's ports, or time the
-block's ports flat with the netlist, SPEF and SDC views.
+``[22]``, whose setup figure at SS holds about 33 to 35 ps of load coupling (section
+What is not signed off). The setup figures of ``disp_ready`` are small because its worst
+setup path ends at a clock gate, which is clocked ahead of the flops behind it. When you
+time the top with the models, add these figures to your margins at the block's ports, or
+time the block's ports flat with the netlist, SPEF and SDC views.
 
 With ideal clocks, before your tree is built, OpenSTA takes the model's clock tree path
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) off every arc, as
@@ -143,14 +149,16 @@ VSS    19      3.76, 11.76, ... 147.76        57
 The top must connect every strap of both nets, from the Pad layer through V9, or by M9
 straps that continue the block's straps at the north and south edges.
 
-The static drop inside the block is 9.60 mV on ``VDD`` and 6.25 mV on ``VSS`` at the
-workload's power, with each strap fed along its whole length (sign-off). Fed
+The static drop inside the block is 9.20 mV on ``VDD`` (1.31%) and 6.25 mV on ``VSS``
+(0.89%) at the workload's power, with each strap fed along its whole length. These are the
+sign-off figures of run clean-12, with ideal supplies on all 54 ``VDD`` and 57 ``VSS`` pin
+shapes on M9, and they rest on the typical-only SRAM model, so they are estimates. Fed
 at points d apart, a ``VDD`` strap drops about 5 mV x (d / 50 um)^2 more midway between
 them (an estimate from the grid's sizing in Homer-ACQ implementation, section Power
 grid). The drop of your grid adds to both, and all of it must stay within 2% of the
-0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 14.6 mV in
+0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 14.2 mV in
 the block alone. Feed every strap at least every 20 um (about 0.8 mV more), which leaves
-your grid about 2.2 mV on ``VDD`` and 5.5 mV on ``VSS`` up to the feed points.
+your grid about 2.6 mV on ``VDD`` and 5.5 mV on ``VSS`` up to the feed points.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -179,10 +187,11 @@ on the same ``core_clk`` edges as the chip's AXI4-Lite clock.
 
 Clock your AXI4-Lite master with that divided clock, from the same tree as the block's
 ``core_clk`` pin, and generated from the chip's core clock so that your timer relates
-them. Inside the block, ``axi_clk`` reaches its registers on average 0.8 ps (SS) and
-3.0 ps (FF) later than ``core_clk`` reaches the core registers, and the AXI4-Lite budgets
-count from the mean ``axi_clk`` arrival. In the models every AXI4-Lite arc is related to
-``core_clk``, and a transfer spans two ``core_clk`` cycles. Tell your timer so, for example::
+them. Inside the block, ``axi_clk`` reaches its registers on average 0.2 ps (SS) and
+2.6 ps (FF) later than ``core_clk`` reaches the core registers (``make check-clock-tree``
+in run clean-12), and the AXI4-Lite budgets count from the mean ``axi_clk`` arrival. In
+the models every AXI4-Lite arc is related to ``core_clk``, and a transfer spans two
+``core_clk`` cycles. Tell your timer so, for example::
 
    set block_axi_in [get_pins -of_objects [get_cells u_acq] -filter "direction == input && name =~ s_axi_*"]
    set block_axi_out [get_pins -of_objects [get_cells u_acq] -filter "direction == output && name =~ s_axi_*"]
@@ -191,9 +200,10 @@ count from the mean ``axi_clk`` arrival. In the models every AXI4-Lite arc is re
    set_multicycle_path 2 -setup -start -through $block_axi_out
    set_multicycle_path 1 -hold -start -through $block_axi_out
 
-These lines were tried once on the read-back top of ``make check-views`` with a virtual
-AXI4-Lite clock of 1,778 ps. Setup was then checked over 1,778 ps and hold at the launch
-edge, both ways. In flat timing with the view SDC, ``axi_clk`` is defined inside the
+These lines were tried once in run views-clean7, on the read-back top of ``make
+check-views`` with a virtual AXI4-Lite clock of 1,778 ps. Setup was then checked over
+1,778 ps and hold at the launch edge, both ways. They were not tried on the views of runs
+clean-9 or clean-12. In flat timing with the view SDC, ``axi_clk`` is defined inside the
 block and needs no such exception.
 
 Insertion delay
@@ -206,18 +216,19 @@ The port budgets assume that.
 ============ ======= ============ ========= ============ ==========================
 Clock        Corner  Earliest     Mean      Latest       Model clock tree path
 ============ ======= ============ ========= ============ ==========================
-``core_clk`` SS      407.0        457.0     479.2        343.1 to 434.3
-``core_clk`` FF      251.8        274.4     293.4        222.1 to 271.4
-``axi_clk``  SS      443.1        457.8     466.1
-``axi_clk``  FF      268.3        277.4     284.9
+``core_clk`` SS      411.4        457.8     479.5        347.2 to 434.5
+``core_clk`` FF      252.1        274.9     294.5        222.2 to 272.5
+``axi_clk``  SS      443.4        458.0     466.4
+``axi_clk``  FF      268.5        277.5     285.0
 ============ ======= ============ ========= ============ ==========================
 
 The first three columns are the arrivals in ps at the block's flops from the ``core_clk``
-pin, each taken as the latest arrival with the late derate (``make check-clock-tree``).
-The last column is the rising edge of the models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``core_clk``. The models are written without the derates and
-without the clock port's driving cell, so their range is not measured in the same way as
-the first three columns, and it lies below them at both corners.
+pin, each taken as the latest arrival with the late derate (``make check-clock-tree`` on
+the routed database of run clean-12, with its SPEF). The last column is the rising edge
+of the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, read
+from ``views/homer_acq_ss.lib`` and ``views/homer_acq_ff.lib``. The models are written
+without the derates and without the clock port's driving cell, so their range is not
+measured in the same way as the first three columns, and it lies lower at both corners.
 
 Resets
 ------
@@ -259,23 +270,23 @@ block's registers, not from the clock pin. The block uses the rest of the period
 27 ps of setup uncertainty. The minimum delay outside is 0 on every port, and every input
 is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. The table gives the
 setup slack at SS and the hold slack at FF of the view SDC on the routed netlist with its
-SPEF (``make check-views``).
+SPEF (budget sessions of ``make check-views`` in run clean-12).
 
 ================================ ============ ========= ========= ========= ========= =========
 Ports                            Outside      Inside    Setup SS  Used SS   Hold FF   Hold FF
                                  (ps)         (ps)      (ps)      (ps)      (ps)      shift (ps)
 ================================ ============ ========= ========= ========= ========= =========
-Sample bus, in                   355          534       +231.3    302.7     +7.2      +7.2
-``disp_ready``, in               355          534       +60.6     473.4     +7.6      +7.6
-Dispersion command, out          400          489       +213.0    276.0     +77.4     +77.4
-``res_ready``, in                445          444       +72.6     371.4     +8.2      +8.2
-Result port and ``irq``, out     445          444       +174.7    269.3     +65.2     +65.1
-AXI4-Lite, in                    890          888       +480.8    407.2     +27.8     +6.2
-AXI4-Lite, out                   890          888       +649.6    238.4     +36.1     +36.2
-``core_rst_n``, ``axi_phase``    444.5        444.5     +42.0     402.5     +9.6      +9.7
-``axi_rst_n``                    889          889       +614.1    274.9     +29.8     +8.2
-``scan_en``, ``scan_in``         355.6        533.4     +262.9    270.5     +6.8      +6.8
-``scan_out``                     355.6        533.4     +323.0    210.4     +36.1     +36.0
+Sample bus, in                   355          534       +234.7    299.3     +6.7      +9.9
+``disp_ready``, in               355          534       +59.7     474.3     +7.3      +10.5
+Dispersion command, out          400          489       +215.8    273.2     +77.8     +74.6
+``res_ready``, in                445          444       +77.9     366.1     +7.2      +10.4
+Result port and ``irq``, out     445          444       +176.3    267.7     +64.8     +61.6
+AXI4-Lite, in                    890          888       +479.8    408.2     +27.8     +9.3
+AXI4-Lite, out                   890          888       +650.0    238.0     +36.3     +33.3
+``core_rst_n``, ``axi_phase``    444.5        444.5     +43.3     401.2     +7.4      +10.6
+``axi_rst_n``                    889          889       +620.6    268.4     +28.5     +10.1
+``scan_en``, ``scan_in``         355.6        533.4     +262.4    271.0     +6.5      +9.7
+``scan_out``                     355.6        533.4     +323.5    209.9     +36.3     +33.1
 ================================ ============ ========= ========= ========= ========= =========
 
 Inside is the period less the budget (1,778 ps for the AXI4-Lite ports and
@@ -322,46 +333,62 @@ Power
 -----
 
 Power is taken at TT from the activity of the testbench's sustained workload on the
-routed netlist with its parasitics (``make check-power``). Full load is the ten hypotheses
-of the workload, and idle is 4 us after lock with the sample bus live and ``STATUS``
-polled.
+routed netlist with its parasitics (``make check-power`` in run clean-12, with 98.5% of
+the pins annotated from the traces). Full load is the ten hypotheses of the workload, and
+idle is 4 us after lock with the sample bus live and ``STATUS`` polled.
 
 ========================== =============== ============= =============================
 Window                     Standard cells  SRAMs         Total
 ========================== =============== ============= =============================
-Full load                  24.63 mW        25.30 mW      49.93 mW
+Full load                  24.64 mW        25.30 mW      49.94 mW
 Idle                       2.57 mW         25.24 mW      27.81 mW
 ========================== =============== ============= =============================
 
-The SRAM figures are estimates from the typical-only model. The standard cells draw 10.4%
-of their full-load power at idle, against the 15% that the module budget allows. The
-sign-off's power check, which adds 4 mW for each active SRAM, reads 82.10 mW on the same
-workload, of which 1.12 mW is leakage at TT. Size the top's grid for the sign-off's figure.
+The SRAM figures and the totals are estimates from the typical-only model. The standard
+cells draw 10.44% of their full-load power at idle, against the 15% that the module budget
+allows. The sign-off's power check, which adds 4 mW for each active SRAM, reads 82.10 mW
+on the same workload at TT. It holds 57.38 mW in the SRAMs (an estimate) and 7.42 mW in
+the clock network, and its leakage is 1.12 mW. Size the top's grid for the sign-off's
+figure.
 
 What is not signed off
 ----------------------
 
-Run clean-9 ended ``SIGNOFF FAIL``. These items stand open and are listed in
-``signoff/pending``:
+Run clean-12 ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` not applicable. Every pin's slew lies
+within 0.32 ns in both modes (worst 0.2759 ns at SS and 0.2661 ns at FF), the two clock
+gate test-enable pins on ``scan_en`` that exceeded it in run clean-9 included. The
+project's own check ``make check-clock-tree`` fails in the same run on one target alone,
+the SRAM clock lead of DR-8, and ``make signoff`` lists that check as failed. The design
+is therefore not signed off as a whole, although the sign-off command passes. Three routed attempts (clean-7, dev-b8 and clean-9) missed the same target before,
+and it stands open in ``signoff/pending`` (``runs/clock.rst``). Each SRAM clock is to lead
+its launching registers by 10 to 40 ps at SS and 5 to 25 ps at FF. Three SRAMs lie outside
+that window in clean-12.
 
-- Two clock gate test-enable pins on a ``scan_en`` net, ``u_metric_gate.u_icg_g7/SE`` and
-  ``_68506__t7/SE``, have 0.3242 ns of slew at FF against 0.32 ns, in both modes. The
-  net is driven by a buffer of the block's own ``scan_en`` tree. ``scan_en`` is constant
-  in both modes, so no timed path crosses it.
-- Two SRAM clocks lead their launching registers by 28.6 ps (``u_metric_store.u_m1``) and
-  25.1 ps (``u_sample_store.u_s2``) at FF, against the specification's 5 to 25 ps. Their
-  hold at FF passes with +8.0 ps or more on every input, on the typical-only model.
+========================= ======= ========= ============
+SRAM                      Corner  Lead      Window
+========================= ======= ========= ============
+``u_metric_store.u_m3``   SS      +7.6 ps   10 to 40 ps
+``u_metric_store.u_m1``   FF      +28.5 ps  5 to 25 ps
+``u_sample_store.u_s2``   FF      +27.8 ps  5 to 25 ps
+========================= ======= ========= ============
 
-Beyond these, the following is not covered by any sign-off:
+The lead protects the hold of the SRAM inputs. That hold passes at FF in func and shift
+with +8.2 ps or more on every input (``u_sample_store.u_s3`` at ``wd_in[70]``, ``make
+check-sram-hold``). The lead and the hold slack rest on the typical-only SRAM model and are
+estimates.
+
+Beyond this item, the following is not covered by any sign-off:
 
 - The models leave out the block's derates and the earliest clock-to-output, as given
   under Using the models. ``make check-views`` judges them against flat timing without
   derates and reports the rest.
-- ``s_axi_rdata[18]`` to ``[30]`` are driven by buffers on the net of ``s_axi_rdata[17]``
-  or ``[22]``. A model takes each output's load alone, so the load that the top puts on
-  those two pins is not seen in the arcs of the others.
+- ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` are driven by buffers on the net of
+  ``s_axi_rdata[17]`` or ``[22]`` in the netlist of run clean-12. A model takes each
+  output's load alone, so the load that the top puts on those two pins is not seen in the
+  arcs of the others.
 - No model covers shift mode, and the AXI4-Lite multicycle lines above were tried on a
-  generated top only.
+  generated top only, in run views-clean7.
 - The static drop was computed with each strap fed along its length, not from bump
   positions, and the spacing of the feeds above is an estimate.
 - SRAM timing and power rest on the typical-only model.

@@ -314,3 +314,48 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,011.4
      - ``runs/signoff.rst``
+   * - clean-10
+     - ``4eb33c1``
+     - ``make flow-final views`` from a fresh clone with an empty build folder; its views
+       committed (``b41bb3f``); the sign-off begun on it ended with the machine, no verdict
+     - +22.8 (hold repair stage, SS)
+     - 0
+     - +3.6 (hold repair stage, FF)
+     - 0
+     - 0 router markers
+     - --
+     - ``runs/signoff.rst``
+   * - clean-11
+     - ``b41bb3f``
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone, begun beside clean-10;
+       ended with the machine, no verdict, its build folder lost
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/signoff.rst``
+   * - clean-12
+     - ``e31d0ec``
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder and an empty ``HOME``: SIGNOFF PASS; ``check-clock-tree`` fail on three SRAM
+       leads (listed in ``signoff/pending``)
+     - +22.8 (sign-off, extracted)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.5 (sign-off)
+     - ``runs/signoff.rst``
+   * - release-12
+     - ``6df6219``
+     - ``signoff run --release`` on the clean-12 build: SIGNOFF PASS, 30 checks
+       pass, the record check 22 of 22 figures
+     - +22.8
+     - 0
+     - +3.6
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.5
+     - ``runs/signoff.rst``

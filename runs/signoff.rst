@@ -1,20 +1,21 @@
 Whole sign-off
 ==============
 
-Run clean-9 started as ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-``118db8d`` whose ``build/`` was an empty folder. Synthesis, the floorplan, placement, the
-clock tree and routing ran in that invocation (layout to the routed database in about 70
-minutes). The hold repair after routing then needed a hold buffer, and its routing step
-could not clear the detailed router's markers, so the run was stopped in that stage
-(``runs/eco.rst``). After commits ``0835fca`` and ``ad3e288`` had changed that stage, the
-clone was brought to them and ``make flow-eco``, ``make flow-final views`` and, with the
-views committed (``da7ea4d``), ``make signoff SIGNOFF_ARGS=--record`` ran in the same
-folder. Every stage up to routing was therefore built once, from the clean checkout, and
-the stages from the hold repair on were built from the later commits. The last
-invocation found every stage up to date and ran ``signoff run`` on 6 cores with the own
-checks beside it. The sign-off judged ``build/flow/1_synth.v``, ``6_final.odb`` and
-``6_final.gds`` in ``func`` and ``shift`` at SS, TT and FF, and wrote its figures to
-``runs/signoff.csv``. It took about 27 minutes.
+Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``e31d0ec`` whose ``build/`` was an empty folder, with an empty ``HOME``. That one
+invocation built everything: synthesis, the floorplan, placement, the clock tree, routing,
+the hold repair after routing, the final database, the GDS and the views (136
+minutes), then ran ``signoff run`` on 6 cores with the own checks beside it. The
+sign-off judged ``build/flow/1_synth.v``, ``6_final.odb`` and ``6_final.gds`` in ``func``
+and ``shift`` at SS, TT and FF, and wrote its figures to ``runs/signoff.csv``
+(committed in ``6df6219``). ``signoff run`` took 33 minutes, and the whole invocation
+11,569 s, since ``check-power`` traced and read a 6.4 GB activity file in about 30 minutes.
+
+Commit ``e31d0ec`` differs from that of run clean-9 in the ``scan_en`` repair at global
+route (``4eb33c1``, ``doc/implementation.rst``, section Routing and fill), the committed
+views (``b41bb3f``) and ``signoff/pending``. The views built in clean-12 are byte for byte
+the committed ones, the abstract from run clean-9 and the models from run clean-10, which
+built the same flow, so the build repeats exactly from a clean checkout.
 
 ``runs/route.png``, the routed layout on M2 to M7 with the M9 straps and the SRAMs, is
 written from ``build/flow/6_final.def`` of this run by
@@ -25,56 +26,59 @@ Verdict
 
 The last line of the run::
 
-   SIGNOFF FAIL homer_acq (not signed off): 28 passed; failed: electrical; not applicable:
-   frozen, antenna, levels, faults, record
+   SIGNOFF PASS homer_acq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-What fails
-----------
-
-Slew at FF, in both modes, on two test-enable pins of clock gate copies::
-
-   fail slew/func/FF: 2 pins over; worst u_metric_gate.u_icg_g7/SE 0.3242 ns (at most 0.32), _68506__t7/SE 0.3241 ns (at most 0.32)
-   fail slew/shift/FF: 2 pins over; worst u_metric_gate.u_icg_g7/SE 0.3242 ns (at most 0.32), _68506__t7/SE 0.3241 ns (at most 0.32)
-
-Both pins hang on ``net3788``, one of the ``scan_en`` nets, which the gate copies made
-cross the core. The tree stage and the repair at global route run ``repair_design`` on it
-with a 10% margin (commit ``118db8d``, after dev-b8 had 48 such pins at up to 0.59 ns),
-and after routing it is 4.2 ps over at FF, with no pin over at SS or TT. Swapping its
-``BUFx24_ASAP7_75t_L`` driver to SLVT in a trial session gave 0.3234 ns, because the wire
-sets this slew, so a fix needs another buffer on the net and a new route. The item stands
-in ``signoff/pending`` and was not attempted in this session.
+Not applicable: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has
+no antenna rules), ``levels`` (no macro is a hardened block with its own GDS), ``faults``
+(no fault run is listed) and ``record`` (the run wrote its figures rather than comparing
+them).
 
 What passes
 -----------
 
 Lock, rebuilt (the committed abstract and models equal the built ones), size, structure,
-design, placement, grid, equiv, lvs, crossings, parasitics, corners, slack, bench (11 runs
-on the RTL), routing (no router marker), macros, exceptions, constrained, clocks, sdc,
-power, coverage (99.7% of lines, 99.0% of branches), gatesim (the 11 runs on the
-synthesized and on the routed netlist), ir, rtl, drc (the deck on 71 of the die's 352
-windows, 0 markers in the judged rules, 27,982 in 19 rules that stock blocks break too),
-mutants (29 of 30, and 18 of 20 in the control units) and goals (4,562 cycles a
-hypothesis).
+design, parasitics, electrical (no pin over 0.32 ns of slew at any corner, worst 0.2759 ns
+at SS; the two ``scan_en`` pins of clean-9 are no longer among the worst), slack,
+placement, corners, grid, lvs, equiv, crossings, bench (11 runs on the RTL), exceptions,
+clocks, constrained, sdc, macros, routing (no router marker), power, coverage (99.7% of
+lines, 99.0% of branches), gatesim (the 11 runs on the synthesized and on the routed
+netlist, four seeds each), rtl, drc (the deck on 71 of the die's 352 windows, 0 markers
+in the judged rules, 28,085 in 19 rules that stock blocks break too), ir, mutants (28 of
+30, and 18 of 20 in the control units) and goals (4,562 cycles a hypothesis).
 
 ============================ ==================================================================
 Figure                       Value
 ============================ ==================================================================
-Setup WNS, func              +23.4 ps at SS, +152.6 ps at TT, +219.0 ps at FF
-Setup WNS, shift             +2,530.9 ps at SS
-Hold WNS                     +9.2 ps at SS, +10.5 ps at TT, +5.8 ps at FF, the same in shift
-Port skew, ``core_clk``      20.2 ps at SS against 44.5 ps (``res_metric[11]_reg``)
-Port skew, ``axi_clk``       12.8 ps at SS against 88.9 ps
-Clock pin slew               52.8 ps at TT against 60 ps
-Power at TT, workload        82.10 mW (SRAMs 57.38 mW, clock 7.41 mW, leakage 1.12 mW)
-Static IR drop               VDD 9.60 mV (1.37%), VSS 6.25 mV (0.89%), against 2%
-Cells                        44,685 placed, 6,011.4 um2, 55.9% of the core with the SRAMs
-Wire length                  269,286 um, 390,572 vias
+Setup WNS, func              +22.8 ps at SS, +155.0 ps at TT, +219.6 ps at FF
+Setup WNS, shift             +2,528.8 ps at SS
+Hold WNS                     +13.2 ps at SS, +14.1 ps at TT, +3.6 ps at FF, the same in shift
+Worst setup path at SS       ``cand_metric[15]_reg/QN`` to ``_68500__t22/ENA``
+Worst hold path at FF        ``u_correlator.g_product[1].history[154]_reg/QN`` to
+                             ``u_peak.best_right[6]_reg/SI``
+Port skew, ``core_clk``      19.3 ps at SS against 44.5 ps (``res_metric[11]_reg``)
+Port skew, ``axi_clk``       12.7 ps at SS against 88.9 ps
+Clock pin slew               52.5 ps at TT against 60 ps
+Slew, worst pin              0.2759 ns at SS, 0.2661 ns at FF, against 0.32 ns
+Power at TT, workload        82.10 mW (SRAMs 57.38 mW, clock 7.42 mW, leakage 1.12 mW)
+Static IR drop               VDD 9.20 mV (1.31%), VSS 6.25 mV (0.89%), against 2%
+Cells                        44,691 placed, 6,014.5 um2, 55.9% of the core with the SRAMs
+Wire length                  269,312 um, 390,401 vias
+Mutants                      28 of 30 (93.3%), 18 of 20 in the control units (90%)
 ============================ ==================================================================
 
-The ir check fed each rail over every one of its M9 pin shapes (54 for VDD, 57 for VSS),
-since the configuration names no bump positions, so the drop is a lower bound. Its worst
-points lie at the SRAM clock chains (``sram_clock_2_364418`` on VDD), whose stages stand
-together beside each SRAM pin. Power and IR rest on the typical-only SRAM model.
+Hold at FF is +3.6 ps, where the hold repair after routing aims at +8 ps: the stage's
+routing step routes the whole design again when it adds a hold buffer, and the new route
+moves the slack of paths that the stage did not touch (``runs/eco.rst``). The ir check
+fed each rail over every one of its M9 pin shapes (54 for VDD, 57 for VSS), since the
+configuration names no bump positions, so the drop is a lower bound. Its worst points lie
+at the SRAM clock chains (``sram_clock_2_364418`` on VDD). Power and IR rest on the
+typical-only SRAM model.
+
+Mutant 8 (the test enable of the metric store's clock gate inverted) survived in this run,
+where it had been proved equivalent in clean-9: the tool's proof of it ends within its time
+limit in some runs and not in others (``doc/verification.rst``, section Mutants). The
+survivors are 8, 16, 94 and 105, each killed by ``make unit-survivors`` or shown
+equivalent there.
 
 Own checks
 ----------
@@ -90,7 +94,7 @@ Own checks
      - 9 of 9 on the placed database
    * - ``check-gating``
      - pass
-     - 5,407 of 5,457 flops gated (99.1%), SLVT 3,556 of 44,685 cells (8.0%), RVT 459
+     - 5,407 of 5,457 flops gated (99.1%), SLVT 3,557 of 44,691 cells (8.0%), RVT 458
    * - ``check-xprop``
      - pass
      - 5,206 cycles judged, no unknown control output
@@ -102,28 +106,29 @@ Own checks
      - all 16 chains of the routed netlist at 200 MHz
    * - ``check-clock-tree``
      - fail
-     - every port register within 19.7 ps of its clock's mean at SS and 16.7 ps at FF; SRAM
-       leads +10.6 to +30.8 ps at SS, +16.0 to +28.6 ps at FF with ``u_m1`` (+28.6) and
-       ``u_s2`` (+25.1) over 25 ps; ``core_clk`` 407.0 to 479.2 ps at SS, 251.8 to
-       293.4 ps at FF
+     - every port register within 18.8 ps of its clock's mean at SS and 19.6 ps at FF;
+       SRAM leads +7.6 to +30.1 ps at SS with ``u_m3`` (+7.6) under 10 ps, +14.3 to
+       +28.5 ps at FF with ``u_m1`` (+28.5) and ``u_s2`` (+27.8) over 25 ps;
+       ``core_clk`` 411.4 to 479.5 ps at SS, 252.1 to 294.5 ps at FF
    * - ``check-sram-hold``
      - pass
-     - no SRAM input negative at FF in func or shift, worst +8.0 ps (``u_s3``
-       ``wd_in[67]``); 3,143 hold buffers
+     - no SRAM input negative at FF in func or shift, worst +8.2 ps (``u_s3``
+       ``wd_in[70]``); 3,143 hold buffers
    * - ``check-power``
      - pass
-     - standard cells 24.630 mW at full load and 2.569 mW at idle at TT, ratio 10.43% against 15%; 98.5% of the pins annotated
+     - standard cells 24.636 mW at full load and 2.571 mW at idle at TT, ratio 10.44% against 15%; 98.5% of the pins annotated
    * - ``check-views``
      - pass
      - the view SDCs with the routed netlist and SPEF give the sign-off's func slacks (setup
-       +23.4 ps at SS, hold +9.2 ps at SS and +5.8 ps at FF); every judged model arc at SS
+       +22.8 ps at SS, hold +13.2 ps at SS and +3.6 ps at FF); every judged model arc at SS
        and FF within 10 ps of flat timing without derates (``runs/views.rst``)
    * - ``check-ir``
      - pass
-     - VDD 9.60 mV, VSS 6.25 mV against 12.6 mV
+     - VDD 9.20 mV, VSS 6.25 mV against 12.6 mV
 
 The ``make signoff`` run ended with this summary::
 
+   signoff: results
    PASS  layout and views
    PASS  flow-check
    PASS  checks
@@ -131,27 +136,51 @@ The ``make signoff`` run ended with this summary::
    PASS  check-sram-hold
    PASS  check-power
    PASS  check-views
-   FAIL  SIGNOFF FAIL
+   PASS  SIGNOFF PASS
    PASS  check-ir
 
-``make signoff`` counts only SIGNOFF PASS as a pass, so the run exits with 1.
+``make signoff`` exits with 1 when any line reads FAIL. The one failing own check,
+``check-clock-tree``, judges the SRAM clock lead of DR-8, which stands in
+``signoff/pending`` as a target missed by three routed trees (``runs/clock.rst``).
 
 Release run
 -----------
 
-``signoff run signoff/homer_acq.toml --release -j 4 --out build/signoff/release`` ran on
-the same build after ``make signoff``, with the clone at commit ``31af344``, whose
-``signoff/pending`` lists the slew item. The release bars admit no open item, so the
-listed slew failed as before, marked open with its pending reason::
+``signoff run signoff/homer_acq.toml --release -j 6 --out build/signoff/release`` ran on
+the same build after ``make signoff``, with the clone brought to commit ``6df6219``, which
+commits the figures of ``runs/signoff.csv`` and the SRAM lead row of
+``signoff/pending`` and changes no input of the build. It took 1,948 s and ended::
 
-   SIGNOFF FAIL homer_acq (not signed off): 29 passed; failed: electrical; not applicable:
-   frozen, antenna, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The record check passed there (22 of 22 figures within 2% of ``runs/signoff.csv``). The
-release run took 34 minutes.
+The release bars admit no open item among the sign-off's checks, and none was open. The
+record check found each of the 22 recorded figures within its tolerance of
+``runs/signoff.csv``, and the mutants gave 28 of 30 and 18 of 20 again. The release bars
+do not cover the project's own checks, so the SRAM lead of ``check-clock-tree`` stays
+open beside this verdict.
 
 Earlier runs
 ------------
+
+Run clean-9 (commits ``118db8d`` to ``da7ea4d``) ended ``SIGNOFF FAIL`` on one item:
+two clock gate test-enable pins on the ``scan_en`` net ``net3788`` had 0.3242 ns of slew
+at FF against 0.32 ns, in both modes::
+
+   fail slew/func/FF: 2 pins over; worst u_metric_gate.u_icg_g7/SE 0.3242 ns (at most 0.32), _68506__t7/SE 0.3241 ns (at most 0.32)
+
+The net crosses the core to the gate copies. The repair at the tree and at global route,
+with the design's 10% margin, left it 4.2 ps over after routing, because its routed slew
+was 1.39 times the global-route estimate; swapping its ``BUFx24_ASAP7_75t_L`` driver to
+SLVT gave 0.3234 ns, since the wire sets this slew. Commit ``4eb33c1`` repairs the
+``scan_en`` nets once more at global route with a slew margin of 40% (8 buffers on 8 of
+the 139 nets in clean-10 and clean-12). The release run on the clean-9 build (commit
+``31af344``) ended ``SIGNOFF FAIL`` on the same item, and release 1.0 was withheld then.
+
+Run clean-10 built the flow of ``4eb33c1`` from a fresh clone and its views, which were
+committed (``b41bb3f``); the machine was replaced during its sign-off, and runs clean-10
+and clean-11 (a second clean build begun beside it) ended there with no verdict. Their
+build folders were lost with the machine.
 
 Run clean-7 (commit ``36b2b72``) ended ``SIGNOFF OPEN`` with hold as the one failing class:
 5 endpoints at FF (worst -6.1 ps), 2 at TT and 1 at SS, on the scan input of
@@ -159,21 +188,22 @@ Run clean-7 (commit ``36b2b72``) ended ``SIGNOFF OPEN`` with hold as the one fai
 with two port registers 0.5 ps beyond the own check's window. The hold repair after
 routing could then only swap cells to RVT.
 
-========================= ==================== ==================== ====================
-Item                      clean-signoff        clean-7              clean-9
-========================= ==================== ==================== ====================
-Router markers            59                   0                    0
-DRC markers judged        29,505               0                    0
-LVS                       2 shorts             pass                 pass
-Setup WNS, func SS        +29.6 ps             +34.1 ps             +23.4 ps
-Hold WNS, FF              -13.8 ps func,       -6.1 ps, 5           +5.8 ps
-                          -43.1 ps shift       endpoints
-Port skew, ``core_clk``   57.5 ps, 14 over     33.9 ps, none over   20.2 ps, none over
-Clock pin slew            92.2 ps              49.9 ps              52.8 ps
-Pins over 0.32 ns slew    11 to 30             0                    2 at FF
-Hold buffers              --                   5,975                3,143 and 6
-Static IR drop, VDD       4.67 mV              8.20 mV              9.60 mV
-========================= ==================== ==================== ====================
+========================= ================ ================ ================ ================
+Item                      clean-signoff    clean-7          clean-9          clean-12
+========================= ================ ================ ================ ================
+Verdict                   FAIL             OPEN             FAIL             PASS
+Router markers            59               0                0                0
+DRC markers judged        29,505           0                0                0
+LVS                       2 shorts         pass             pass             pass
+Setup WNS, func SS        +29.6 ps         +34.1 ps         +23.4 ps         +22.8 ps
+Hold WNS, FF              -13.8 ps func,   -6.1 ps, 5       +5.8 ps          +3.6 ps
+                          -43.1 ps shift   endpoints
+Port skew, ``core_clk``   57.5 ps, 14 over 33.9 ps, none    20.2 ps, none    19.3 ps, none
+Clock pin slew            92.2 ps          49.9 ps          52.8 ps          52.5 ps
+Pins over 0.32 ns slew    11 to 30         0                2 at FF          0
+Hold buffers              --               5,975            3,143 and 6      3,143 and 4
+Static IR drop, VDD       4.67 mV          8.20 mV          9.60 mV          9.20 mV
+========================= ================ ================ ================ ================
 
 Run clean-signoff (commit ``7cc9df5``) ended SIGNOFF FAIL. Beside the pending rows of
 checks that then passed, it failed on routing (59 router markers on M3 against the supply
@@ -183,4 +213,3 @@ shift, worst -62.1 ps), port skew (14 registers, worst 57.5 ps), one clock pin's
 (92.2 ps), data slew (11 to 30 pins) and 21 unbuffered inputs. Run clean-5 then showed the
 lost router patches, the unbuffered scan outputs, the GDS slivers and a setup miss from a
 shift-mode swap. ``runs/backend.rst`` gives each cause and fix.
-

@@ -10,48 +10,50 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Routed design](runs/route.png)
 
-**Status: not signed off.** Run clean-9 built the level from a fresh clone with an empty
-build folder, at commit `118db8d`, to routing. Its hold repair after routing was then
-mended twice (commits `0835fca` and `ad3e288`) and that stage and everything after it ran
-again in the same folder, before one `make signoff SIGNOFF_ARGS=--record` at commit
-`da7ea4d` ran the whole sign-off in both modes (`runs/signoff.rst`). It ended `SIGNOFF
-FAIL` on one item: two clock gate test-enable pins on a `scan_en` net are 4.2 ps over the
-0.32 ns slew limit at FF. The 28 other checks pass, setup and hold among them, at SS, TT
-and FF in func and shift. Of the own checks, `check-clock-tree` fails because two SRAM
-clocks lead their launching registers by 28.6 and 25.1 ps at FF against the
-specification's 25 ps. Both items stand in `signoff/pending`, and the release run
-(`signoff run --release` on the same build) did not pass either, so release 1.0 is
-withheld and no commit is tagged `v1.0` (`doc/release_notes.rst`).
+**Status: not signed off, one own target open.** Run clean-12 is one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `e31d0ec` with an empty
+build folder. It built the level from the RTL to GDS and the views and ended `SIGNOFF PASS`
+in func and shift at SS, TT and FF, with 29 checks passing and none failing
+(`runs/signoff.rst`). Of the project's own checks, `check-clock-tree` fails on one target,
+the SRAM clock lead of DR-8: `u_m3` leads its launching registers by 7.6 ps at SS (window
+10 to 40 ps), and `u_m1` and `u_s2` by 28.5 and 27.8 ps at FF (window 5 to 25 ps). Three
+routed trees with different causes have missed that window, so it stands in
+`signoff/pending` with its figures, and the SRAM hold that it protects passes at FF with
++8.2 ps or more (an estimate on the typical-only SRAM model). Every other own check
+passes. The release run, `signoff run --release` on the same build at commit `6df6219`,
+also ended `SIGNOFF PASS`, and release 1.0 is made from this build with the SRAM lead
+listed among its limitations. The tag `v1.0` stands on the commit that adds the release
+notes (`doc/release_notes.rst`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +23.4 ps in func at SS, +152.6 ps at TT, +219.0 ps at FF | clean-9, `runs/signoff.rst` |
-| Hold | no violation | met at every corner in both modes: +5.8 ps at FF, +10.5 ps at TT, +9.2 ps at SS | clean-9 |
-| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-9 |
-| Size | about 50,000 placed cells | 44,685 cells after routing without taps and fill | clean-9 |
-| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-9 |
-| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | `runs/place.rst`, clean-9 |
-| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-9 |
-| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-9 |
-| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-9 |
-| SLVT share | at most 28% of cells | 8.0% of the routed netlist | `make check-gating`, clean-9 |
-| Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-9 |
-| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 20.2 ps on `core_clk` against its 44.5 ps, 12.8 ps on `axi_clk`; own check: every port register within 19.7 ps at SS and 16.7 ps at FF | clean-9 |
-| Clock insertion | | `core_clk` 407 to 479 ps at SS (mean 457), 252 to 293 ps at FF (mean 274); `axi_clk` 443 to 466 ps at SS; clock pin slew 52.8 ps at TT against 60 ps | `make check-clock-tree`, clean-9 |
-| Slew | 0.32 ns | **2 pins at 0.3242 ns at FF** (`u_metric_gate.u_icg_g7/SE`, `_68506__t7/SE`), none at SS or TT | sign-off `electrical`, clean-9 |
-| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.0 ps, `u_s3` `wd_in[67]`); lead +10.6 to +30.8 ps at SS, **+16.0 to +28.6 ps at FF, two SRAMs over 25 ps** | `make check-sram-hold`, `make check-clock-tree`, clean-9 |
-| Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 6 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-9 |
-| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.60 mV, VSS 6.25 mV (1.37% and 0.89%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-9 |
-| Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.63 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.93 mW at full load | `make check-power`, clean-9 |
-| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-9 |
-| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 control, each survivor killed by a unit bench | clean-9 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +22.8 ps in func at SS, +155.0 ps at TT, +219.6 ps at FF; shift +2,528.8 ps at SS | clean-12, `runs/signoff.rst` |
+| Hold | no violation | met at every corner in both modes: +3.6 ps at FF, +14.1 ps at TT, +13.2 ps at SS | clean-12 |
+| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-12 |
+| Size | about 50,000 placed cells | 44,691 cells after routing without taps and fill | clean-12 |
+| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-12 |
+| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | sign-off `goals`, clean-12 |
+| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-12 |
+| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-12 |
+| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-12 |
+| SLVT share | at most 28% of cells | 8.0% of the routed netlist | `make check-gating`, clean-12 |
+| Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-12 |
+| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.3 ps on `core_clk` against its 44.5 ps, 12.7 ps on `axi_clk`; own check: every port register within 18.8 ps at SS and 19.6 ps at FF | clean-12 |
+| Clock insertion | | `core_clk` 411.4 to 479.5 ps at SS (mean 457.8), 252.1 to 294.5 ps at FF (mean 274.9); `axi_clk` 443.4 to 466.4 ps at SS; clock pin slew 52.5 ps at TT against 60 ps | `make check-clock-tree`, clean-12 |
+| Slew | 0.32 ns | no pin over, worst 0.2759 ns at SS and 0.2661 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-12 |
+| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +7.6 to +30.1 ps at SS and +14.3 to +28.5 ps at FF, **`u_m3` under 10 ps at SS, `u_m1` and `u_s2` over 25 ps at FF** | `make check-sram-hold`, `make check-clock-tree`, clean-12 |
+| Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 4 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-12 |
+| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.20 mV, VSS 6.25 mV (1.31% and 0.89%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-12 |
+| Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.64 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.94 mW at full load | `make check-power`, clean-12 |
+| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-12 |
+| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 28 of 30 and 18 of 20 control, each survivor killed by a unit bench or shown equivalent (`doc/verification.rst`) | clean-12 |
 
 Figures through SRAM pins rest on the typical-only SRAM model and are estimates: setup
 and hold of paths that start or end at an SRAM, the SRAM hold at FF and its clock lead,
 and the SRAM part of the power. The RTL is that of commit `020b8b8`. The layout figures
-come from run clean-9 (`runs/signoff.rst`, `runs/clock.rst`, `runs/eco.rst`).
+come from run clean-12 (`runs/signoff.rst`, `runs/clock.rst`, `runs/eco.rst`).
 
 ## RTL freeze
 
@@ -66,15 +68,15 @@ review finding or a failing test.
 Closed: the specification and interface, the reference model and its cases, the RTL at
 full size with `LANES = 2`, the testbench with every run passing, coverage, mutants, the
 constraints of both modes, the flow from RTL to GDS and the views, hold after routing at
-every corner, the port register window, and the clock structure (a tree balanced through
-copies of each clock gate, 3,143 hold buffers against 5,975). In the whole sign-off of run
-clean-9, 28 checks pass: lock, rebuilt, size, structure, design, placement, grid, equiv,
-lvs, crossings, parasitics, corners, slack, bench, routing, macros, exceptions,
-constrained, clocks, sdc, power, coverage, gatesim, ir, rtl, drc, mutants and goals.
+every corner, the port register window, the slew of the `scan_en` nets, and the clock
+structure (a tree balanced through copies of each clock gate, 3,143 hold buffers against
+5,975). In the whole sign-off of run clean-12, 29 checks pass: lock, rebuilt, size,
+structure, design, parasitics, electrical, slack, placement, corners, grid, lvs, equiv,
+crossings, bench, exceptions, clocks, constrained, sdc, macros, routing, power, coverage,
+gatesim, rtl, drc, ir, mutants and goals.
 
-Open, each in `signoff/pending`: the slew of two clock gate test enables at FF (0.3242 ns
-against 0.32 ns), found in the last run and not yet attempted, and the SRAM clock lead at
-FF (two SRAMs at +28.6 and +25.1 ps against 25 ps), which three routed trees have missed
+Open, in `signoff/pending`: the SRAM clock lead (`u_m3` at +7.6 ps at SS, `u_m1` and
+`u_s2` at +28.5 and +27.8 ps at FF), which three routed trees have missed
 (`runs/clock.rst`). `signoff` has shown no fault of its own, so no item is open for the
 tool.
 
@@ -111,7 +113,7 @@ inputs changes.
 - `doc/implementation.rst`: constraints and flow
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: the hand-off views and how to integrate the block
-- `doc/release_notes.rst`: the release 1.0 candidate, its figures and views, and why it is withheld
+- `doc/release_notes.rst`: release 1.0, its figures, views and known limitations
 - `views/`: the abstract and the SS and FF timing models of the release
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure
