@@ -323,4 +323,39 @@ database), three times as much at SS as at FF, so it can bring ``u_m1`` into the
 (two stages) but not ``u_s2``, whose SS lead has 5.3 ps to spare while its FF lead must
 fall by 2.8 ps. A resize moves SS and FF in a ratio of about 2.2 and needs a route of the
 changed nets; combining one faster threshold voltage with one smaller size on the same
-chain would give the ratio under 2 that ``u_s2`` needs. This was not tried.
+chain would give the ratio under 2 that ``u_s2`` needs.
+
+Run probe-lead tried such trims on clean-12's ``6_final.odb`` in sessions outside the flow
+(``scripts/sram_lead_probe.tcl``, with ``CHECK_CORNER``, ``CHECK_DATABASE``,
+``CHECK_PARASITICS``, ``PROBE_SRAM`` and ``PROBE_SETS``, one set of changes after another,
+each taken back before the next). One corner is loaded and the extracted SPEF is kept for
+every wire, so a resized cell is timed on its old wires and no new route was made. The
+script stops with FAIL on a cell or master that it cannot find, as it did once on a
+master named ``NOPE``. The chains are eight ``BUFx4``/``BUFx5`` stages for ``u_m1``, nine ``BUFx4``
+for ``u_m3``, and two ``BUFx4`` for ``u_s2`` (``sram_clock_6_704452`` at the pin and
+``sram_clock_6_684450``) behind ``balance_leaf_3554197``, a ``BUFx12`` that drives one
+other chain as well. Leads in ps:
+
+======================================================== ========== ==========
+Change                                                   SS lead    FF lead
+======================================================== ========== ==========
+``u_m1`` as routed                                       +29.9      +28.5
+``u_m1``, two middle stages to RVT                       +14.3      +23.7
+``u_m3`` as routed                                       +7.6       +14.3
+``u_m3``, one middle stage to SLVT                       +11.5      +15.2
+``u_s2`` as routed                                       +15.3      +27.8
+``u_s2``, pin stage to RVT                               -1.7       +22.6
+``u_s2``, pin stage to ``BUFx2`` SLVT                    +4.9       +22.9
+``u_s2``, pin stage ``BUFx2`` SLVT, second ``BUFx4`` SLVT  +9.6       +24.2
+``u_s2``, as above and the balance leaf to SLVT          +12.8      +24.9
+======================================================== ========== ==========
+
+Threshold-voltage swaps alone, which keep the route, bring ``u_m1`` and ``u_m3`` into the
+window with 1.3 ps or more to spare, and the hold through each SRAM stays positive at FF.
+Of 26 single changes and 9 combinations on the ``u_s2`` chain, the best leaves its FF lead
+0.1 ps inside the window, and it resizes the pin stage, which needs a new route. The
+route after the hold repair moved the leads by up to 0.9 ps in clean-12. The launching registers of ``u_s0`` and ``u_s2`` arrive 14.3 ps
+after the ``core_clk`` mean at FF and 3.3 ps before it at SS, and that spread, not the
+SRAM chain, is what the trim must undo. A fourth attempt should therefore move those
+registers' clock, in the tree stage, rather than trim ``u_s2`` after routing. None of
+these changes is in the flow.

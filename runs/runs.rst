@@ -359,3 +359,15 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.5
      - ``runs/signoff.rst``
+   * - probe-lead
+     - ``6df6219`` and later
+     - threshold-voltage and size changes on the SRAM clock chains of the clean-12 final
+       database, timed on its wires, outside the flow: ``u_m1`` and ``u_m3`` into the lead
+       window, ``u_s2`` 0.1 ps inside it at best
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
