@@ -142,8 +142,13 @@ pin, must lie between 10 and 40 ps at SS and between 5 and 25 ps at FF. The lowe
 keeps the SRAM clock from arriving after its launching registers. The SRAM has a typical
 view only, so its hold figure at FF is an estimate, and that estimate must not rest on a
 late SRAM clock. The upper bound comes from the setup of the SRAM inputs, which lose the
-lead from the 862 ps of a register path. The flow aims at 25 ps at SS and trims each SRAM
-into 15 to 35 ps, which leaves 5 ps each way for the change from placement to routing.
+lead from the 862 ps of a register path. The tree stage aims at 25 ps at SS and trims each
+SRAM into 15 to 35 ps, which leaves 5 ps each way for the change from placement to
+routing. After routing and the hold repair, the lead trim swaps the threshold voltage of
+stages of an SRAM's own clock chain where its lead lies less than 4 ps inside either
+window, and takes the swaps that leave the most margin to both windows while the SRAM's
+read and write paths keep 10 ps of setup at SS and 5 ps of hold at FF
+(``doc/implementation.rst``, SRAM clock lead trim).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -639,8 +639,9 @@ arrives more than 30 ps from the mean arrival of its clock at either corner, and
 each one with its offset. This covers DR-11 of Homer-ACQ design review.
 
 For each SRAM the check also prints the arrival at its ``clk`` pin and its lead on the
-mean arrival of the flops that launch its inputs. The tree is built for a lead of 25 ps
-(DR-8). The lead is reported, not judged.
+mean arrival of the flops that launch its inputs, and fails when a lead lies outside the
+specification's window, 10 to 40 ps at SS and 5 to 25 ps at FF (DR-8,
+``doc/specification.rst``).
 
 SRAM hold at FF
 ~~~~~~~~~~~~~~~

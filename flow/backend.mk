@@ -17,13 +17,16 @@ BACKEND_ECO_FILES = $(addprefix $(FLOW_BUILD)/,eco_changes_func.txt eco_changes_
   eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt)
 ECO_RUN := openroad -exit -no_init -threads 4
 ECO_ROUTE_RUN := openroad -exit -no_init -threads 14
-BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_ROOT)/constraints/func.sdc \
+BACKEND_LEAD_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_final.spef $(FLOW_ROOT)/constraints/func.sdc \
+  $(call FLOW_SCRIPTS,setup.tcl lead.tcl)
+BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_lead.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk stream_def.py)
 
-.PHONY: flow-cts flow-route flow-eco flow-final views
+.PHONY: flow-cts flow-route flow-eco flow-lead flow-final views
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-route: $(FLOW_BUILD)/5_route.odb
 flow-eco: $(FLOW_BUILD)/5_eco.odb
+flow-lead: $(FLOW_BUILD)/5_lead.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
 views: $(addprefix $(BACKEND_VIEWS)/,homer_acq.gds homer_acq.v homer_acq.lef homer_acq_func.sdc homer_acq_shift.sdc \
   homer_acq_ss.spef homer_acq_tt.spef homer_acq_ff.spef homer_acq_ss.lib homer_acq_ff.lib)
@@ -37,7 +40,10 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/4_cts.odb flow-force
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/5_route.odb flow-force
 	$(call flow_hash,$(BACKEND_ECO_INPUTS),openroad -version)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_eco.odb flow-force
+$(FLOW_BUILD)/lead.inputs: $(FLOW_BUILD)/5_eco.odb flow-force
+	$(call flow_hash,$(BACKEND_LEAD_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_lead.odb flow-force
 	$(call flow_hash,$(BACKEND_FINAL_INPUTS),openroad -version; klayout -v)
 
 # Build the tree and repair setup, then repair hold at FF in func and in shift mode
@@ -71,6 +77,15 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,5_5_eco_report_func_ss,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_shift_ss,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_summary.rpt
+
+# Trim the SRAM clock leads on the repaired route by threshold-voltage swaps
+$(FLOW_BUILD)/5_lead.odb: $(FLOW_BUILD)/lead.inputs
+	rm -f $(addprefix $(FLOW_BUILD)/,lead_ss.txt lead_ff.txt lead_changes.txt)
+	$(call flow_run,5_6_lead_measure_ss,1800,env FLOW_STEP=measure FLOW_CORNER=ss $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_6_lead_measure_ff,1800,env FLOW_STEP=measure FLOW_CORNER=ff $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_6_lead_choose,600,env FLOW_STEP=choose $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_6_lead_apply_ff,1800,env FLOW_STEP=apply FLOW_CORNER=ff $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_6_lead_apply_ss,1800,env FLOW_STEP=apply FLOW_CORNER=ss $(ECO_RUN) flow/lead.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,6_1_final,3600,$(OPENROAD_RUN) flow/finish.tcl)

@@ -10,7 +10,7 @@ set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # Read the routed design
 read_libraries $final_vts
-read_db [file join $build_dir 5_eco.odb]
+read_db [file join $build_dir 5_lead.odb]
 set block [ord::get_db_block]
 source [file join $platform_dir setRC.tcl]
 set ::clock_tree_built 1

@@ -359,3 +359,55 @@ after the ``core_clk`` mean at FF and 3.3 ps before it at SS, and that spread, n
 SRAM chain, is what the trim must undo. A fourth attempt should therefore move those
 registers' clock, in the tree stage, rather than trim ``u_s2`` after routing. None of
 these changes is in the flow.
+
+Fourth attempt: the lead trim after routing
+-------------------------------------------
+
+The fourth attempt trims the leads where they no longer move: on the repaired route, by
+threshold-voltage swaps in each SRAM's own clock chain (``flow/lead.tcl``, stage
+``flow-lead``, ``doc/implementation.rst``). A swap keeps the cell's outline and pins, so
+the stage routes nothing and the leads it measures are those that the sign-off and
+``make check-clock-tree`` read.
+
+Run lead-12 ran the stage on clean-12's ``5_eco.odb`` and ``eco_final.spef`` (a copy of
+the clean-12 build, every earlier stage kept by content hash), then the final session,
+the views and ``make check-clock-tree``. The stage measured the leads of clean-12 to the
+tenth of a picosecond, so its sessions take the lead as the check does. Leads in ps:
+
+========== ================ ================ ====================================
+SRAM       clean-12 SS, FF  lead-12 SS, FF   Swaps
+========== ================ ================ ====================================
+``u_m0``   +12.0, +16.5     +19.6, +17.9     two stages to SLVT, one to RVT
+``u_m1``   +29.9, +28.5     +15.5, +22.7     two stages to RVT, one to SLVT
+``u_m2``   +15.3, +18.8     as routed        none, 5.3 ps inside both windows
+``u_m3``   +7.6, +14.3      +19.2, +17.1     three stages to SLVT
+``u_s0``   +30.1, +20.2     as routed        none, 4.8 ps inside
+``u_s1``   +23.6, +18.4     as routed        none, 6.6 ps inside
+``u_s2``   +15.3, +27.8     +15.3, +27.8     none found
+``u_s3``   +22.6, +16.6     as routed        none, 8.4 ps inside
+========== ================ ================ ====================================
+
+The leads after the swaps are within 0.2 ps of the sums that the choice expected. Setup
+at SS stayed at +22.8 ps and hold at FF at +3.6 ps in func, and the SRAMs' own paths kept
+at least 235 ps of setup at SS and 8.2 ps of hold at FF. The nine swaps change the
+clock chains' loads on their taps by a fraction of a femtofarad, which moved the arcs of
+the timing models by about 0.01 ps, so the models in ``views/`` were committed again from
+this build. The stage stops with an error on a missing table or a line it cannot read, as
+it did on ``lead_ff.txt`` taken away and on a line ``bogus line`` added to it.
+
+``u_s2`` stays outside: a swap moves its lead about 3.3 times as far at SS as at FF, and
+its SS lead has 5.3 ps to spare while its FF lead must fall by 2.8 ps. Its balance,
+lead_SS - 3.3 lead_FF, is -76 ps as routed, below the -64 ps from which swaps can reach
+both windows. That balance comes from the launching registers of ``u_s0`` and ``u_s2``,
+whose clock paths carry more wire than the SRAM's (ratio of SS to FF arrival 1.58, against
+1.69 for the ``u_s2`` clock at the tree).
+
+Run trials-12 tried to set the balance in the tree stage instead, on clean-12's placed
+database: each SRAM was built from each of its eight best-ranked taps in turn, measured,
+and kept on the tap whose balance lay nearest that of the windows' centre. The trials
+were measured at the stage count that the nominal stage delay gives, which left the
+leads 20 to 100 ps too small, and the coarse passes that follow change the balance by
+about 20 ps a stage: ``u_s2`` ended as in clean-12 (+14.9 ps at SS, +28.7 ps at FF at the
+tree), and ``u_s0``, on a new tap, at +1.1 and +26.7 ps, worse than before. The change
+was taken out and is not in the flow. A tree stage that sets the balance would have to
+measure each tap after its coarse passes, or move the launching registers' clock.

@@ -95,7 +95,7 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 | `make flow-place` | synthesis, floorplan, power grid, scan and global placement into `build/flow/` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make flow-early` | `signoff run --early` on the placed database |
-| `make flow-final` | the clock tree, routing, the hold repair after routing, the final database and the GDS |
+| `make flow-final` | the clock tree, routing, the hold repair after routing, the SRAM clock lead trim, the final database and the GDS |
 | `make views` | the hand-off views from the final database into `build/flow/views/` (`doc/integration.rst`); `make views-commit` copies the abstract and models into `views/` |
 | `make check-views` | reads the views back in a small top and compares their port arcs with flat timing (`runs/views.rst`) |
 | `make signoff` | builds the level to GDS where inputs have changed, runs `signoff run` with the own checks beside it, and prints what passed and what failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
