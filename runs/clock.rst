@@ -411,3 +411,38 @@ about 20 ps a stage: ``u_s2`` ended as in clean-12 (+14.9 ps at SS, +28.7 ps at 
 tree), and ``u_s0``, on a new tap, at +1.1 and +26.7 ps, worse than before. The change
 was taken out and is not in the flow. A tree stage that sets the balance would have to
 measure each tap after its coarse passes, or move the launching registers' clock.
+
+Run probe-move estimated, outside the flow, what a wire-heavier clock path would do for
+``u_s2`` (``scripts/sram_move_probe.tcl`` on clean-12's ``6_final.odb``, one corner a
+session, every wire estimated from placement as the tree stage estimates it; the script
+stops with FAIL on a cell it cannot find, as it did on a cell named ``nope``). It moves
+the chain's pin stage ``sram_clock_6_704452``, which stands 2 um east of the SRAM's clock
+pin and 29 um from the chain's first stage, and prints the change of the lead. The
+estimate of the unmoved chain reads +16.3 ps at SS and +29.5 ps at FF, against +15.3 and
++27.8 ps extracted. Changes in ps:
+
+============================== ========== ========== ===========================
+Move of the pin stage (um)     SS         FF         Change of the balance
+============================== ========== ========== ===========================
+10 south                       -11.0      -6.7       +11.1
+20 south                       -21.8      -15.2      +28.4
+30 south                       -33.3      -25.3      +50.2
+10 east                        -0.5       -0.9       +2.5
+20 east                        -0.6       -3.7       +11.6
+30 east                        -7.1       -10.9      +28.9
+20 east, 10 south              -11.1      -12.7      +30.8
+30 east, 10 south              -19.1      -20.8      +49.5
+30 east, 10 north              -14.0      -18.4      +46.7
+============================== ========== ========== ===========================
+
+A longer wire in the SRAM's own path delays its clock about as much at FF as at SS (ratio
+1.3 to 1.4 here, against about 1.7 for a stage of cells), so it raises the balance by
+about 1.5 ps for each picosecond at FF. Added to the routed leads, 30 um east would give
++8.2 and +16.9 ps, a balance of -48 ps, from which two SLVT swaps reach about +17.6 and
++19.5 ps, 5.5 ps inside both windows; 30 um east, 10 um north gives +1.3 and +9.4 ps and
+leaves 0.7 ps. The first of these lies inside the footprint of ``u_s3`` and would move in
+legalization. These are placement estimates on one database, and routing moved leads by
+up to 13 ps at SS from such estimates. A fifth attempt would let the tree stage place the
+pin stage of an SRAM whose balance lies outside the trim's reach away from the pin, at
+the legal spot whose estimated balance lies nearest the windows' centre, and leave the
+rest to the lead trim after routing. None of this is in the flow.
