@@ -435,9 +435,9 @@ Move of the pin stage (um)     SS         FF         Change of the balance
 30 east, 10 north              -14.0      -18.4      +46.7
 ============================== ========== ========== ===========================
 
-A longer wire in the SRAM's own path delays its clock about as much at FF as at SS (ratio
-1.3 to 1.4 here, against about 1.7 for a stage of cells), so it raises the balance by
-about 1.5 ps for each picosecond at FF. Added to the routed leads, 30 um east would give
+A longer wire in the SRAM's own path delays its clock relatively more at FF than a stage
+of cells does (a ratio of the SS change to the FF change of 0.7 to 1.6 here, against about
+1.7 for a stage), so it raises the balance, by 1.7 to 2.7 ps for each picosecond at FF. Added to the routed leads, 30 um east would give
 +8.2 and +16.9 ps, a balance of -48 ps, from which two SLVT swaps reach about +17.6 and
 +19.5 ps, 5.5 ps inside both windows; 30 um east, 10 um north gives +1.3 and +9.4 ps and
 leaves 0.7 ps. The first of these lies inside the footprint of ``u_s3`` and would move in
