@@ -446,3 +446,49 @@ up to 13 ps at SS from such estimates. A fifth attempt would let the tree stage 
 pin stage of an SRAM whose balance lies outside the trim's reach away from the pin, at
 the legal spot whose estimated balance lies nearest the windows' centre, and leave the
 rest to the lead trim after routing. None of this is in the flow.
+
+Moving the stage on the routed database was tried next (``scripts/sram_route_probe.tcl``:
+the stage moved on clean-12's final database and only its two nets routed again in
+detail). The detailed router, given the fully routed design, used 14 GB and had not left
+its ``Init gr pin query`` step when the session was stopped, so the move went into the
+tree stage instead.
+
+Fifth attempt: the place of the pin stage at the tree
+-----------------------------------------------------
+
+The tree stage's fine pass now chooses the place of each chain's pin stage as well as its
+size (commit ``5bd7a8b``, ``doc/implementation.rst``). It tries 16 places up to 20 um along
+the macro's edge and 30 um away from it with five sizes, 80 candidates, and keeps for each
+SRAM the candidate whose estimated leads, shifted along the line that the lead trim's
+swaps follow, leave the most margin to both windows (counted up to 7 ps; a tenth of the
+margin without swaps breaks near ties).
+
+Runs tree-14a and tree-14b ran the tree session with the new pass on the placed database
+of run clean-14 (a copy of its build up to ``3_place.odb``, which reproduces clean-12's).
+Tree-14a, with a first draft of the score that did not cap the margin after swaps, kept
+off-centre candidates for ``u_m0`` and ``u_m1`` whose margin without swaps was negative,
+and its session stopped at its very end, after writing ``4_1_cts.odb`` and printing its
+summary, with ``Error: clock.tcl, 889 Empty command name ""``, on a line past the end of
+that draft; the cause was not found. Tree-14b ran the committed pass, sourced inside a
+``catch`` so that any error would print its trace, and ended cleanly; the hold session
+that followed it, run as the flow runs it, ended cleanly as well. The pass took 785 s.
+Leads estimated at the tree (``clock_srams.rpt``), in ps:
+
+========== ======================== ==========================================
+SRAM       tree-14b SS, FF          Pin stage kept
+========== ======================== ==========================================
+``u_m0``   +19.0, +16.3             ``BUFx6f``, 20 um along
+``u_m1``   +8.2, +12.5              ``BUFx6f``, 20 um along the other way
+``u_m2``   +19.6, +16.9             ``BUFx5``, 20 um along
+``u_m3``   +21.7, +17.3             ``BUFx6f``, 20 um along
+``u_s0``   +30.7, +16.6             ``BUFx6f``, 10 um along
+``u_s1``   +20.0, +14.6             ``BUFx6f``, 10 um along the other way
+``u_s2``   +17.1, +17.3             ``BUFx6f``, 20 um along and 20 um away
+``u_s3``   +26.5, +19.2             ``BUFx4``, in place (a one-stage chain)
+========== ======================== ==========================================
+
+The tree of clean-9 and clean-12 had estimated ``u_s2`` at +14.9 ps at SS and +28.7 ps at
+FF, a balance of -80 ps; it now comes out of the tree 7.1 ps inside both windows with a
+balance of -40 ps, within the trim's reach. ``u_m1`` is kept 1.8 ps under the SS window,
+on a candidate whose leads three SLVT swaps can bring 7 ps inside both. The hold session
+after tree-14b repaired func hold at FF to +6.8 ps with 3,015 buffers (3,011 in clean-12).
