@@ -101,13 +101,15 @@ the unit benches ran.
        18 ps on 1,104 pins, and the hold cells are missing from the area budget.
      - The SRAM clock pins are to be hung on the register tree about 25 ps ahead of their
        neighbouring flops, and the remaining hold cells counted.
-     - ``make check-sram-hold`` in run clean-12: no SRAM input has negative hold slack at
+     - ``make check-sram-hold`` in run clean-14: no SRAM input has negative hold slack at
        FF in func or shift on the routed database (worst +8.2 ps at ``u_s3``), with 3,143
        hold buffers against the 1,104 estimated (5,975 in clean-7). The specification sets
        the lead to 10 to 40 ps at SS and 5 to 25 ps at FF, and ``make check-clock-tree``
-       judges it. In clean-12 ``u_m3`` leads by 7.6 ps at SS, and ``u_m1`` and ``u_s2`` by
-       28.5 and 27.8 ps at FF (clean-9: two at FF, 28.6 and 25.1 ps), which stands open in
-       ``signoff/pending``. The check failed as it should on clean-7's leads (-9.3 to
+       judges it. After the lead trim on the repaired route (``flow/lead.tcl``), seven
+       SRAMs lie inside both windows in clean-14, and ``u_s2`` leads by 27.8 ps at FF
+       (clean-12, without the trim: ``u_m3`` 7.6 ps at SS, ``u_m1`` and ``u_s2`` 28.5 and
+       27.8 ps at FF; clean-15, with the pin stages placed at the tree: ``u_s2`` 25.3 ps at
+       FF), which stands open in ``signoff/pending`` after five attempts. The check failed as it should on clean-7's leads (-9.3 to
        +40.3 ps at SS). These figures rest on the typical-only SRAM model and are
        estimates.
    * - DR-9

@@ -60,9 +60,11 @@ every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
 
 ``make views-commit`` copies the abstract and both models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. The committed models were written by run clean-10 (commit ``b41bb3f``), and the
-abstract has been unchanged since commit ``da7ea4d``. The abstract and models that run
-clean-12 built are byte for byte equal to them. ``make check-views`` reads the views back
+ones. The committed models were written by run lead-12 (commit ``3f9c46d``), the lead
+trim's nine swaps on the clean-12 route, which moved the arcs of clean-12's models by
+about 0.01 ps, and the abstract has been unchanged since commit ``da7ea4d``. The abstract
+and models that run clean-14 built are byte for byte equal to them; the tables below were
+measured on the views of clean-12. ``make check-views`` reads the views back
 (``runs/views.rst``).
 
 Using the models
@@ -354,22 +356,21 @@ figure.
 What is not signed off
 ----------------------
 
-Run clean-12 ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
+Run clean-14 ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` not applicable. Every pin's slew lies
 within 0.32 ns in both modes (worst 0.2759 ns at SS and 0.2661 ns at FF), the two clock
 gate test-enable pins on ``scan_en`` that exceeded it in run clean-9 included. The
 project's own check ``make check-clock-tree`` fails in the same run on one target alone,
 the SRAM clock lead of DR-8, and ``make signoff`` lists that check as failed. The design
-is therefore not signed off as a whole, although the sign-off command passes. Three routed attempts (clean-7, dev-b8 and clean-9) missed the same target before,
-and it stands open in ``signoff/pending`` (``runs/clock.rst``). Each SRAM clock is to lead
-its launching registers by 10 to 40 ps at SS and 5 to 25 ps at FF. Three SRAMs lie outside
-that window in clean-12.
+is therefore not signed off as a whole, although the sign-off command passes. Five
+attempts have missed that target, and it stands open in ``signoff/pending``
+(``runs/clock.rst``). Each SRAM clock is to lead its launching registers by 10 to 40 ps at
+SS and 5 to 25 ps at FF. After the lead trim, one SRAM lies outside that window in
+clean-14.
 
 ========================= ======= ========= ============
 SRAM                      Corner  Lead      Window
 ========================= ======= ========= ============
-``u_metric_store.u_m3``   SS      +7.6 ps   10 to 40 ps
-``u_metric_store.u_m1``   FF      +28.5 ps  5 to 25 ps
 ``u_sample_store.u_s2``   FF      +27.8 ps  5 to 25 ps
 ========================= ======= ========= ============
 

@@ -492,3 +492,43 @@ FF, a balance of -80 ps; it now comes out of the tree 7.1 ps inside both windows
 balance of -40 ps, within the trim's reach. ``u_m1`` is kept 1.8 ps under the SS window,
 on a candidate whose leads three SLVT swaps can bring 7 ps inside both. The hold session
 after tree-14b repaired func hold at FF to +6.8 ps with 3,015 buffers (3,011 in clean-12).
+
+Run clean-15 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``5bd7a8b`` with an empty build folder. Its tree stage repeated tree-14b to the tenth of a
+picosecond, so the pass repeats exactly. After routing and the hold repair (328 swaps to
+RVT and 8 hold buffers, the whole design routed again in 28.1 minutes with 0 router
+markers), the lead trim (``lead_choose.rpt``, ``lead_apply_*.rpt``) read and set these
+leads, in ps:
+
+========== ================ ================ ================ =====================================
+SRAM       tree estimate    routed           after the trim   Swaps
+========== ================ ================ ================ =====================================
+``u_m0``   +19.0, +16.3     +20.3, +18.6     as routed        none
+``u_m1``   +8.2, +12.5      +28.4, +23.2     +17.1, +18.4     pin stage to SLVT, two to RVT
+``u_m2``   +19.6, +16.9     +12.5, +12.4     +21.1, +15.0     one stage to SLVT
+``u_m3``   +21.7, +17.3     +17.1, +14.9     as routed        none
+``u_s0``   +30.7, +16.6     +43.1, +23.1     +27.7, +18.0     two stages to RVT, one to SLVT
+``u_s1``   +20.0, +14.6     +24.8, +17.8     as routed        none
+``u_s2``   +17.1, +17.3     +27.8, +28.2     +16.8, +25.3     pin stage to RVT
+``u_s3``   +26.5, +19.2     +22.7, +16.7     as routed        none
+========== ================ ================ ================ =====================================
+
+``u_s2`` misses the FF window by 0.3 ps, where clean-14 missed it by 2.8 ps; the other
+seven lie inside both windows. The fifth attempt therefore misses too, for this cause: the
+tree stage's placement estimate moved by up to 20.2 ps at SS and 10.9 ps at FF from the
+routed leads (``u_m1``, ``u_s2``), against the 7 ps of margin the pass kept. For
+``u_s2`` both corners moved by about 11 ps, as a wire's delay does, whose RC is the same
+at every corner in this kit: the estimate overstated the delay of the 40 um wire from the
+moved pin stage to the clock pin. ``scripts/sram_move_probe.tcl`` on clean-15's
+``6_final.odb`` (no move) estimates ``u_s2`` at +7.1 ps at SS and +15.0 ps at FF against
++16.8 and +25.3 ps extracted, an error of 10 ps at both corners, where the same probe on
+clean-12's unmoved chain was 1.0 and 1.7 ps off. The routed balance of ``u_s2``,
+-65 ps, lay at the edge of the swaps' reach, and its two-stage chain offers four swaps.
+SRAM hold at FF kept 5.1 ps or more at each SRAM's write paths after the trim (``u_s0``),
+and the trim left setup at SS at +21.2 ps and hold at FF at +4.5 ps in func.
+
+A sixth attempt would take the wire out of the estimate's hands: place the pin stage at
+the tree as here, but judge the place by leads measured after routing, which means moving
+the stage in the repair after routing, before its whole-design route (the probe-route
+attempt shows that the router cannot route two nets of a routed design alone in useful
+time), or calibrating the fine pass's wire estimate against routed chains.

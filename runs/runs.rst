@@ -371,3 +371,95 @@ A dash means that the run did not reach the stage that gives the figure.
      - --
      - --
      - ``runs/clock.rst``
+   * - trials-12
+     - ``6df6219`` and later, taken out
+     - tree session on the clean-12 placement with each SRAM built from each of its eight
+       best taps in turn and kept on the tap of best balance: ``u_s2`` as before, ``u_s0``
+       worse; not in the flow
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - lead-12
+     - ``3f9c46d``
+     - lead trim stage, final session, views and ``make check-clock-tree`` on a copy of the
+       clean-12 build: seven SRAMs inside both lead windows, ``u_s2`` at +27.8 ps at FF
+     - +22.8 (flow, SS)
+     - --
+     - +3.6 (flow, FF)
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - probe-move
+     - ``0892d30``
+     - moves of ``u_s2``'s pin stage on the clean-12 final database, leads estimated from
+       placement: 30 um east raises its balance by 29 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - probe-route
+     - ``abacb08`` (script)
+     - the same move on the routed database with only the stage's nets routed again: the
+       detailed router used 14 GB and had not left ``Init gr pin query`` when stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - clean-13
+     - ``2495f00``
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone: equal to clean-12 byte for
+       byte through ``5_route.odb`` and the repair's change lists; ended with the machine
+       in the repair's route, no verdict, its build folder lost
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - tree-14a
+     - draft of ``5bd7a8b``
+     - tree session with the pin stage placed by the fine pass, on clean-14's placement:
+       stopped at its end with ``Empty command name`` after writing its database
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - tree-14b
+     - ``5bd7a8b``
+     - the same session, ended cleanly, and the func hold session: ``u_s2`` estimated at
+       +17.1 ps at SS and +17.3 ps at FF; 3,015 hold buffers
+     - +6.3 (flow, SS, placement)
+     - 0
+     - +6.8 (flow, FF, placement)
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - clean-14
+     - ``400efd6``
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder, in 130 min: SIGNOFF PASS, 29 checks; ``check-clock-tree`` fail on
+       ``u_s2`` alone (+27.8 ps at FF); equal to clean-12 but for the lead trim's nine
+       swaps (power 82.104 mW against 82.101)
+     - +22.8 (sign-off, extracted)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.5 (sign-off)
+     - ``runs/signoff.rst``

@@ -14,7 +14,7 @@ homer_acq,exceptions,2
 homer_acq,hold_slack_ns,0.003611
 homer_acq,hypothesis_cycles_over_budget,-686
 homer_acq,period_ns,0.889
-homer_acq,power_mw,82.1009
+homer_acq,power_mw,82.1041
 homer_acq,setup_slack_ns,0.022846
 homer_acq,synth_cells,38947
 homer_acq,timed_endpoints,24582

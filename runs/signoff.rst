@@ -1,25 +1,29 @@
 Whole sign-off
 ==============
 
-Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-``e31d0ec`` whose ``build/`` was an empty folder, with an empty ``HOME``. That one
-invocation built everything: synthesis, the floorplan, placement, the clock tree, routing,
-the hold repair after routing, the final database, the GDS and the views (136
-minutes), then ran ``signoff run`` on 6 cores with the own checks beside it. The
-sign-off judged ``build/flow/1_synth.v``, ``6_final.odb`` and ``6_final.gds`` in ``func``
-and ``shift`` at SS, TT and FF, and wrote its figures to ``runs/signoff.csv``
-(committed in ``6df6219``). ``signoff run`` took 33 minutes, and the whole invocation
-11,569 s, since ``check-power`` traced and read a 6.4 GB activity file in about 30 minutes.
+Run clean-14 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``400efd6`` whose ``build/`` was an empty folder. That one invocation built everything:
+synthesis, the floorplan, placement, the clock tree, routing, the hold repair after
+routing, the SRAM clock lead trim (``flow/lead.tcl``), the final database, the GDS and the
+views, then ran ``signoff run`` on 6 cores with the own checks beside it, in 7,810 s (130
+minutes) on this machine. The sign-off judged ``build/flow/1_synth.v``, ``6_final.odb``
+and ``6_final.gds`` in ``func`` and ``shift`` at SS, TT and FF, and wrote its figures to
+``runs/signoff.csv``. The flow at the head of the repository is that of ``400efd6``: later
+commits change documents, run records and probe scripts, and a change of the tree stage
+(``5bd7a8b``, run clean-15 below) that was taken out again.
 
-Commit ``e31d0ec`` differs from that of run clean-9 in the ``scan_en`` repair at global
-route (``4eb33c1``, ``doc/implementation.rst``, section Routing and fill), the committed
-views (``b41bb3f``) and ``signoff/pending``. The views built in clean-12 are byte for byte
-the committed ones, the abstract from run clean-9 and the models from run clean-10, which
-built the same flow, so the build repeats exactly from a clean checkout.
+Clean-14's sign-off figures equal those of run clean-12 but for the power (82.104 against
+82.101 mW), the VSS drop (6.34 against 6.25 mV) and the mutant count (below), which the
+lead trim's nine threshold-voltage swaps and the mutant proof's time limit explain; run
+clean-13, a clean build of ``2495f00`` that the machine's replacement ended, had repeated
+clean-12 byte for byte through ``5_route.odb`` and the hold repair's change lists. The
+views clean-14 built equal the committed ones, which come from run lead-12
+(``runs/views.rst``), within the rebuilt check's tolerance.
 
 ``runs/route.png``, the routed layout on M2 to M7 with the M9 straps and the SRAMs, is
-written from ``build/flow/6_final.def`` of this run by
-``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route.png``.
+written by ``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route.png``;
+written from clean-14's ``6_final.def`` it is byte for byte the picture committed from
+clean-12.
 
 Verdict
 -------
@@ -60,10 +64,10 @@ Port skew, ``axi_clk``       12.7 ps at SS against 88.9 ps
 Clock pin slew               52.5 ps at TT against 60 ps
 Slew, worst pin              0.2759 ns at SS, 0.2661 ns at FF, against 0.32 ns
 Power at TT, workload        82.10 mW (SRAMs 57.38 mW, clock 7.42 mW, leakage 1.12 mW)
-Static IR drop               VDD 9.20 mV (1.31%), VSS 6.25 mV (0.89%), against 2%
+Static IR drop               VDD 9.20 mV (1.31%), VSS 6.34 mV (0.91%), against 2%
 Cells                        44,691 placed, 6,014.5 um2, 55.9% of the core with the SRAMs
 Wire length                  269,312 um, 390,401 vias
-Mutants                      28 of 30 (93.3%), 18 of 20 in the control units (90%)
+Mutants                      29 of 30 (96.7%), 18 of 20 in the control units (90%)
 ============================ ==================================================================
 
 Hold at FF is +3.6 ps, where the hold repair after routing aims at +8 ps: the stage's
@@ -74,11 +78,10 @@ configuration names no bump positions, so the drop is a lower bound. Its worst p
 at the SRAM clock chains (``sram_clock_2_364418`` on VDD). Power and IR rest on the
 typical-only SRAM model.
 
-Mutant 8 (the test enable of the metric store's clock gate inverted) survived in this run,
-where it had been proved equivalent in clean-9: the tool's proof of it ends within its time
-limit in some runs and not in others (``doc/verification.rst``, section Mutants). The
-survivors are 8, 16, 94 and 105, each killed by ``make unit-survivors`` or shown
-equivalent there.
+The proof that mutant 8 (the test enable of the metric store's clock gate inverted) is
+equivalent ended within its time limit in this run, where it had not in clean-12
+(``doc/verification.rst``, section Mutants). The survivors are 16, 94 and 105, each
+killed by ``make unit-survivors``.
 
 Own checks
 ----------
@@ -94,7 +97,7 @@ Own checks
      - 9 of 9 on the placed database
    * - ``check-gating``
      - pass
-     - 5,407 of 5,457 flops gated (99.1%), SLVT 3,557 of 44,691 cells (8.0%), RVT 458
+     - 5,407 of 5,457 flops gated (99.1%), SLVT 3,563 of 44,691 cells (7.97%), RVT 461
    * - ``check-xprop``
      - pass
      - 5,206 cycles judged, no unknown control output
@@ -107,16 +110,16 @@ Own checks
    * - ``check-clock-tree``
      - fail
      - every port register within 18.8 ps of its clock's mean at SS and 19.6 ps at FF;
-       SRAM leads +7.6 to +30.1 ps at SS with ``u_m3`` (+7.6) under 10 ps, +14.3 to
-       +28.5 ps at FF with ``u_m1`` (+28.5) and ``u_s2`` (+27.8) over 25 ps;
-       ``core_clk`` 411.4 to 479.5 ps at SS, 252.1 to 294.5 ps at FF
+       SRAM leads +15.3 to +30.1 ps at SS, all inside 10 to 40 ps, and +16.6 to +27.8 ps
+       at FF with ``u_s2`` (+27.8) over 25 ps; ``core_clk`` 411.4 to 479.5 ps at SS,
+       252.1 to 294.5 ps at FF
    * - ``check-sram-hold``
      - pass
      - no SRAM input negative at FF in func or shift, worst +8.2 ps (``u_s3``
        ``wd_in[70]``); 3,143 hold buffers
    * - ``check-power``
      - pass
-     - standard cells 24.636 mW at full load and 2.571 mW at idle at TT, ratio 10.44% against 15%; 98.5% of the pins annotated
+     - standard cells 24.639 mW at full load and 2.574 mW at idle at TT, ratio 10.45% against 15%; 98.5% of the pins annotated
    * - ``check-views``
      - pass
      - the view SDCs with the routed netlist and SPEF give the sign-off's func slacks (setup
@@ -124,7 +127,7 @@ Own checks
        and FF within 10 ps of flat timing without derates (``runs/views.rst``)
    * - ``check-ir``
      - pass
-     - VDD 9.20 mV, VSS 6.25 mV against 12.6 mV
+     - VDD 9.20 mV, VSS 6.34 mV against 12.6 mV
 
 The ``make signoff`` run ended with this summary::
 
@@ -141,11 +144,16 @@ The ``make signoff`` run ended with this summary::
 
 ``make signoff`` exits with 1 when any line reads FAIL. The one failing own check,
 ``check-clock-tree``, judges the SRAM clock lead of DR-8, which stands in
-``signoff/pending`` as a target missed by three routed trees (``runs/clock.rst``).
+``signoff/pending`` as a target missed by five attempts (``runs/clock.rst``)::
 
-Release run
------------
+   check-clock-tree: u_sample_store.u_s2.u_macro at FF, clock 261.4 ps, 154 launching flops at 289.2 ps mean, lead +27.8 ps (window 5 to 25 ps)
 
+Release run on clean-12
+-----------------------
+
+Run clean-12 (commit ``e31d0ec``) built the same layout without the lead trim and ended
+``SIGNOFF PASS`` with 29 checks, mutants 28 of 30; its ``check-clock-tree`` failed on
+three SRAM leads (``u_m3`` +7.6 ps at SS, ``u_m1`` +28.5 and ``u_s2`` +27.8 ps at FF).
 ``signoff run signoff/homer_acq.toml --release -j 6 --out build/signoff/release`` ran on
 the same build after ``make signoff``, with the clone brought to commit ``6df6219``, which
 commits the figures of ``runs/signoff.csv`` and the SRAM lead row of

@@ -1,11 +1,19 @@
 Hand-off views of run clean-12
 ==============================
 
+The models in ``views/`` were committed again from run lead-12 (commit ``3f9c46d``): the
+lead trim's nine threshold-voltage swaps on the clean-12 route change the clock chains'
+loads on their taps by a fraction of a femtofarad and moved the models' arcs by about
+0.01 ps. Run clean-14 (commit ``400efd6``) built an abstract and models byte for byte
+equal to the committed ones, and its ``rebuilt`` and ``make check-views`` passed (setup
++22.8 ps and hold +13.2 ps at SS, hold +3.6 ps at FF in func through the view SDCs). The
+figures below were measured on the views of run clean-12.
+
 Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 ``e31d0ec`` with an empty build folder. As steps of that command, ``make flow-final views``
 built the hand-off views in its own build from the final database, and ``make check-views``
-read them back. The abstract and both models of the run are byte for byte equal to the
-files in ``views/``. The models there were committed from run clean-10 at commit
+read them back. The abstract and both models of the run were byte for byte equal to the
+files then in ``views/``. The models there had been committed from run clean-10 at commit
 ``b41bb3f``, and the abstract has been unchanged since commit ``da7ea4d``. The sign-off's
 ``rebuilt`` check passed on all three. ``make check-views`` wrote its logs and tables into
 ``build/views_check/`` and ended::

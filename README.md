@@ -10,50 +10,51 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Routed design](runs/route.png)
 
-**Status: not signed off, one own target open.** Run clean-12 is one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `e31d0ec` with an empty
-build folder. It built the level from the RTL to GDS and the views and ended `SIGNOFF PASS`
-in func and shift at SS, TT and FF, with 29 checks passing and none failing
-(`runs/signoff.rst`). Of the project's own checks, `check-clock-tree` fails on one target,
-the SRAM clock lead of DR-8: `u_m3` leads its launching registers by 7.6 ps at SS (window
-10 to 40 ps), and `u_m1` and `u_s2` by 28.5 and 27.8 ps at FF (window 5 to 25 ps). Three
-routed trees with different causes have missed that window, so it stands in
-`signoff/pending` with its figures, and the SRAM hold that it protects passes at FF with
-+8.2 ps or more (an estimate on the typical-only SRAM model). Every other own check
-passes. The release run, `signoff run --release` on the same build at commit `6df6219`,
-also ended `SIGNOFF PASS`, and release 1.0 is made from this build with the SRAM lead
-listed among its limitations. The tag `v1.0` stands on the commit that adds the release
-notes (`doc/release_notes.rst`).
+**Status: not signed off, one own target open.** Run clean-14 is one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `400efd6` with an empty
+build folder (130 minutes). It built the level from the RTL to GDS and the views, with the
+SRAM clock lead trim after routing, and ended `SIGNOFF PASS` in func and shift at SS, TT
+and FF, with 29 checks passing and none failing (`runs/signoff.rst`). Later commits change
+documents, run records and probe scripts only; the flow at the head is that of `400efd6`.
+Of the project's own checks, `check-clock-tree` fails on one target, the SRAM clock lead
+of DR-8: seven SRAMs lie inside both windows, and `u_s2` leads its launching registers by
++27.8 ps at FF (window 5 to 25 ps). Five attempts have missed that window for `u_s2`, so
+it stands in `signoff/pending` with its figures; the fifth (run clean-15, which placed the
+SRAM chains' pin stages at the tree) came to 0.3 ps of it and was taken out of the flow
+again (`runs/clock.rst`). The SRAM hold that the lead protects passes at FF with +8.2 ps or
+more (an estimate on the typical-only SRAM model). Every other own check passes. Release
+1.0 (tag `v1.0`) is made from run clean-12, which built the same layout without the lead
+trim (`doc/release_notes.rst`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +22.8 ps in func at SS, +155.0 ps at TT, +219.6 ps at FF; shift +2,528.8 ps at SS | clean-12, `runs/signoff.rst` |
-| Hold | no violation | met at every corner in both modes: +3.6 ps at FF, +14.1 ps at TT, +13.2 ps at SS | clean-12 |
-| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-12 |
-| Size | about 50,000 placed cells | 44,691 cells after routing without taps and fill | clean-12 |
-| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-12 |
-| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | sign-off `goals`, clean-12 |
-| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-12 |
-| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-12 |
-| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-12 |
-| SLVT share | at most 28% of cells | 8.0% of the routed netlist | `make check-gating`, clean-12 |
-| Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-12 |
-| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.3 ps on `core_clk` against its 44.5 ps, 12.7 ps on `axi_clk`; own check: every port register within 18.8 ps at SS and 19.6 ps at FF | clean-12 |
-| Clock insertion | | `core_clk` 411.4 to 479.5 ps at SS (mean 457.8), 252.1 to 294.5 ps at FF (mean 274.9); `axi_clk` 443.4 to 466.4 ps at SS; clock pin slew 52.5 ps at TT against 60 ps | `make check-clock-tree`, clean-12 |
-| Slew | 0.32 ns | no pin over, worst 0.2759 ns at SS and 0.2661 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-12 |
-| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +7.6 to +30.1 ps at SS and +14.3 to +28.5 ps at FF, **`u_m3` under 10 ps at SS, `u_m1` and `u_s2` over 25 ps at FF** | `make check-sram-hold`, `make check-clock-tree`, clean-12 |
-| Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 4 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-12 |
-| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.20 mV, VSS 6.25 mV (1.31% and 0.89%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-12 |
-| Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.64 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.94 mW at full load | `make check-power`, clean-12 |
-| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-12 |
-| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 28 of 30 and 18 of 20 control, each survivor killed by a unit bench or shown equivalent (`doc/verification.rst`) | clean-12 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +22.8 ps in func at SS, +155.0 ps at TT, +219.6 ps at FF; shift +2,528.8 ps at SS | clean-14, `runs/signoff.rst` |
+| Hold | no violation | met at every corner in both modes: +3.6 ps at FF, +14.1 ps at TT, +13.2 ps at SS | clean-14 |
+| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-14 |
+| Size | about 50,000 placed cells | 44,691 cells after routing without taps and fill | clean-14 |
+| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-14 |
+| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | sign-off `goals`, clean-14 |
+| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-14 |
+| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-14 |
+| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-14 |
+| SLVT share | at most 28% of cells | 7.97% of the routed netlist (3,563 of 44,691) | `make check-gating`, clean-14 |
+| Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-14 |
+| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.3 ps on `core_clk` against its 44.5 ps, 12.7 ps on `axi_clk`; own check: every port register within 18.8 ps at SS and 19.6 ps at FF | clean-14 |
+| Clock insertion | | `core_clk` 411.4 to 479.5 ps at SS (mean 457.8), 252.1 to 294.5 ps at FF (mean 274.9); `axi_clk` 443.4 to 466.4 ps at SS; clock pin slew 52.5 ps at TT against 60 ps | `make check-clock-tree`, clean-14 |
+| Slew | 0.32 ns | no pin over, worst 0.2759 ns at SS and 0.2661 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-14 |
+| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +15.3 to +30.1 ps at SS and +16.6 to +27.8 ps at FF after the lead trim, **`u_s2` over 25 ps at FF** | `make check-sram-hold`, `make check-clock-tree`, clean-14 |
+| Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 4 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-14 |
+| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.20 mV, VSS 6.34 mV (1.32% and 0.91%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-14 |
+| Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.64 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.94 mW at full load | `make check-power`, clean-14 |
+| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-14 |
+| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 control (28 of 30 in clean-12, where the proof of the equivalent mutant 8 did not end), each survivor killed by a unit bench or shown equivalent (`doc/verification.rst`) | clean-14 |
 
 Figures through SRAM pins rest on the typical-only SRAM model and are estimates: setup
 and hold of paths that start or end at an SRAM, the SRAM hold at FF and its clock lead,
 and the SRAM part of the power. The RTL is that of commit `020b8b8`. The layout figures
-come from run clean-12 (`runs/signoff.rst`, `runs/clock.rst`, `runs/eco.rst`).
+come from run clean-14 (`runs/signoff.rst`, `runs/clock.rst`, `runs/eco.rst`).
 
 ## RTL freeze
 
@@ -70,15 +71,15 @@ full size with `LANES = 2`, the testbench with every run passing, coverage, muta
 constraints of both modes, the flow from RTL to GDS and the views, hold after routing at
 every corner, the port register window, the slew of the `scan_en` nets, and the clock
 structure (a tree balanced through copies of each clock gate, 3,143 hold buffers against
-5,975). In the whole sign-off of run clean-12, 29 checks pass: lock, rebuilt, size,
-structure, design, parasitics, electrical, slack, placement, corners, grid, lvs, equiv,
-crossings, bench, exceptions, clocks, constrained, sdc, macros, routing, power, coverage,
-gatesim, rtl, drc, ir, mutants and goals.
+5,975). In the whole sign-off of run clean-14, 29 checks pass: lock, rebuilt, size,
+structure, design, crossings, grid, lvs, electrical, parasitics, corners, slack, placement,
+equiv, coverage, macros, exceptions, constrained, clocks, sdc, bench, routing, power, ir,
+rtl, gatesim, drc, mutants and goals.
 
-Open, in `signoff/pending`: the SRAM clock lead (`u_m3` at +7.6 ps at SS, `u_m1` and
-`u_s2` at +28.5 and +27.8 ps at FF), which three routed trees have missed
-(`runs/clock.rst`). `signoff` has shown no fault of its own, so no item is open for the
-tool.
+Open, in `signoff/pending`: the SRAM clock lead of `u_s2`, +27.8 ps at FF against 25 ps,
+which five attempts have missed (`runs/clock.rst`); seven SRAMs lie inside both windows
+since the lead trim after routing (`flow/lead.tcl`). `signoff` has shown no fault of its
+own, so no item is open for the tool.
 
 ## Using the repository
 
