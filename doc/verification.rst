@@ -886,6 +886,8 @@ In both runs mutant 8 survived again, with 16, 94 and 105, so the count was 28 o
 Run ci-9, ``.ci/run`` with an empty ``HOME`` in a fresh clone of commit ``118db8d`` on
 15 cores, passed both lanes in 623 s (``ci: 2 passed, 0 failed``). On the replaced
 machine, runs ci-12 (commit ``e31d0ec``, with the flow of run clean-12 beside it) and
-ci-13 (commit ``64db997``, alone) passed in 596 s and 753 s.
+ci-13 (commit ``64db997``, alone) passed in 596 s and 753 s. Run ci-14, ``.ci/run`` with
+an empty environment (``env -i``) in a fresh clone of commit ``85a920a``, passed both lanes
+in 533 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

@@ -527,6 +527,14 @@ clean-12's unmoved chain was 1.0 and 1.7 ps off. The routed balance of ``u_s2``,
 SRAM hold at FF kept 5.1 ps or more at each SRAM's write paths after the trim (``u_s0``),
 and the trim left setup at SS at +21.2 ps and hold at FF at +4.5 ps in func.
 
+The sign-off of clean-15 ended SIGNOFF FAIL with 28 checks passed and ``rebuilt`` failed
+alone: ``views/`` still held the models written by the flow before the fine pass, and the
+rebuilt models differ from them (229 entries of ``homer_acq_ff.lib`` and 361 of
+``homer_acq_ss.lib``). Every other check of the sign-off passed: hold +4.5 ps at FF,
++12.9 ps at TT and +12.0 ps at SS, setup +21.2 ps at SS, 0 router and DRC markers, LVS,
+IR 9.24 mV, SLVT 3,560 of 44,688 cells (7.97%). The own checks passed but for
+``check-clock-tree`` on ``u_s2``; the port registers lay within 19.5 ps of the mean.
+
 A sixth attempt would take the wire out of the estimate's hands: place the pin stage at
 the tree as here, but judge the place by leads measured after routing, which means moving
 the stage in the repair after routing, before its whole-design route (the probe-route

@@ -463,3 +463,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.5 (sign-off)
      - ``runs/signoff.rst``
+   * - clean-15
+     - ``5bd7a8b``
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder, in 142 min: SIGNOFF FAIL on ``rebuilt`` alone, because ``views/`` held the
+       models of the flow before the fine pass; 28 checks pass; ``check-clock-tree`` fail
+       on ``u_s2`` alone (+25.3 ps at FF, 0.3 ps outside); 44,688 cells, power 82.123 mW
+     - +21.2 (sign-off, extracted)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - --
+     - ``runs/clock.rst``
