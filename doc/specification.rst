@@ -144,7 +144,9 @@ view only, so its hold figure at FF is an estimate, and that estimate must not r
 late SRAM clock. The upper bound comes from the setup of the SRAM inputs, which lose the
 lead from the 862 ps of a register path. The tree stage aims at 25 ps at SS and trims each
 SRAM into 15 to 35 ps, which leaves 5 ps each way for the change from placement to
-routing. After routing and the hold repair, the lead trim swaps the threshold voltage of
+routing. On the routed database, the hold repair's route stage moves or sizes the stage at
+the clock pin of an SRAM whose lead lies less than 4 ps inside either window, by the
+extracted delay of that stage's wires. After routing and the hold repair, the lead trim swaps the threshold voltage of
 stages of an SRAM's own clock chain where its lead lies less than 4 ps inside either
 window, and takes the swaps that leave the most margin to both windows while the SRAM's
 read and write paths keep 10 ps of setup at SS and 5 ps of hold at FF

@@ -12,9 +12,9 @@ BACKEND_CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_ROOT)/constraints/func.sdc
 BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl route.tcl)
 BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \
-  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl eco_route.tcl)
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl eco_route.tcl lead.tcl)
 BACKEND_ECO_FILES = $(addprefix $(FLOW_BUILD)/,eco_changes_func.txt eco_changes_shift.txt eco_rejected.txt \
-  eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt)
+  eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt lead_move_ss.txt lead_move_ff.txt eco_moves.txt)
 ECO_RUN := openroad -exit -no_init -threads 4
 ECO_ROUTE_RUN := openroad -exit -no_init -threads 14
 BACKEND_LEAD_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_final.spef $(FLOW_ROOT)/constraints/func.sdc \
@@ -63,14 +63,20 @@ define eco_pass
 	$(call flow_run,5_3_eco_check_shift_$(1),1800,env FLOW_STEP=check FLOW_MODE=shift FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
 endef
 
-# Repair hold after routing in up to three passes, route the changed nets and report
+# Repair hold after routing in up to three passes, move the SRAM pin stages whose leads lie
+# near a window's edge, route the changed nets and report
 # A pass after the first chooses again without the changes that the pass before rejected,
-# and ends at once when that pass rejected nothing.
+# and ends at once when that pass rejected nothing. The move sessions read the routed leads
+# at SS, then try places and sizes of the pin stages at FF and at SS, and choose.
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
 	rm -f $(BACKEND_ECO_FILES)
 	$(call eco_pass,1)
 	$(call eco_pass,2)
 	$(call eco_pass,3)
+	$(call flow_run,5_4_move_measure_ss,1800,env FLOW_STEP=move_measure FLOW_CORNER=ss FLOW_TRIALS=0 $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_4_move_trials_ff,3600,env FLOW_STEP=move_measure FLOW_CORNER=ff FLOW_TRIALS=1 $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_4_move_trials_ss,3600,env FLOW_STEP=move_measure FLOW_CORNER=ss FLOW_TRIALS=1 $(ECO_RUN) flow/lead.tcl)
+	$(call flow_run,5_4_move_choose,600,env FLOW_STEP=move_choose $(ECO_RUN) flow/lead.tcl)
 	$(call flow_run,5_4_eco_route,7200,env FLOW_STEP=route $(ECO_ROUTE_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_func_ff,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_shift_ff,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)

@@ -36,6 +36,18 @@ set sram_buffer BUFx4_ASAP7_75t_L
 set sram_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_check_ss {10.0 40.0}
 set sram_check_ff {5.0 25.0}
+# Threshold-voltage swaps of the lead trim after routing: ratio of the SS to the FF change of
+# a lead (3.3 in run lead-12), and the FF change that one chain stage gives, down (to RVT,
+# 2.4 ps in run probe-lead) and up (to SLVT, 0.9 ps in run lead-12)
+set sram_swap_ratio 3.3
+set sram_swap_ff {-2.4 0.9}
+# Swaps that the lead trim makes on one chain at most (lead_max_changes in flow/lead.tcl)
+set sram_swap_stages 3
+# Margin after swaps that is enough: twice the 3.5 ps by which routing moved a lead in
+# clean-12 against clean-9 on the same tree (runs/clock.rst)
+set sram_swap_enough 7.0
+# Places tried for the pin stage: um along the macro's edge and away from it
+set sram_pin_offsets {{0 0} {-10 0} {10 0} {-20 0} {20 0} {0 10} {0 20} {-10 10} {10 10} {-10 20} {10 20} {-20 20} {20 20} {0 30} {-10 30} {10 30}}
 set sram_stage_delay {25.5 14.8}
 set sram_tap_radius 90.0
 set sram_distance_cost 0.25
@@ -620,37 +632,130 @@ if {$corner eq ""} {
     estimate_parasitics -placement
   }
 
-  # Fine trim: the size of the stage at the pin
-  set tried {}
-  foreach size $sram_trim_sizes {
-    set index 0
-    foreach chain $sram_chains {
-      set stage [lindex [sram_chain_stages [lindex $chain 0] $index] end]
-      replace_cell [sta::find_instance [$stage getName]] $size
-      incr index
-    }
-    estimate_parasitics -placement
-    lappend tried [sram_leads]
-  }
-  set index 0
-  foreach chain $sram_chains line $sram_lines {
-    set name [lindex $line 0]
-    set best_size ""
-    foreach size $sram_trim_sizes leads $tried {
-      lassign [lindex $leads $index] lead_ss lead_ff
-      set score [sram_score $lead_ss $lead_ff]
-      append trim_report [format "%s pin stage %s lead %.1f ps at SS %.1f ps at FF\n" $name $size $lead_ss $lead_ff]
-      if {$best_size eq "" || $score < $best_score} {
-        set best_size $size
-        set best_score $score
+  # Fine trim: the place and the size of the stage at the pin
+  # The lead trim after routing (flow/lead.tcl) swaps the threshold voltage of chain stages,
+  # which moves a lead about sram_swap_ratio times as far at SS as at FF, so it can shift
+  # both leads along that line but not across it. A lead pair that no swap can bring into
+  # both windows must be mended here: a longer wire at the pin stage delays the SRAM clock
+  # relatively more at FF than a stage of cells does (run probe-move, runs/clock.rst), so
+  # moving the pin stage away from the pin moves the pair across that line. Each candidate,
+  # a place in sram_pin_offsets (um along the macro's edge and away from it) and a size in
+  # sram_trim_sizes, is tried on every chain at once, and each SRAM keeps the candidate whose
+  # estimated leads, shifted along the swap line by the best amount that its chain's swaps
+  # can give, leave the most margin to the specification's windows, up to sram_swap_enough;
+  # a tenth of the margin without swaps breaks near ties in favour of fewer swaps. A place inside a macro
+  # or outside the core is not tried, and a chain of one stage, whose stage stands at the
+  # tap, keeps its place.
+  proc sram_trim_score {lead_ss lead_ff stages} {
+    lassign $::sram_check_ss low_ss high_ss
+    lassign $::sram_check_ff low_ff high_ff
+    lassign $::sram_swap_ff swap_down swap_up
+    set best ""
+    set stages [expr {min($stages, $::sram_swap_stages)}]
+    set steps [expr {int(round(($swap_up - $swap_down) * $stages * 10))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+      set shift [expr {$swap_down * $stages + $step / 10.0}]
+      set ss [expr {$lead_ss + $::sram_swap_ratio * $shift}]
+      set ff [expr {$lead_ff + $shift}]
+      set margin [expr {min($ss - $low_ss, $high_ss - $ss, $ff - $low_ff, $high_ff - $ff)}]
+      if {$best eq "" || $margin > $best} {
+        set best $margin
       }
     }
-    set stage [lindex [sram_chain_stages [lindex $chain 0] $index] end]
-    replace_cell [sta::find_instance [$stage getName]] $best_size
-    append trim_report [format "%s pin stage %s kept\n" $name $best_size]
+    # Margin after swaps beyond sram_swap_enough counts no more, and among candidates that
+    # the swaps serve alike the one that needs the fewest swaps wins
+    set direct [expr {min($lead_ss - $low_ss, $high_ss - $lead_ss, $lead_ff - $low_ff, $high_ff - $lead_ff)}]
+    return [list [expr {min($best, $::sram_swap_enough) + 0.1 * $direct}] $best $direct]
+  }
+  set core [$block getCoreArea]
+  set halo [expr {int(1.0 * $::dbu)}]
+  proc sram_place_free {x y} {
+    if {$x < [$::core xMin] || $x > [$::core xMax] || $y < [$::core yMin] || $y > [$::core yMax]} {
+      return 0
+    }
+    foreach macro $::sram_macros {
+      set box [$macro getBBox]
+      if {$x >= [$box xMin] - $::halo && $x <= [$box xMax] + $::halo &&
+          $y >= [$box yMin] - $::halo && $y <= [$box yMax] + $::halo} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set sram_macros {}
+  foreach chain $sram_chains {
+    lappend sram_macros [[lindex $chain 0] getInst]
+  }
+  # The pin stage of each chain, its place and its outward direction
+  set pin_stages {}
+  set index 0
+  foreach chain $sram_chains {
+    lassign $chain iterm best stages chain_x chain_y
+    set chain_stages [sram_chain_stages $iterm $index]
+    set stage [lindex $chain_stages end]
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [expr {[lindex [$stage getLocation] 0] < [$macro_box xMin] ? -1 : 1}]
+    lappend pin_stages [list $stage [$stage getLocation] $outward [llength $chain_stages] [[$stage getMaster] getName]]
+    incr index
+  }
+  set tried {}
+  set candidates {}
+  set start [clock seconds]
+  foreach offset $sram_pin_offsets {
+    lassign $offset along away
+    foreach size $sram_trim_sizes {
+      set valid {}
+      foreach entry $pin_stages {
+        lassign $entry stage location outward count
+        lassign $location x0 y0
+        set x [expr {$x0 + int(round($outward * $away * $::dbu))}]
+        set y [expr {$y0 + int(round($along * $::dbu))}]
+        if {($count > 1 || ($along == 0 && $away == 0)) && [sram_place_free $x $y]} {
+          $stage setLocation $x $y
+          lappend valid 1
+        } else {
+          $stage setLocation $x0 $y0
+          lappend valid 0
+        }
+        replace_cell [sta::find_instance [$stage getName]] $size
+      }
+      estimate_parasitics -placement
+      lappend candidates [list $along $away $size]
+      lappend tried [list $valid [sram_leads]]
+    }
+  }
+  set index 0
+  foreach chain $sram_chains line $sram_lines entry $pin_stages {
+    set name [lindex $line 0]
+    lassign $entry stage location outward count
+    set best_score ""
+    foreach candidate $candidates trial $tried {
+      lassign $trial valid leads
+      if {![lindex $valid $index]} continue
+      lassign [lindex $leads $index] lead_ss lead_ff
+      lassign [sram_trim_score $lead_ss $lead_ff $count] score after direct
+      lassign $candidate along away size
+      append trim_report [format "%s pin stage %s %+.0f um along, %+.0f um away: lead %.1f ps at SS %.1f ps at FF, margin %.1f ps after swaps, %.1f ps without\n" \
+        $name $size $along $away $lead_ss $lead_ff $after $direct]
+      if {$best_score eq "" || $score > $best_score} {
+        set best_score $score
+        set best_candidate $candidate
+        set best_leads [list $lead_ss $lead_ff $after $direct]
+      }
+    }
+    if {$best_score eq ""} {
+      error "clock: no place for the pin stage of $name"
+    }
+    lassign $best_candidate along away size
+    lassign $location x0 y0
+    $stage setLocation [expr {$x0 + int(round($outward * $away * $::dbu))}] [expr {$y0 + int(round($along * $::dbu))}]
+    replace_cell [sta::find_instance [$stage getName]] $size
+    append trim_report [format "%s pin stage %s %+.0f um along, %+.0f um away kept: lead %.1f ps at SS %.1f ps at FF, margin %.1f ps after swaps, %.1f ps without\n" \
+      $name $size $along $away {*}$best_leads]
     incr index
   }
   estimate_parasitics -placement
+  append trim_report [format "fine trim: %d candidates in %d s\n" [llength $candidates] [expr {[clock seconds] - $start}]]
   write_report clock_sram_trim.rpt $trim_report
   puts "clock: SRAM clocks trimmed\n$trim_report"
 

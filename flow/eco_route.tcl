@@ -34,10 +34,22 @@ foreach change_mode {func shift} {
 }
 set swaps [llength [lsearch -all -index 0 $changes swap]]
 set buffers [llength [lsearch -all -index 0 $changes buffer]]
-set summary "changes: $swaps swaps to RVT, $buffers hold buffers\n"
+
+# The SRAM pin stages that the lead sessions chose to move (flow/lead.tcl, move_choose)
+set moves_file [file join $build_dir eco_moves.txt]
+if {![file exists $moves_file]} {
+  error "eco: $moves_file is missing"
+}
+set moves [read_lines $moves_file]
+foreach move $moves {
+  if {[llength $move] != 6 || [lindex $move 0] ne "move"} {
+    error "eco: cannot read the move $move"
+  }
+}
+set summary "changes: $swaps swaps to RVT, $buffers hold buffers, [llength $moves] SRAM pin stages moved\n"
 
 # Keep the routed database as it is when nothing is to change
-if {![llength $changes]} {
+if {![llength $changes] && ![llength $moves]} {
   write_db $output
   append summary "no change, the routed database is kept\n"
   write_report eco_route.rpt $summary
@@ -69,7 +81,7 @@ foreach net [$block getNets] {
 # Keep the wires as they are when the changes are swaps alone
 # A swap keeps the outline and pins of its cell, so no net needs routing and the fill
 # cells stay where they are.
-if {!$buffers} {
+if {!$buffers && ![llength $moves]} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
@@ -99,6 +111,33 @@ foreach change [lsearch -all -inline -index 0 $changes buffer] {
   dict set new_cells $cell 1
 }
 
+# Move and size the SRAM pin stages, and note their nets
+# A move is an offset in um from the stage's routed place; the placer legalizes the stage
+# with the new cells.
+set move_report ""
+set dbu [$block getDbUnitsPerMicron]
+foreach move $moves {
+  lassign $move kind sram name dx dy master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no pin stage $name"
+  }
+  lassign [$inst getLocation] x0 y0
+  $inst setLocation [expr {$x0 + int(round($dx * $dbu))}] [expr {$y0 + int(round($dy * $dbu))}]
+  $inst setPlacementStatus PLACED
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell [sta::find_instance $name] $master
+  }
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "eco: $name/$pin has no net"
+    }
+    dict set touched [$net getName] $net
+  }
+  dict set new_cells $name [list $x0 $y0]
+}
+
 # Legalize the new cells alone
 # Every other cell is locked for the placer and unlocked again afterwards.
 set locked {}
@@ -113,6 +152,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach move $moves {
+  lassign $move kind sram name dx dy master
+  set inst [$block findInst $name]
+  lassign [dict get $new_cells $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  append move_report [format "%s pin stage %s as %s moved %+.3f %+.3f um, legalized at %+.3f %+.3f um from %.3f %.3f um\n" \
+    $sram $name [[$inst getMaster] getName] $dx $dy [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+}
+append summary $move_report
 
 # Remove the wires of the changed nets and route them globally
 dict for {name net} $touched {

@@ -18,17 +18,35 @@
 #   FLOW_STEP=apply FLOW_CORNER=ff, then ss: make the swaps, measure the leads and the
 #     design's slack, stop if a lead leaves its window or a slack turns negative, and at SS
 #     write 5_lead.odb.
+#
+# A swap moves a lead about 3.3 times as far at SS as at FF (run lead-12, runs/clock.rst),
+# so the trim cannot bring a lead pair into both windows when it lies across that line. The
+# hold repair's route stage (make flow-eco) therefore first moves the pin stage of such an
+# SRAM, the chain stage at its clock pin, since a longer wire there delays the SRAM clock
+# relatively more at FF than a cell does. Its sessions read the routed database 5_route.odb
+# and its extraction eco_route.spef:
+#   FLOW_STEP=move_measure FLOW_CORNER=ss FLOW_TRIALS=0: the routed leads, the SRAM path
+#     slacks and the chain lengths at SS (lead_move_ss.txt)
+#   FLOW_STEP=move_measure FLOW_CORNER=ff, then ss, FLOW_TRIALS=1: the same at the corner,
+#     and for each SRAM whose routed leads lie less than move_below inside a window, the
+#     lead with its pin stage at each place and size tried, taken as the routed lead plus
+#     the change in the placement estimate. The estimate's clock-wire resistance is scaled
+#     per SRAM until its pin-stage wire delay equals the extracted one (lead_move_ff.txt,
+#     lead_move_ss.txt).
+#   FLOW_STEP=move_choose: for each such SRAM the trial with the most margin to both
+#     windows, if it gains at least move_gain and keeps the SRAM's paths within their
+#     margins (eco_moves.txt, read by flow/eco_route.tcl).
 
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $report_dir
 set_thread_count 4
 
 set step $::env(FLOW_STEP)
-if {$step ni {measure choose apply}} {
+if {$step ni {measure choose apply move_measure move_choose}} {
   error "lead: unknown FLOW_STEP $step"
 }
 set corner ""
-if {$step ne "choose"} {
+if {$step ni {choose move_choose}} {
   set corner [string toupper $::env(FLOW_CORNER)]
   if {$corner ni {SS FF}} {
     error "lead: unknown FLOW_CORNER $corner"
@@ -47,6 +65,32 @@ set lead_hold_margin 5.0
 set changes_file [file join $build_dir lead_changes.txt]
 proc table_file {corner} {
   return [file join $::build_dir lead_[string tolower $corner].txt]
+}
+
+# The pin-stage move before the hold repair's route (FLOW_STEP=move_measure, move_choose)
+# An SRAM whose routed leads leave less than move_below of margin to a window, and whose
+# chain has at least two stages, gets trials: its pin stage (the chain stage at the clock
+# pin) at each place of move_offsets (um along the macro's edge and away from it) at its
+# own size, and at each size of move_sizes at each distance of move_size_away. A move is
+# kept when it gains at least move_gain of margin and keeps the SRAM's read and write paths
+# within lead_setup_margin at SS and move_hold_margin at FF.
+set move_below 4.0
+set move_offsets {}
+foreach along {-10 0 10} {
+  foreach away {-20 -10 0 10 20 30 40} {
+    if {$along != 0 || $away != 0} {
+      lappend move_offsets [list $along $away]
+    }
+  }
+}
+set move_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set move_size_away {-20 0 20 40}
+set move_gain 2.0
+# The hold margin of the hold repair's choice (flow/eco.tcl), which the move must keep
+set move_hold_margin 8.0
+set moves_file [file join $build_dir eco_moves.txt]
+proc move_file {corner} {
+  return [file join $::build_dir lead_move_[string tolower $corner].txt]
 }
 
 proc read_lines {path} {
@@ -206,6 +250,116 @@ if {$step eq "choose"} {
   exit
 }
 
+if {$step eq "move_choose"} {
+  # Read both tables: the routed leads and slacks, and the leads of each trial
+  foreach table_corner {SS FF} {
+    foreach line [read_lines [move_file $table_corner]] {
+      switch [lindex $line 0] {
+        base {
+          lassign $line kind sram lead read write chain
+          dict set move_base $sram $table_corner [list $lead $read $write $chain]
+        }
+        scale {
+          lassign $line kind sram scale routed estimated
+          dict set move_scale $sram $table_corner [list $scale $routed $estimated]
+        }
+        trial {
+          lassign $line kind sram stage dx dy master lead
+          dict set move_trials $sram [list $stage $dx $dy $master] $table_corner $lead
+        }
+        default {
+          error "lead: unknown line in [move_file $table_corner]: $line"
+        }
+      }
+    }
+  }
+  lassign [dict get $lead_window SS] ss_low ss_high
+  lassign [dict get $lead_window FF] ff_low ff_high
+  proc margin {ss ff} {
+    expr {min($ss - $::ss_low, $::ss_high - $ss, $ff - $::ff_low, $::ff_high - $ff)}
+  }
+  set moves {}
+  set report ""
+  dict for {sram corners} $move_base {
+    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
+      error "lead: $sram was measured at one corner only"
+    }
+    lassign [dict get $corners SS] base_ss read_setup write_setup chain
+    lassign [dict get $corners FF] base_ff read_hold write_hold
+    set base_margin [margin $base_ss $base_ff]
+    append report [format "%s as routed: lead %+.1f ps at SS, %+.1f ps at FF, margin %.1f ps; read setup %.1f ps, write setup %.1f ps at SS; read hold %.1f ps, write hold %.1f ps at FF; chain of %d\n" \
+      $sram $base_ss $base_ff $base_margin $read_setup $write_setup $read_hold $write_hold $chain]
+    if {![dict exists $move_trials $sram]} {
+      append report "$sram kept: [expr {$base_margin >= $move_below ? "margin enough" : "chain of one stage"}]\n"
+      continue
+    }
+    foreach table_corner {SS FF} {
+      lassign [dict get $move_scale $sram $table_corner] scale routed estimated
+      append report [format "  %s at %s: pin-stage wires %.1f ps routed, %.1f ps estimated, resistance scale %.3f\n" \
+        $sram $table_corner $routed $estimated $scale]
+    }
+    set accepted {}
+    dict for {trial leads} [dict get $move_trials $sram] {
+      if {![dict exists $leads SS] || ![dict exists $leads FF]} {
+        error "lead: trial $trial of $sram was measured at one corner only"
+      }
+      set lead_ss [dict get $leads SS]
+      set lead_ff [dict get $leads FF]
+      set d_ss [expr {$lead_ss - $base_ss}]
+      set d_ff [expr {$lead_ff - $base_ff}]
+      # A larger lead is an earlier SRAM clock: it starts the read paths earlier and ends the
+      # write paths earlier.
+      set read_setup_new [expr {$read_setup + min(0.0, $d_ss)}]
+      set write_setup_new [expr {$write_setup - max(0.0, $d_ss)}]
+      set write_hold_new [expr {$write_hold + min(0.0, $d_ff)}]
+      set read_hold_new [expr {$read_hold - max(0.0, $d_ff)}]
+      set fails {}
+      foreach {name new old limit} [list "read setup" $read_setup_new $read_setup $lead_setup_margin \
+          "write setup" $write_setup_new $write_setup $lead_setup_margin \
+          "write hold" $write_hold_new $write_hold $move_hold_margin \
+          "read hold" $read_hold_new $read_hold $move_hold_margin] {
+        if {$new < $limit && $new < $old} {
+          lappend fails [format "%s %.1f ps" $name $new]
+        }
+      }
+      set score [margin $lead_ss $lead_ff]
+      lassign $trial stage dx dy master
+      set distance [expr {abs($dx) + abs($dy)}]
+      append report [format "  %s %s %+.1f %+.1f um %s: lead %+.1f ps at SS, %+.1f ps at FF, margin %.1f ps%s\n" \
+        $sram $stage $dx $dy $master $lead_ss $lead_ff $score [expr {[llength $fails] ? ", refused: [join $fails ", "]" : ""}]]
+      if {[llength $fails]} continue
+      lappend accepted [list $trial $lead_ss $lead_ff $score $distance]
+    }
+    # The most margin wins; within 0.5 ps of it, the shortest move, then the most margin
+    set best ""
+    if {[llength $accepted]} {
+      set top [lindex [lsort -real -decreasing -index 3 $accepted] 0 3]
+      foreach entry [lsort -real -decreasing -index 3 $accepted] {
+        lassign $entry trial lead_ss lead_ff score distance
+        if {$score < $top - 0.5} break
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $trial $lead_ss $lead_ff]
+          set best_score $score
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq "" || $best_score < $base_margin + $move_gain} {
+      append report "$sram kept as routed: no trial gains $move_gain ps of margin within the path margins\n"
+      continue
+    }
+    lassign $best trial lead_ss lead_ff
+    lassign $trial stage dx dy master
+    lappend moves [list move $sram $stage $dx $dy $master]
+    append report [format "%s moved: %s %+.1f %+.1f um as %s, lead %+.1f ps at SS, %+.1f ps at FF expected, margin %.1f ps\n" \
+      $sram $stage $dx $dy $master $lead_ss $lead_ff $best_score]
+  }
+  write_lines $moves_file $moves
+  write_report lead_move_choose.rpt $report
+  puts "lead: move choice\n$report"
+  exit
+}
+
 # Read one corner alone, as the hold repair does
 suppress_message STA 1212
 read_lef $tech_lef
@@ -217,10 +371,13 @@ foreach lib [corner_libraries $corner $final_vts] {
   read_liberty $lib
 }
 read_liberty $macro_lib
-read_db [file join $build_dir 5_eco.odb]
+# The move sessions read the routed database ahead of the hold repair's route, and its
+# extraction from the hold repair's first session; the trim reads the repaired database.
+set move_step [expr {$step eq "move_measure"}]
+read_db [file join $build_dir [expr {$move_step ? "5_route.odb" : "5_eco.odb"}]]
 set block [ord::get_db_block]
 source [file join $platform_dir setRC.tcl]
-read_spef [file join $build_dir eco_final.spef]
+read_spef [file join $build_dir [expr {$move_step ? "eco_route.spef" : "eco_final.spef"}]]
 set ::clock_tree_built 1
 read_constraints [file join $root_dir constraints func.sdc]
 
@@ -327,6 +484,175 @@ proc sram_slacks {sram min_max} {
     error "lead: $sram has no timed read or write path"
   }
   return [list $read $write]
+}
+
+if {$step eq "move_measure"} {
+  set trials [expr {[info exists ::env(FLOW_TRIALS)] && $::env(FLOW_TRIALS) eq "1"}]
+  lassign [dict get $lead_window SS] ss_low ss_high
+  lassign [dict get $lead_window FF] ff_low ff_high
+  # The routed leads and slacks
+  set lines {}
+  set report ""
+  set routed {}
+  set means {}
+  dict for {sram launch} $srams {
+    set mean [launch_mean $sram]
+    dict set means $sram $mean
+    set lead [format %.2f [lead_of $sram $mean]]
+    dict set routed $sram $lead
+    lassign [sram_slacks $sram [expr {$corner eq "SS" ? "max" : "min"}]] read write
+    set chain [chain_of $sram]
+    lappend lines [format "base %s %s %.2f %.2f %d" $sram $lead $read $write [llength $chain]]
+    append report [format "%s at %s as routed: lead %+.1f ps, read %.1f ps, write %.1f ps, chain of %d\n" \
+      $sram $corner $lead $read $write [llength $chain]]
+  }
+  if {!$trials} {
+    write_lines [move_file $corner] $lines
+    write_report lead_move_measure_[string tolower $corner].rpt $report
+    puts "lead: routed leads at $corner\n$report"
+    exit
+  }
+
+  # The SRAMs to try: both corners' routed leads, the other corner's from its table
+  set other [expr {$corner eq "SS" ? "FF" : "SS"}]
+  set other_leads {}
+  foreach line [read_lines [move_file $other]] {
+    if {[lindex $line 0] eq "base"} {
+      dict set other_leads [lindex $line 1] [lindex $line 2]
+    }
+  }
+  set tried {}
+  dict for {sram launch} $srams {
+    if {![dict exists $other_leads $sram]} {
+      error "lead: [move_file $other] has no routed lead of $sram"
+    }
+    set lead_ss [expr {$corner eq "SS" ? [dict get $routed $sram] : [dict get $other_leads $sram]}]
+    set lead_ff [expr {$corner eq "FF" ? [dict get $routed $sram] : [dict get $other_leads $sram]}]
+    set margin [expr {min($lead_ss - $ss_low, $ss_high - $lead_ss, $lead_ff - $ff_low, $ff_high - $lead_ff)}]
+    if {$margin < $move_below && [llength [chain_of $sram]] >= 2} {
+      lappend tried $sram
+    }
+  }
+  append report "trials for: [expr {[llength $tried] ? [join $tried ", "] : "none"}]\n"
+
+  # Each tried SRAM's pin-stage wire delay as routed: from the stage before it to the pin
+  # stage, and from the pin stage to the SRAM's clock pin
+  proc stage_wires {sram} {
+    lassign [chain_of $sram] stage previous
+    set stage [$stage getName]
+    set previous [$previous getName]
+    return [expr {[clock_arrival $stage/A] - [clock_arrival $previous/Y] \
+      + [clock_arrival $sram/clk] - [clock_arrival $stage/Y]}]
+  }
+  set wires_routed {}
+  foreach sram $tried {
+    dict set wires_routed $sram [stage_wires $sram]
+  }
+
+  # The placement estimate of clock wires on M5, as the tree stage makes it, with the
+  # resistance scaled per SRAM until the pin-stage wires equal the routed ones
+  set file [open [file join $platform_dir setRC.tcl]]
+  set rc_text [read $file]
+  close $file
+  if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $rc_text -> m5_r m5_c]} {
+    error "lead: no M5 resistance and capacitance in the platform's setRC.tcl"
+  }
+  set_wire_rc -clock -resistance $m5_r -capacitance $m5_c
+  estimate_parasitics -placement
+  set scales {}
+  foreach sram $tried {
+    set estimated [stage_wires $sram]
+    if {$estimated <= 0.5} {
+      error "lead: the pin-stage wires of $sram are estimated at $estimated ps"
+    }
+    set scale [expr {min(4.0, max(0.25, [dict get $wires_routed $sram] / $estimated))}]
+    dict set scales $sram $scale
+    lappend lines [format "scale %s %.3f %.2f %.2f" $sram $scale [dict get $wires_routed $sram] $estimated]
+    append report [format "%s pin-stage wires: %.1f ps routed, %.1f ps estimated, resistance scale %.3f\n" \
+      $sram [dict get $wires_routed $sram] $estimated $scale]
+  }
+
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {int(1.0 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_name} {
+      lappend macros $inst
+    }
+  }
+  proc place_free {x y} {
+    if {$x < [$::core xMin] || $x > [$::core xMax] || $y < [$::core yMin] || $y > [$::core yMax]} {
+      return 0
+    }
+    foreach macro $::macros {
+      set box [$macro getBBox]
+      if {$x >= [$box xMin] - $::halo && $x <= [$box xMax] + $::halo &&
+          $y >= [$box yMin] - $::halo && $y <= [$box yMax] + $::halo} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # The trials of each SRAM, at its own scale; a trial's lead is the routed lead plus the
+  # estimate's change from the stage as it stands
+  set start [clock seconds]
+  foreach sram $tried {
+    set_wire_rc -clock -resistance [expr {$m5_r * [dict get $scales $sram]}] -capacitance $m5_c
+    estimate_parasitics -placement
+    set mean [launch_mean $sram]
+    set base_estimate [lead_of $sram $mean]
+    set stage [lindex [chain_of $sram] 0]
+    set name [$stage getName]
+    set master [[$stage getMaster] getName]
+    lassign [$stage getLocation] x0 y0
+    set box [[$block findInst $sram] getBBox]
+    set outward [expr {$x0 < [$box xMin] ? -1 : 1}]
+    set candidates {}
+    foreach offset $move_offsets {
+      lappend candidates [concat $offset [list $master]]
+    }
+    foreach size $move_sizes {
+      foreach away $move_size_away {
+        if {$size ne $master || $away != 0} {
+          lappend candidates [list 0 $away $size]
+        }
+      }
+    }
+    set seen {}
+    append report [format "%s pin stage %s %s at %.3f %.3f um, lead %+.1f ps estimated\n" \
+      $sram $name $master [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $base_estimate]
+    foreach candidate $candidates {
+      lassign $candidate along away size
+      if {[dict exists $seen $candidate]} continue
+      dict set seen $candidate 1
+      set dx [expr {int(round($outward * $away * $dbu))}]
+      set dy [expr {int(round($along * $dbu))}]
+      if {![place_free [expr {$x0 + $dx}] [expr {$y0 + $dy}]]} {
+        append report "  $sram $along um along, $away um away: not free\n"
+        continue
+      }
+      $stage setLocation [expr {$x0 + $dx}] [expr {$y0 + $dy}]
+      if {$size ne $master} {
+        replace_cell [sta::find_instance $name] $size
+      }
+      estimate_parasitics -placement
+      set lead [expr {[dict get $routed $sram] + [lead_of $sram $mean] - $base_estimate}]
+      $stage setLocation $x0 $y0
+      if {$size ne $master} {
+        replace_cell [sta::find_instance $name] $master
+      }
+      lappend lines [format "trial %s %s %.3f %.3f %s %.2f" $sram $name \
+        [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] $size $lead]
+      append report [format "  %s %+d um along, %+d um away, %s: lead %+.1f ps\n" $sram $along $away $size $lead]
+    }
+  }
+  append report [format "trials in %d s\n" [expr {[clock seconds] - $start}]]
+  write_lines [move_file $corner] $lines
+  write_report lead_move_trials_[string tolower $corner].rpt $report
+  puts "lead: trials at $corner\n$report"
+  exit
 }
 
 if {$step eq "measure"} {
