@@ -540,3 +540,69 @@ the tree as here, but judge the place by leads measured after routing, which mea
 the stage in the repair after routing, before its whole-design route (the probe-route
 attempt shows that the router cannot route two nets of a routed design alone in useful
 time), or calibrating the fine pass's wire estimate against routed chains.
+
+Sixth attempt: the pin stage moved on the routed database
+---------------------------------------------------------
+
+The sixth attempt keeps the fifth's fine pass at the tree and places the pin stages once
+more on the routed database, by leads measured there, before the hold repair's route
+(``doc/implementation.rst``, SRAM pin-stage move). That route is the last step that routes
+the whole design, so a moved stage is routed with the hold buffers and needs no routing
+step of its own; the probe-route attempt above had shown that the router cannot route two
+nets of a routed design alone in useful time. The trials use the placement estimate for
+the change that a move makes, and the error seen in clean-15 is taken out of it: for each
+SRAM tried, the estimate's clock-wire resistance is scaled until the estimated delay of
+the pin stage's two wires equals the extracted delay.
+
+Run dev-17 is ``make flow-lead``, ``make flow-final`` and ``make views`` in the
+development build on this commit's flow, from the RTL with an empty build folder (the
+tree stage repeated tree-14b and clean-15: ``u_s2`` estimated at +17.1 ps at SS and
++17.3 ps at FF). The move sessions (``lead_move_choose.rpt``) read these routed leads on
+``5_route.odb`` and tried four SRAMs, in ps:
+
+========== ================ ======== ============================== ============================
+SRAM       routed SS, FF    Margin   Resistance scale (SS, FF)      Choice, expected SS, FF
+========== ================ ======== ============================== ============================
+``u_m1``   +28.9, +23.5     1.5      0.99 (19.7 ps routed, 19.9     10 um along the edge:
+                                     estimated, at FF)              +17.6, +13.5
+``u_m2``   +10.9, +11.0     0.9      1.16 (23.0 against 19.8)       ``BUFx5`` to ``BUFx6f`` in
+                                                                    place: +21.6, +16.0
+``u_s0``   +43.3, +23.3     -3.3     1.22 (13.9 against 11.4)       kept: no trial gains 2 ps
+                                                                    within the path margins
+``u_s2``   +27.9, +28.2     -3.2     0.62 (22.0 against 35.6)       10 um away from the pin:
+                                                                    +18.9, +19.6
+========== ================ ======== ============================== ============================
+
+The scale of ``u_s2``, 0.62, is the 10 ps error of clean-15's estimate: the routed wires
+of its moved pin stage delay its clock 14 ps less than the estimate at the tree. The
+other four SRAMs lay 6.9 ps or more inside both windows and were not tried. ``u_s0``,
+whose SS lead is over the window, is left to the lead trim, whose swaps brought it in
+clean-15.
+
+The hold repair's route session (``eco_route.rpt``) made 328 swaps to RVT, 8 hold buffers
+and the three moves; the placer put each moved stage within 0.01 um of its offset. It
+routed the whole design again in 64.7 minutes with 0 router markers. Hold at FF came to
++4.4 ps and setup at SS to +21.2 ps in func (``eco_summary.rpt``). The lead trim then read
+and set these leads, in ps:
+
+========== ================ ================ ================ =================================
+SRAM       expected, move   routed           after the trim   Swaps
+========== ================ ================ ================ =================================
+``u_m0``   --               +20.5, +18.5     as routed        none
+``u_m1``   +17.6, +13.5     +20.5, +15.0     as routed        none
+``u_m2``   +21.6, +16.0     +22.5, +16.9     as routed        none
+``u_m3``   --               +17.3, +15.0     as routed        none
+``u_s0``   --               +43.1, +23.1     +27.7, +18.0     two stages to RVT, one to SLVT
+``u_s1``   --               +24.7, +17.8     as routed        none
+``u_s2``   +18.9, +19.6     +25.1, +26.3     +13.6, +23.3     pin stage to RVT
+``u_s3``   --               +22.7, +16.7     as routed        none
+========== ================ ================ ================ =================================
+
+All eight SRAMs lie inside both windows after the trim, for the first time. The moves of
+``u_m1`` and ``u_m2`` came within 3 ps of their expectation, and the one of ``u_s2`` within
+6.2 ps at SS and 6.7 ps at FF: the scaled estimate still overstates the change of its
+moved wire, by about a third. ``u_s2`` is left 1.7 ps inside the FF window, the thinnest
+margin of the eight; the trim's only gain there was the RVT swap of the pin stage, along
+the swap line. The SRAM write hold at FF kept +5.2 ps or more after the trim (``u_s0``)
+and every read and write setup at SS +248 ps or more; the trim changed neither the design's
+setup WNS at SS (+21.2 ps) nor its hold WNS at FF (+4.4 ps).
