@@ -60,10 +60,10 @@ every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
 
 ``make views-commit`` copies the abstract and both models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. The committed models were written by run lead-12 (commit ``3f9c46d``), the lead
-trim's nine swaps on the clean-12 route, which moved the arcs of clean-12's models by
-about 0.01 ps, and the abstract has been unchanged since commit ``da7ea4d``. The abstract
-and models that run clean-14 built are byte for byte equal to them; the tables below were
+ones. The committed models were written by run dev-17 (commit ``7ea90f2``, the flow with
+the SRAM pin-stage move, in the development build), and the abstract has been unchanged
+since commit ``da7ea4d``. No run from a clean checkout has built these models yet; run
+clean-14 built those of the flow before them (commit ``400efd6``). The tables below were
 measured on the views of clean-12. ``make check-views`` reads the views back
 (``runs/views.rst``).
 
@@ -366,7 +366,10 @@ is therefore not signed off as a whole, although the sign-off command passes. Fi
 attempts have missed that target, and it stands open in ``signoff/pending``
 (``runs/clock.rst``). Each SRAM clock is to lead its launching registers by 10 to 40 ps at
 SS and 5 to 25 ps at FF. After the lead trim, one SRAM lies outside that window in
-clean-14.
+clean-14. The flow of commit ``7ea90f2`` moves the SRAM pin stages on the routed database;
+in run dev-17, which built it in the development build and not from a clean checkout,
+all eight SRAMs lie inside both windows (``u_s2`` +13.6 ps at SS and +23.3 ps at FF) and
+``check-clock-tree`` passed. A run of that flow from a clean checkout is still to come.
 
 ========================= ======= ========= ============
 SRAM                      Corner  Lead      Window

@@ -888,6 +888,8 @@ Run ci-9, ``.ci/run`` with an empty ``HOME`` in a fresh clone of commit ``118db8
 machine, runs ci-12 (commit ``e31d0ec``, with the flow of run clean-12 beside it) and
 ci-13 (commit ``64db997``, alone) passed in 596 s and 753 s. Run ci-14, ``.ci/run`` with
 an empty environment (``env -i``) in a fresh clone of commit ``85a920a``, passed both lanes
-in 533 s.
+in 533 s. Run ci-15, ``.ci/run`` in a fresh clone of commit ``7ea90f2`` with an empty
+``HOME`` and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` kept, on a slower machine and
+beside a layout build, passed both lanes in 904 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

@@ -476,3 +476,17 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - --
      - ``runs/clock.rst``
+   * - dev-17
+     - ``7ea90f2``
+     - ``make flow-lead flow-final views`` in the development build from an empty build
+       folder: the pin stages of ``u_m1``, ``u_m2`` and ``u_s2`` moved on the routed
+       database, the whole design routed again with 0 markers in 64.7 min; after the lead
+       trim all eight SRAM leads inside both windows (``u_s2`` +13.6 ps at SS, +23.3 ps at
+       FF); ``check-clock-tree`` PASS
+     - +21.2 (flow, SS, extracted)
+     - 0
+     - +4.4 (flow, FF, extracted)
+     - 0
+     - 0 router markers
+     - --
+     - ``runs/clock.rst``

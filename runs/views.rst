@@ -1,13 +1,14 @@
 Hand-off views of run clean-12
 ==============================
 
-The models in ``views/`` were committed again from run lead-12 (commit ``3f9c46d``): the
-lead trim's nine threshold-voltage swaps on the clean-12 route change the clock chains'
-loads on their taps by a fraction of a femtofarad and moved the models' arcs by about
-0.01 ps. Run clean-14 (commit ``400efd6``) built an abstract and models byte for byte
-equal to the committed ones, and its ``rebuilt`` and ``make check-views`` passed (setup
-+22.8 ps and hold +13.2 ps at SS, hold +3.6 ps at FF in func through the view SDCs). The
-figures below were measured on the views of run clean-12.
+The models in ``views/`` were committed again from run dev-17 (commit ``7ea90f2``, the
+tree stage's placing fine pass and the SRAM pin-stage move before the hold repair's route,
+built in the development build; ``runs/clock.rst``). The abstract is unchanged. Before
+them, the models of run lead-12 (commit ``3f9c46d``) were committed, and run clean-14
+(commit ``400efd6``) built an abstract and models byte for byte equal to those, and its
+``rebuilt`` and ``make check-views`` passed (setup +22.8 ps and hold +13.2 ps at SS, hold
++3.6 ps at FF in func through the view SDCs). The figures below were measured on the
+views of run clean-12.
 
 Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 ``e31d0ec`` with an empty build folder. As steps of that command, ``make flow-final views``
