@@ -368,8 +368,9 @@ attempts have missed that target, and it stands open in ``signoff/pending``
 SS and 5 to 25 ps at FF. After the lead trim, one SRAM lies outside that window in
 clean-14. The flow of commit ``7ea90f2`` moves the SRAM pin stages on the routed database;
 in run dev-17, which built it in the development build and not from a clean checkout,
-all eight SRAMs lie inside both windows (``u_s2`` +13.6 ps at SS and +23.3 ps at FF) and
-``check-clock-tree`` passed. A run of that flow from a clean checkout is still to come.
+all eight SRAMs lie inside both windows (``u_s2`` +13.6 ps at SS and +23.3 ps at FF), and
+``make signoff`` on that build gave ``SIGNOFF PASS`` with every own check passing,
+``check-clock-tree`` included. A run of that flow from a clean checkout is still to come.
 
 ========================= ======= ========= ============
 SRAM                      Corner  Lead      Window

@@ -606,3 +606,30 @@ margin of the eight; the trim's only gain there was the RVT swap of the pin stag
 the swap line. The SRAM write hold at FF kept +5.2 ps or more after the trim (``u_s0``)
 and every read and write setup at SS +248 ps or more; the trim changed neither the design's
 setup WNS at SS (+21.2 ps) nor its hold WNS at FF (+4.4 ps).
+
+``make signoff`` (without ``--record``) on the dev-17 build, after ``make views-commit``,
+ended as follows (``build/signoff/homer_acq.log`` and ``make signoff``'s summary)::
+
+   PASS  slack        36 of 36 items passed, 313 s
+   PASS  routing      6 of 6 items passed, 896 s
+   PASS  drc          3 of 3 items passed, 1815 s
+   PASS  mutants      2 of 2 items passed, 1968 s
+   SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  check-clock-tree
+   PASS  check-sram-hold
+   PASS  check-power
+   PASS  check-views
+   PASS  SIGNOFF PASS
+   PASS  check-ir
+
+Its figures: setup +21.2 ps at SS in func; hold +4.4 ps at FF, +12.8 ps at TT and
++11.9 ps at SS; 0 router markers, 0 DRC markers judged, LVS pass; power 82.126 mW; IR
+9.23 mV on VDD and 5.37 mV on VSS; 44,688 cells, SLVT 7.96%, 99.08% of flops gated;
+standard cells 2.596 mW idle against 24.660 mW at full load (10.53%); 3,134 hold buffers;
+SRAM write hold at FF +5.2 ps or more; every port register within 19.4 ps of the mean at
+SS and 18.8 ps at FF; mutants 28 of 30 (the proof of the equivalent mutant 8 did not end,
+as in clean-12) and 18 of 20 control. The sixth attempt thus meets the SRAM clock lead with
+every check passing, in the development build. It is not yet the issue's run: that build
+was not a fresh clone, its stages ran in several ``make`` calls, and the sign-off ran
+without ``--record``. One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+this flow is the step that remains.

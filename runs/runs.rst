@@ -482,11 +482,12 @@ A dash means that the run did not reach the stage that gives the figure.
        folder: the pin stages of ``u_m1``, ``u_m2`` and ``u_s2`` moved on the routed
        database, the whole design routed again with 0 markers in 64.7 min; after the lead
        trim all eight SRAM leads inside both windows (``u_s2`` +13.6 ps at SS, +23.3 ps at
-       FF); ``check-clock-tree`` PASS
-     - +21.2 (flow, SS, extracted)
+       FF); then ``make signoff`` on that build without ``--record``: SIGNOFF PASS, 30
+       checks, every own check PASS
+     - +21.2 (sign-off, extracted)
      - 0
-     - +4.4 (flow, FF, extracted)
+     - +4.4 (sign-off, FF)
      - 0
-     - 0 router markers
-     - --
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.6 (sign-off)
      - ``runs/clock.rst``

@@ -10,21 +10,35 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Routed design](runs/route.png)
 
-**Status: not signed off, one own target open.** Run clean-14 is one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `400efd6` with an empty
-build folder (130 minutes). It built the level from the RTL to GDS and the views, with the
-SRAM clock lead trim after routing, and ended `SIGNOFF PASS` in func and shift at SS, TT
-and FF, with 29 checks passing and none failing (`runs/signoff.rst`). Later commits change
-documents, run records and probe scripts only; the flow at the head is that of `400efd6`.
-Of the project's own checks, `check-clock-tree` fails on one target, the SRAM clock lead
-of DR-8: seven SRAMs lie inside both windows, and `u_s2` leads its launching registers by
-+27.8 ps at FF (window 5 to 25 ps). Five attempts have missed that window for `u_s2`, so
-it stands in `signoff/pending` with its figures; the fifth (run clean-15, which placed the
-SRAM chains' pin stages at the tree) came to 0.3 ps of it and was taken out of the flow
-again (`runs/clock.rst`). The SRAM hold that the lead protects passes at FF with +8.2 ps or
-more (an estimate on the typical-only SRAM model). Every other own check passes. Release
-1.0 (tag `v1.0`) is made from run clean-12, which built the same layout without the lead
-trim (`doc/release_notes.rst`).
+**Status: not signed off; the last open target is met in a development run and awaits a
+run from a clean checkout.** Run clean-14 is one `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit `400efd6` with an empty build folder (130 minutes). It built the
+level from the RTL to GDS and the views and ended `SIGNOFF PASS` in func and shift at SS,
+TT and FF, with 29 checks passing and none failing (`runs/signoff.rst`). Of the project's
+own checks, `check-clock-tree` failed there on one target, the SRAM clock lead of DR-8:
+`u_s2` led its launching registers by +27.8 ps at FF (window 5 to 25 ps), after five
+attempts (`runs/clock.rst`).
+
+Commit `7ea90f2` changes the flow for that target: the tree stage places the SRAM chains'
+pin stages as in run clean-15, and the hold repair's route stage moves the pin stage of an
+SRAM whose routed leads lie near a window's edge, by leads measured on the routed
+database (`doc/implementation.rst`, SRAM pin-stage move). Run dev-17 built that flow from
+the RTL in the development build, not in a clean checkout: after the lead trim all eight
+SRAM leads lie inside both windows (`u_s2` +13.6 ps at SS and +23.3 ps at FF, 1.7 ps
+inside) and `check-clock-tree` passed; setup +21.2 ps at SS and hold +4.4 ps at FF in
+func, 0 router markers. `make signoff` on that build (without `--record`) then ended
+`SIGNOFF PASS homer_acq: 30 passed` and passed every own check: hold +4.4 ps at FF, +12.8
+ps at TT, +11.9 ps at SS; setup +21.2 ps at SS; 0 router and DRC markers judged, LVS pass;
+IR 9.23 mV; power 82.126 mW; SLVT 7.96%; idle 10.53% of full load; mutants 28 of 30 (the
+proof of the equivalent mutant 8 did not end) and 18 of 20. The timing models in `views/`
+are those of
+dev-17. No run from a clean checkout has built this flow yet: the machine of dev-17 routed
+about 2.3 times slower than that of clean-15 (the hold repair's whole-design route took
+64.7 minutes against 28.1), so that such a run, the next step, takes about five hours. Until then the item stays in `signoff/pending`, and the
+table below gives the figures of clean-14, where it names no other run. The SRAM hold
+that the lead protects passes at FF (an estimate on the typical-only SRAM model). Release
+1.0 (tag `v1.0`) is made from run clean-12, which built the layout without the lead trim
+(`doc/release_notes.rst`).
 
 ## Targets and results
 
@@ -44,7 +58,7 @@ trim (`doc/release_notes.rst`).
 | Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.3 ps on `core_clk` against its 44.5 ps, 12.7 ps on `axi_clk`; own check: every port register within 18.8 ps at SS and 19.6 ps at FF | clean-14 |
 | Clock insertion | | `core_clk` 411.4 to 479.5 ps at SS (mean 457.8), 252.1 to 294.5 ps at FF (mean 274.9); `axi_clk` 443.4 to 466.4 ps at SS; clock pin slew 52.5 ps at TT against 60 ps | `make check-clock-tree`, clean-14 |
 | Slew | 0.32 ns | no pin over, worst 0.2759 ns at SS and 0.2661 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-14 |
-| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +15.3 to +30.1 ps at SS and +16.6 to +27.8 ps at FF after the lead trim, **`u_s2` over 25 ps at FF** | `make check-sram-hold`, `make check-clock-tree`, clean-14 |
+| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +15.3 to +30.1 ps at SS and +16.6 to +27.8 ps at FF after the lead trim, **`u_s2` over 25 ps at FF**; dev-17 (flow of `7ea90f2`, development build): all eight inside, +13.6 to +27.7 ps at SS and +15.0 to +23.3 ps at FF | `make check-sram-hold`, `make check-clock-tree`, clean-14, dev-17 |
 | Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 4 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-14 |
 | Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.20 mV, VSS 6.34 mV (1.32% and 0.91%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-14 |
 | Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.64 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.94 mW at full load | `make check-power`, clean-14 |
@@ -76,9 +90,10 @@ structure, design, crossings, grid, lvs, electrical, parasitics, corners, slack,
 equiv, coverage, macros, exceptions, constrained, clocks, sdc, bench, routing, power, ir,
 rtl, gatesim, drc, mutants and goals.
 
-Open, in `signoff/pending`: the SRAM clock lead of `u_s2`, +27.8 ps at FF against 25 ps,
-which five attempts have missed (`runs/clock.rst`); seven SRAMs lie inside both windows
-since the lead trim after routing (`flow/lead.tcl`). `signoff` has shown no fault of its
+Open, in `signoff/pending`: the SRAM clock lead of `u_s2`, +27.8 ps at FF against 25 ps
+in clean-14, which five attempts have missed (`runs/clock.rst`); the sixth, the pin-stage
+move of commit `7ea90f2`, brought all eight SRAMs inside both windows in development run
+dev-17 and awaits a run from a clean checkout. `signoff` has shown no fault of its
 own, so no item is open for the tool.
 
 ## Using the repository
@@ -89,14 +104,14 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 13 minutes on 15 cores, runs ci-12, ci-13 and ci-14) |
+| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 15 minutes on 15 cores, runs ci-12 to ci-15) |
 | `make check-cases` | regenerates the test cases from the reference model and compares them |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make unit-datapath unit-control` | unit benches |
 | `make flow-place` | synthesis, floorplan, power grid, scan and global placement into `build/flow/` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make flow-early` | `signoff run --early` on the placed database |
-| `make flow-final` | the clock tree, routing, the hold repair after routing, the SRAM clock lead trim, the final database and the GDS |
+| `make flow-final` | the clock tree, routing, the hold repair after routing with the SRAM pin-stage move, the SRAM clock lead trim, the final database and the GDS |
 | `make views` | the hand-off views from the final database into `build/flow/views/` (`doc/integration.rst`); `make views-commit` copies the abstract and models into `views/` |
 | `make check-views` | reads the views back in a small top and compares their port arcs with flat timing (`runs/views.rst`) |
 | `make signoff` | builds the level to GDS where inputs have changed, runs `signoff run` with the own checks beside it, and prints what passed and what failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
