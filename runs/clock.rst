@@ -633,3 +633,7 @@ every check passing, in the development build. It is not yet the issue's run: th
 was not a fresh clone, its stages ran in several ``make`` calls, and the sign-off ran
 without ``--record``. One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 this flow is the step that remains.
+
+``runs/route_dev17.png`` is the routed layout of dev-17, written by
+``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route_dev17.png`` from that
+build (``runs/route.png`` stays the picture of clean-14).
