@@ -138,29 +138,29 @@ read of an unmapped address returns 0. Every response is OKAY (``2'b00``).
 Registers
 ---------
 
-=========== ============= ====== ========= ==================================================
-Offset      Name          Access Reset     Fields
-=========== ============= ====== ========= ==================================================
-``0x000``   ``ID``        RO     0x48414351 Block identifier
-``0x004``   ``PARAM``     RO     LANES     ``[2:0]`` correlator lanes (2 or 4)
-``0x008``   ``START``     W1S    0         ``[0]`` write 1 to request a run; reads the request
-                                           while it is pending
-``0x00C``   ``STATUS``    RO/W1C 0         ``[0]`` BUSY, ``[1]`` DONE (W1C), ``[2]`` RESULT
-                                           (``res_valid``), ``[3]`` START pending
-``0x010``   ``DISP_START`` RW    0         ``[15:0]`` dispersion of hypothesis 0, signed
-``0x014``   ``DISP_STEP`` RW     0         ``[15:0]`` step between hypotheses, signed
-``0x018``   ``HYP_LAST``  RW     0         ``[7:0]`` number of hypotheses minus one
-``0x01C``   ``SETTLE``    RW     0         ``[15:0]`` settle time in core cycles
-``0x020``   ``HYP_DONE``  RO     0         ``[8:0]`` hypotheses completed in the current or
-                                           last run
-``0x040``   ``CAND0_DISP`` RO    0         ``[15:0]`` dispersion, ``[31]`` valid
-``0x044``   ``CAND0_TIMING`` RO  0         ``[16:0]`` timing offset
-``0x048``   ``CAND0_FREQ`` RO    0         ``[15:0]`` frequency offset angle
-``0x04C``   ``CAND0_METRIC`` RO  0         ``[15:0]`` metric
-``0x050``   ``CAND1_*``   RO     0         as candidate 0, at ``0x050`` to ``0x05C``
-``0x060``   ``CAND2_*``   RO     0         as candidate 0, at ``0x060`` to ``0x06C``
-``0x070``   ``CAND3_*``   RO     0         as candidate 0, at ``0x070`` to ``0x07C``
-=========== ============= ====== ========= ==================================================
+=========== ================ ====== ========== ==================================================
+Offset      Name             Access Reset      Fields
+=========== ================ ====== ========== ==================================================
+``0x000``   ``ID``           RO     0x48414351 Block identifier
+``0x004``   ``PARAM``        RO     LANES      ``[2:0]`` correlator lanes (2 or 4)
+``0x008``   ``START``        W1S    0          ``[0]`` write 1 to request a run; reads the request
+                                               while it is pending
+``0x00C``   ``STATUS``       RO/W1C 0          ``[0]`` BUSY, ``[1]`` DONE (W1C), ``[2]`` RESULT
+                                               (``res_valid``), ``[3]`` START pending
+``0x010``   ``DISP_START``   RW     0          ``[15:0]`` dispersion of hypothesis 0, signed
+``0x014``   ``DISP_STEP``    RW     0          ``[15:0]`` step between hypotheses, signed
+``0x018``   ``HYP_LAST``     RW     0          ``[7:0]`` number of hypotheses minus one
+``0x01C``   ``SETTLE``       RW     0          ``[15:0]`` settle time in core cycles
+``0x020``   ``HYP_DONE``     RO     0          ``[8:0]`` hypotheses completed in the current or
+                                               last run
+``0x040``   ``CAND0_DISP``   RO     0          ``[15:0]`` dispersion, ``[31]`` valid
+``0x044``   ``CAND0_TIMING`` RO     0          ``[16:0]`` timing offset
+``0x048``   ``CAND0_FREQ``   RO     0          ``[15:0]`` frequency offset angle
+``0x04C``   ``CAND0_METRIC`` RO     0          ``[15:0]`` metric
+``0x050``   ``CAND1_*``      RO     0          as candidate 0, at ``0x050`` to ``0x05C``
+``0x060``   ``CAND2_*``      RO     0          as candidate 0, at ``0x060`` to ``0x06C``
+``0x070``   ``CAND3_*``      RO     0          as candidate 0, at ``0x070`` to ``0x07C``
+=========== ================ ====== ========== ==================================================
 
 Signed fields read sign-extended to 32 bits, so ``CAND*_FREQ``, ``CAND*_METRIC`` and
 ``DISP_*`` read as 32-bit signed numbers. ``CAND*_DISP`` bits ``[30:16]`` copy bit 15.

@@ -50,7 +50,7 @@ Run      Change                                         Hold before    Hold buff
                                                         repair (ps)    func + shift    tree (ps)
 ======== ============================================== ============== =============== ============
 clean-7  tree builder balancing, chain removal,         -101.5 /       5,743 + 232     +15.2
-         chains by location, margin 8 ps               -30,973
+         chains by location, margin 8 ps                -30,973
 dev-scan chains stitched again after the tree,          -101.5 /       3,765 + 223     +14.7
          falling arrival by gate and leaf               -22,519
 dev-b1   gate copies in 4 x 6 tiles, no builder         -59.1 /        2,901 + 611     +5.6
@@ -250,19 +250,19 @@ stands in ``signoff/pending``, now with the clean-12 figures. Narrowing it furth
 SRAM clock paths to carry the same share of wire as their launching registers' paths, or
 those registers' paths less wire, which is left open.
 
-============================== ==================== ==================== ====================
-Figure                         clean-7              clean-9              clean-12
-============================== ==================== ==================== ====================
-Hold misses at FF before       1,368, worst -101.5  533, worst -55.4 ps  533, worst -55.4 ps
+============================== ==================== ======================== ====================
+Figure                         clean-7              clean-9                  clean-12
+============================== ==================== ======================== ====================
+Hold misses at FF before       1,368, worst -101.5  533, worst -55.4 ps      533, worst -55.4 ps
 repair (tree, func)            ps                   (``clock_hold_classes``)
-Hold buffers before routing    5,743 + 232          3,011 + 134          3,011 + 134
-Hold changes after routing     37 swaps             298 swaps, 6 buffers 297 swaps, 4 buffers
-Mean ``core_clk`` latency, SS  431.4 ps             457.0 ps             457.8 ps
-Skew between gate groups,      42 ps at SS, 26 ps   24 ps at SS, 17 ps   as clean-9 (same
-10th to 90th percentile        at FF                at FF (at the tree)  tree)
-Port registers beyond 30 ps    2 at SS              none                 none
-SRAM leads outside the window  3 at SS              2 at FF              1 at SS, 2 at FF
-============================== ==================== ==================== ====================
+Hold buffers before routing    5,743 + 232          3,011 + 134              3,011 + 134
+Hold changes after routing     37 swaps             298 swaps, 6 buffers     297 swaps, 4 buffers
+Mean ``core_clk`` latency, SS  431.4 ps             457.0 ps                 457.8 ps
+Skew between gate groups,      42 ps at SS, 26 ps   24 ps at SS, 17 ps       as clean-9 (same
+10th to 90th percentile        at FF                at FF (at the tree)      tree)
+Port registers beyond 30 ps    2 at SS              none                     none
+SRAM leads outside the window  3 at SS              2 at FF                  1 at SS, 2 at FF
+============================== ==================== ======================== ====================
 
 clean-12 after routing
 ----------------------
@@ -336,19 +336,19 @@ for ``u_m3``, and two ``BUFx4`` for ``u_s2`` (``sram_clock_6_704452`` at the pin
 ``sram_clock_6_684450``) behind ``balance_leaf_3554197``, a ``BUFx12`` that drives one
 other chain as well. Leads in ps:
 
-======================================================== ========== ==========
-Change                                                   SS lead    FF lead
-======================================================== ========== ==========
-``u_m1`` as routed                                       +29.9      +28.5
-``u_m1``, two middle stages to RVT                       +14.3      +23.7
-``u_m3`` as routed                                       +7.6       +14.3
-``u_m3``, one middle stage to SLVT                       +11.5      +15.2
-``u_s2`` as routed                                       +15.3      +27.8
-``u_s2``, pin stage to RVT                               -1.7       +22.6
-``u_s2``, pin stage to ``BUFx2`` SLVT                    +4.9       +22.9
-``u_s2``, pin stage ``BUFx2`` SLVT, second ``BUFx4`` SLVT  +9.6       +24.2
-``u_s2``, as above and the balance leaf to SLVT          +12.8      +24.9
-======================================================== ========== ==========
+=========================================================== ========== ==========
+Change                                                      SS lead    FF lead
+=========================================================== ========== ==========
+``u_m1`` as routed                                          +29.9      +28.5
+``u_m1``, two middle stages to RVT                          +14.3      +23.7
+``u_m3`` as routed                                          +7.6       +14.3
+``u_m3``, one middle stage to SLVT                          +11.5      +15.2
+``u_s2`` as routed                                          +15.3      +27.8
+``u_s2``, pin stage to RVT                                  -1.7       +22.6
+``u_s2``, pin stage to ``BUFx2`` SLVT                       +4.9       +22.9
+``u_s2``, pin stage ``BUFx2`` SLVT, second ``BUFx4`` SLVT   +9.6       +24.2
+``u_s2``, as above and the balance leaf to SLVT             +12.8      +24.9
+=========================================================== ========== ==========
 
 Threshold-voltage swaps alone, which keep the route, bring ``u_m1`` and ``u_m3`` into the
 window with 1.3 ps or more to spare, and the hold through each SRAM stays positive at FF.
