@@ -890,6 +890,7 @@ ci-13 (commit ``64db997``, alone) passed in 596 s and 753 s. Run ci-14, ``.ci/ru
 an empty environment (``env -i``) in a fresh clone of commit ``85a920a``, passed both lanes
 in 533 s. Run ci-15, ``.ci/run`` in a fresh clone of commit ``7ea90f2`` with an empty
 ``HOME`` and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` kept, on a slower machine and
-beside a layout build, passed both lanes in 904 s.
+beside a layout build, passed both lanes in 904 s. Run ci-16, the same on commit
+``5f7d070`` with no other run on the machine, passed both lanes in 720 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.
