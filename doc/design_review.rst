@@ -109,12 +109,12 @@ the unit benches ran.
        SRAMs lie inside both windows in clean-14, and ``u_s2`` leads by 27.8 ps at FF
        (clean-12, without the trim: ``u_m3`` 7.6 ps at SS, ``u_m1`` and ``u_s2`` 28.5 and
        27.8 ps at FF; clean-15, with the pin stages placed at the tree: ``u_s2`` 25.3 ps at
-       FF), which stands open in ``signoff/pending`` after five attempts. Run dev-17, the
-       flow of commit ``7ea90f2`` with the pin stages moved on the routed database, built
-       in the development build: all eight SRAMs inside both windows (``u_s2`` 13.6 ps at
-       SS and 23.3 ps at FF), ``check-clock-tree`` and ``check-sram-hold`` pass (worst
-       +5.2 ps at ``u_s0``, 3,134 hold buffers); a run from a clean checkout is still to
-       come. The check failed as it should on clean-7's leads (-9.3 to
+       FF), missed by five attempts. The sixth, the flow of commit ``7ea90f2`` with the pin
+       stages moved on the routed database, met it: in run clean-18, one ``make signoff
+       SIGNOFF_ARGS=--record`` from a clean checkout of ``f422491``, all eight SRAMs lie
+       inside both windows (``u_s2`` 13.6 ps at SS and 23.3 ps at FF, as in development
+       run dev-17), and ``check-clock-tree`` and ``check-sram-hold`` pass (worst +5.2 ps
+       at ``u_s0``, 3,134 hold buffers); ``signoff/pending`` no longer holds the item. The check failed as it should on clean-7's leads (-9.3 to
        +40.3 ps at SS). These figures rest on the typical-only SRAM model and are
        estimates.
    * - DR-9

@@ -62,8 +62,9 @@ every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
 ones. The committed models were written by run dev-17 (commit ``7ea90f2``, the flow with
 the SRAM pin-stage move, in the development build), and the abstract has been unchanged
-since commit ``da7ea4d``. No run from a clean checkout has built these models yet; run
-clean-14 built those of the flow before them (commit ``400efd6``). The tables below were
+since commit ``da7ea4d``. Run clean-18, one ``make signoff`` from a clean checkout of that
+flow, built models and an abstract equal to the committed ones byte for byte. The tables
+below were
 measured on the views of clean-12. ``make check-views`` reads the views back
 (``runs/views.rst``).
 
@@ -356,35 +357,28 @@ figure.
 What is not signed off
 ----------------------
 
-Run clean-14 ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
-``antenna``, ``levels``, ``faults`` and ``record`` not applicable. Every pin's slew lies
-within 0.32 ns in both modes (worst 0.2759 ns at SS and 0.2661 ns at FF), the two clock
-gate test-enable pins on ``scan_en`` that exceeded it in run clean-9 included. The
-project's own check ``make check-clock-tree`` fails in the same run on one target alone,
-the SRAM clock lead of DR-8, and ``make signoff`` lists that check as failed. The design
-is therefore not signed off as a whole, although the sign-off command passes. Five
-attempts have missed that target, and it stands open in ``signoff/pending``
-(``runs/clock.rst``). Each SRAM clock is to lead its launching registers by 10 to 40 ps at
-SS and 5 to 25 ps at FF. After the lead trim, one SRAM lies outside that window in
-clean-14. The flow of commit ``7ea90f2`` moves the SRAM pin stages on the routed database;
-in run dev-17, which built it in the development build and not from a clean checkout,
-all eight SRAMs lie inside both windows (``u_s2`` +13.6 ps at SS and +23.3 ps at FF), and
-``make signoff`` on that build gave ``SIGNOFF PASS`` with every own check passing,
-``check-clock-tree`` included. A run of that flow from a clean checkout is still to come.
-
-========================= ======= ========= ============
-SRAM                      Corner  Lead      Window
-========================= ======= ========= ============
-``u_sample_store.u_s2``   FF      +27.8 ps  5 to 25 ps
-========================= ======= ========= ============
+Run clean-18, one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+``f422491``, ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` not applicable, and every own check of
+``make signoff`` passed. Every pin's slew lies within 0.32 ns in both modes (worst 0.2612
+ns at SS and 0.2419 ns at FF). ``signoff/pending`` is empty. The SRAM clock lead of DR-8,
+which five earlier attempts had missed, is met: each SRAM clock leads its launching
+registers by 10 to 40 ps at SS and 5 to 25 ps at FF, and in clean-18 all eight lie inside
+(+13.6 to +27.7 ps at SS, +15.0 to +23.3 ps at FF), ``u_sample_store.u_s2`` nearest the
+edge at +23.3 ps at FF (``runs/clock.rst``).
 
 The lead protects the hold of the SRAM inputs. That hold passes at FF in func and shift
-with +8.2 ps or more on every input (``u_sample_store.u_s3`` at ``wd_in[70]``, ``make
+with +5.2 ps or more on every input (``u_sample_store.u_s0`` at ``wd_in[126]``, ``make
 check-sram-hold``). The lead and the hold slack rest on the typical-only SRAM model and are
 estimates.
 
-Beyond this item, the following is not covered by any sign-off:
+The following passes with a thin margin or is not covered by any sign-off:
 
+- Hold at FF is +4.4 ps in clean-18, where the hold repair after routing aims at +8 ps;
+  flat timing at a top read hold inside a block 4 to 6 ps worse than the block alone on
+  this kit, so a top should time the block flat or leave that margin.
+- ``u_sample_store.u_s2`` leads by +23.3 ps at FF, 1.7 ps inside its window; its move's
+  estimate was 6 to 7 ps off after routing (``runs/clock.rst``).
 - The models leave out the block's derates and the earliest clock-to-output, as given
   under Using the models. ``make check-views`` judges them against flat timing without
   derates and reports the rest.

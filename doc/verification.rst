@@ -424,7 +424,8 @@ ungated clock. The tool's proof of it ends within its time limit in some runs an
 others, so the counts of run clean-7 and of runs ci-verif and ci-verif-2 (section
 Continuous integration) were 28 of 30. In run clean-9 the proof ended and the count was
 29 of 30, in run clean-12 it did not, and the count was 28 of 30 again, and in run
-clean-14 it ended and the count was 29 of 30.
+clean-14 it ended and the count was 29 of 30; in run dev-17 it did not (28 of 30), and in
+run clean-18 it ended (29 of 30).
 
 Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
 no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 (28

@@ -636,4 +636,30 @@ this flow is the step that remains.
 
 ``runs/route_dev17.png`` is the routed layout of dev-17, written by
 ``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route_dev17.png`` from that
-build (``runs/route.png`` stays the picture of clean-14).
+build. ``runs/route.png`` is now written from clean-18 and equals it byte for byte.
+
+The clean-checkout run: clean-18
+--------------------------------
+
+Run clean-18 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``f422491`` (the flow of ``7ea90f2``) with an empty build folder, in 296 minutes
+(``runs/signoff.rst``). It repeated dev-17 exactly: the move sessions chose the same three
+moves (``eco_moves.txt`` and ``lead_move_choose.rpt`` equal byte for byte), the hold
+repair's route session made the same 328 swaps, 8 hold buffers and three moves and routed
+the whole design again with 0 router markers (76.7 minutes on this machine), the lead
+trim made the same swaps (``lead_apply_ff.rpt`` equal), and ``6_final.def`` is the same
+file. ``make check-clock-tree`` read these leads and passed::
+
+   check-clock-tree: u_sample_store.u_s2.u_macro at SS, clock 439.9 ps, 154 launching flops at 453.5 ps mean, lead +13.6 ps (window 10 to 40 ps)
+   check-clock-tree: u_sample_store.u_s0.u_macro at SS, clock 425.9 ps, 154 launching flops at 453.5 ps mean, lead +27.7 ps (window 10 to 40 ps)
+   check-clock-tree: u_sample_store.u_s2.u_macro at FF, clock 265.2 ps, 154 launching flops at 288.5 ps mean, lead +23.3 ps (window 5 to 25 ps)
+   check-clock-tree: core_clk at SS, 382 port registers, worst +19.4 ps from the mean, 0 beyond 30 ps
+   check-clock-tree: core_clk at FF, 382 port registers, worst +18.8 ps from the mean, 0 beyond 30 ps
+   check-clock-tree: PASS
+
+All eight SRAM leads lie inside both windows, +13.6 to +27.7 ps at SS and +15.0 to
++23.3 ps at FF, in a run from a clean checkout. The sign-off of the same invocation ended
+``SIGNOFF PASS homer_acq: 29 passed`` and every own check passed, so the
+``sram_clock_lead`` row is taken out of ``signoff/pending``. The thinnest margin stays
+``u_s2`` at FF, 1.7 ps inside the window, and the SRAM hold that the lead protects is an
+estimate on the typical-only SRAM model (worst +5.2 ps at FF, ``u_s0`` ``wd_in[126]``).

@@ -491,3 +491,17 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.6 (sign-off)
      - ``runs/clock.rst``
+   * - clean-18
+     - ``f422491`` (flow of ``7ea90f2``)
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder, in 296 min: SIGNOFF PASS, 29 checks, every own check PASS,
+       ``check-clock-tree`` included (all eight SRAM leads inside both windows, ``u_s2``
+       +13.6 ps at SS and +23.3 ps at FF); equal to dev-17 byte for byte in the repair's
+       change lists, the moves, ``6_final.v`` and ``6_final.def``; mutants 29 of 30
+     - +21.2 (sign-off, extracted)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.6 (sign-off)
+     - ``runs/signoff.rst``

@@ -1,29 +1,29 @@
 Whole sign-off
 ==============
 
-Run clean-14 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-``400efd6`` whose ``build/`` was an empty folder. That one invocation built everything:
-synthesis, the floorplan, placement, the clock tree, routing, the hold repair after
-routing, the SRAM clock lead trim (``flow/lead.tcl``), the final database, the GDS and the
-views, then ran ``signoff run`` on 6 cores with the own checks beside it, in 7,810 s (130
-minutes) on this machine. The sign-off judged ``build/flow/1_synth.v``, ``6_final.odb``
-and ``6_final.gds`` in ``func`` and ``shift`` at SS, TT and FF, and wrote its figures to
-``runs/signoff.csv``. The flow at the head of the repository is that of ``400efd6``: later
-commits change documents, run records and probe scripts, and a change of the tree stage
-(``5bd7a8b``, run clean-15 below) that was taken out again.
+Run clean-18 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``f422491`` whose ``build/`` was a link to an empty folder. That one invocation built
+everything: synthesis, the floorplan, placement, the clock tree, routing, the hold repair
+after routing with the SRAM pin-stage move (``flow/lead.tcl``, ``flow/eco_route.tcl``),
+the SRAM clock lead trim, the final database, the GDS and the views, then ran ``signoff
+run`` with the own checks beside it. It began at 23:02 and ended at 03:58, in 296 minutes
+on this machine (15 cores), of which the routing stage took 78 minutes and the hold
+repair's whole-design route 76.7. The sign-off judged ``build/flow/1_synth.v``,
+``6_final.odb`` and ``6_final.gds`` in ``func`` and ``shift`` at SS, TT and FF, and wrote
+its figures to ``runs/signoff.csv``. The flow of ``f422491`` is that of ``7ea90f2``; the
+commits after ``f422491`` change documents and run records only.
 
-Clean-14's sign-off figures equal those of run clean-12 but for the power (82.104 against
-82.101 mW), the VSS drop (6.34 against 6.25 mV) and the mutant count (below), which the
-lead trim's nine threshold-voltage swaps and the mutant proof's time limit explain; run
-clean-13, a clean build of ``2495f00`` that the machine's replacement ended, had repeated
-clean-12 byte for byte through ``5_route.odb`` and the hold repair's change lists. The
-views clean-14 built equal the committed ones, which come from run lead-12
-(``runs/views.rst``), within the rebuilt check's tolerance.
+Clean-18 repeated development run dev-17 (``runs/clock.rst``): the change lists of the
+hold repair, the move sessions' choice (``lead_move_choose.rpt``), the lead trim's
+changes (``lead_apply_ff.rpt``), ``6_final.v`` and ``6_final.def`` are equal byte for byte
+between the two builds, and so is the layout picture. Every sign-off figure equals that
+of dev-17 but for the mutant count: the proof that mutant 8 is equivalent ended within its
+time limit here and had not in dev-17 (below). The views clean-18 built equal the
+committed ones, which come from dev-17, byte for byte (``rebuilt`` passes).
 
 ``runs/route.png``, the routed layout on M2 to M7 with the M9 straps and the SRAMs, is
-written by ``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route.png``;
-written from clean-14's ``6_final.def`` it is byte for byte the picture committed from
-clean-12.
+written by ``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route.png`` from
+clean-18's ``6_final.def``; it is byte for byte ``runs/route_dev17.png``.
 
 Verdict
 -------
@@ -41,47 +41,55 @@ What passes
 -----------
 
 Lock, rebuilt (the committed abstract and models equal the built ones), size, structure,
-design, parasitics, electrical (no pin over 0.32 ns of slew at any corner, worst 0.2759 ns
-at SS; the two ``scan_en`` pins of clean-9 are no longer among the worst), slack,
-placement, corners, grid, lvs, equiv, crossings, bench (11 runs on the RTL), exceptions,
-clocks, constrained, sdc, macros, routing (no router marker), power, coverage (99.7% of
-lines, 99.0% of branches), gatesim (the 11 runs on the synthesized and on the routed
-netlist, four seeds each), rtl, drc (the deck on 71 of the die's 352 windows, 0 markers
-in the judged rules, 28,085 in 19 rules that stock blocks break too), ir, mutants (28 of
-30, and 18 of 20 in the control units) and goals (4,562 cycles a hypothesis).
+design, parasitics, electrical (no pin over 0.32 ns of slew at any corner, worst 0.2612 ns
+at SS), slack, corners, grid, crossings, equiv, placement, lvs, macros, routing (no router
+marker), coverage (99.7% of lines, 99.0% of branches), bench (11 runs on the RTL), power,
+exceptions, constrained, clocks, sdc, rtl, gatesim (the 11 runs on the synthesized and on
+the routed netlist), ir, drc (the deck on 71 of the die's 352 windows, 0 markers in the
+judged rules, 27,991 in rules that stock blocks break too), mutants (29 of 30, and 18 of
+20 in the control units) and goals (4,562 cycles a hypothesis).
+
+The sign-off's check times (``build/signoff/homer_acq.log``)::
+
+   PASS  slack        36 of 36 items passed, 180 s
+   PASS  routing      6 of 6 items passed, 853 s
+   PASS  gatesim      22 of 22 items passed, 1912 s
+   PASS  ir           2 of 2 items passed, 1945 s
+   PASS  drc          3 of 3 items passed, 2033 s
+   PASS  mutants      2 of 2 items passed, 2179 s
 
 ============================ ==================================================================
 Figure                       Value
 ============================ ==================================================================
-Setup WNS, func              +22.8 ps at SS, +155.0 ps at TT, +219.6 ps at FF
-Setup WNS, shift             +2,528.8 ps at SS
-Hold WNS                     +13.2 ps at SS, +14.1 ps at TT, +3.6 ps at FF, the same in shift
+Setup WNS, func              +21.2 ps at SS, +145.5 ps at TT, +210.2 ps at FF
+Setup WNS, shift             +2,526.7 ps at SS
+Hold WNS                     +11.9 ps at SS, +12.8 ps at TT, +4.4 ps at FF, the same in shift
 Worst setup path at SS       ``cand_metric[15]_reg/QN`` to ``_68500__t22/ENA``
 Worst hold path at FF        ``u_correlator.g_product[1].history[154]_reg/QN`` to
                              ``u_peak.best_right[6]_reg/SI``
-Port skew, ``core_clk``      19.3 ps at SS against 44.5 ps (``res_metric[11]_reg``)
-Port skew, ``axi_clk``       12.7 ps at SS against 88.9 ps
-Clock pin slew               52.5 ps at TT against 60 ps
-Slew, worst pin              0.2759 ns at SS, 0.2661 ns at FF, against 0.32 ns
-Power at TT, workload        82.10 mW (SRAMs 57.38 mW, clock 7.42 mW, leakage 1.12 mW)
-Static IR drop               VDD 9.20 mV (1.31%), VSS 6.34 mV (0.91%), against 2%
-Cells                        44,691 placed, 6,014.5 um2, 55.9% of the core with the SRAMs
-Wire length                  269,312 um, 390,401 vias
+Port skew, ``core_clk``      19.8 ps at SS against 44.5 ps (``res_disp[8]_reg``)
+Port skew, ``axi_clk``       12.3 ps at SS against 88.9 ps
+Clock pin slew               51.8 ps at TT against 60 ps
+Slew, worst pin              0.2612 ns at SS, 0.2419 ns at FF, against 0.32 ns
+Power at TT, workload        82.13 mW (SRAMs 57.38 mW, clock 7.44 mW, leakage 1.12 mW)
+Static IR drop               VDD 9.23 mV (1.32%), VSS 5.37 mV (0.77%), against 2%
+Cells                        44,688 placed, 6,014.6 um2, 55.9% of the core with the SRAMs
+Wire length                  269,564 um, 390,749 vias
 Mutants                      29 of 30 (96.7%), 18 of 20 in the control units (90%)
 ============================ ==================================================================
 
-Hold at FF is +3.6 ps, where the hold repair after routing aims at +8 ps: the stage's
-routing step routes the whole design again when it adds a hold buffer, and the new route
-moves the slack of paths that the stage did not touch (``runs/eco.rst``). The ir check
-fed each rail over every one of its M9 pin shapes (54 for VDD, 57 for VSS), since the
-configuration names no bump positions, so the drop is a lower bound. Its worst points lie
-at the SRAM clock chains (``sram_clock_2_364418`` on VDD). Power and IR rest on the
-typical-only SRAM model.
+Hold at FF is +4.4 ps, where the hold repair after routing aims at +8 ps: the stage's
+routing step routes the whole design again when it adds a hold buffer or moves a pin
+stage, and the new route moves the slack of paths that the stage did not touch
+(``runs/eco.rst``). The ir check fed each rail over every one of its M9 pin shapes (54 for
+VDD, 57 for VSS), since the configuration names no bump positions, so the drop is a lower
+bound. Its worst VDD point lies at an SRAM clock chain (``sram_clock_2_344416``). Power and
+IR rest on the typical-only SRAM model.
 
 The proof that mutant 8 (the test enable of the metric store's clock gate inverted) is
-equivalent ended within its time limit in this run, where it had not in clean-12
-(``doc/verification.rst``, section Mutants). The survivors are 16, 94 and 105, each
-killed by ``make unit-survivors``.
+equivalent ended within its time limit in this run, as in clean-14, where it had not in
+clean-12 and dev-17 (``doc/verification.rst``, section Mutants). The survivors are 16, 94
+and 105, each killed by ``make unit-survivors``.
 
 Own checks
 ----------
@@ -97,10 +105,10 @@ Own checks
      - 9 of 9 on the placed database
    * - ``check-gating``
      - pass
-     - 5,407 of 5,457 flops gated (99.1%), SLVT 3,563 of 44,691 cells (7.97%), RVT 461
+     - 5,407 of 5,457 flops gated (99.08%), SLVT 3,558 of 44,688 cells (7.96%), RVT 492
    * - ``check-xprop``
      - pass
-     - 5,206 cycles judged, no unknown control output
+     - no unknown control output after reset
    * - ``check-reset-gates``
      - pass
      - seeds 1 to 4 on the RTL, netlist proof on ``1_synth.v``
@@ -108,26 +116,40 @@ Own checks
      - pass
      - all 16 chains of the routed netlist at 200 MHz
    * - ``check-clock-tree``
-     - fail
-     - every port register within 18.8 ps of its clock's mean at SS and 19.6 ps at FF;
-       SRAM leads +15.3 to +30.1 ps at SS, all inside 10 to 40 ps, and +16.6 to +27.8 ps
-       at FF with ``u_s2`` (+27.8) over 25 ps; ``core_clk`` 411.4 to 479.5 ps at SS,
-       252.1 to 294.5 ps at FF
+     - pass
+     - every port register within 19.4 ps of its clock's mean at SS and 18.8 ps at FF;
+       SRAM leads +13.6 to +27.7 ps at SS inside 10 to 40 ps and +15.0 to +23.3 ps at FF
+       inside 5 to 25 ps; ``core_clk`` 410.4 to 479.5 ps at SS (mean 458.0), 254.0 to
+       293.9 ps at FF (mean 275.1)
    * - ``check-sram-hold``
      - pass
-     - no SRAM input negative at FF in func or shift, worst +8.2 ps (``u_s3``
-       ``wd_in[70]``); 3,143 hold buffers
+     - no SRAM input negative at FF in func or shift, worst +5.2 ps (``u_s0``
+       ``wd_in[126]``); 3,134 hold buffers
    * - ``check-power``
      - pass
-     - standard cells 24.639 mW at full load and 2.574 mW at idle at TT, ratio 10.45% against 15%; 98.5% of the pins annotated
+     - standard cells 24.660 mW at full load and 2.596 mW at idle at TT, ratio 10.53%
+       against 15%; 98.5% of the pins annotated
    * - ``check-views``
      - pass
-     - the view SDCs with the routed netlist and SPEF give the sign-off's func slacks (setup
-       +22.8 ps at SS, hold +13.2 ps at SS and +3.6 ps at FF); every judged model arc at SS
-       and FF within 10 ps of flat timing without derates (``runs/views.rst``)
+     - the view SDCs with the routed netlist and SPEF give the sign-off's hold slack at FF
+       (+4.4 ps in func and shift); every judged model arc at SS and FF within 10 ps of
+       flat timing without derates (``runs/views.rst``)
    * - ``check-ir``
      - pass
-     - VDD 9.20 mV, VSS 6.34 mV against 12.6 mV
+     - VDD 9.23 mV, VSS 5.37 mV against 12.6 mV
+
+The SRAM leads that ``check-clock-tree`` judged, in ps (clock pin arrival less the mean
+arrival of the SRAM's launching registers)::
+
+   SRAM       SS      FF
+   u_m0     +20.5   +18.5
+   u_m1     +20.5   +15.0
+   u_m2     +22.5   +16.9
+   u_m3     +17.3   +15.0
+   u_s0     +27.7   +18.0
+   u_s1     +24.7   +17.8
+   u_s2     +13.6   +23.3
+   u_s3     +22.7   +16.7
 
 The ``make signoff`` run ended with this summary::
 
@@ -135,18 +157,31 @@ The ``make signoff`` run ended with this summary::
    PASS  layout and views
    PASS  flow-check
    PASS  checks
-   FAIL  check-clock-tree
+   PASS  check-clock-tree
    PASS  check-sram-hold
    PASS  check-power
    PASS  check-views
    PASS  SIGNOFF PASS
    PASS  check-ir
 
-``make signoff`` exits with 1 when any line reads FAIL. The one failing own check,
-``check-clock-tree``, judges the SRAM clock lead of DR-8, which stands in
-``signoff/pending`` as a target missed by five attempts (``runs/clock.rst``)::
+``make signoff`` exits with 1 when any line reads FAIL; here none did. No release run
+(``signoff run --release``) was made on the clean-18 build; release 1.0 stays that of
+clean-12 (below).
+
+Run clean-14
+------------
+
+Run clean-14 (a fresh clone of commit ``400efd6``, the flow before the pin-stage move, 130
+minutes on a faster machine) ended ``SIGNOFF PASS homer_acq: 29 passed``, with setup
++22.8 ps at SS, hold +3.6 ps at FF, +14.1 ps at TT and +13.2 ps at SS, power 82.104 mW,
+IR 9.20 mV on VDD and 6.34 mV on VSS, 44,691 cells and mutants 29 of 30. Its own check
+``check-clock-tree`` failed on one SRAM lead::
 
    check-clock-tree: u_sample_store.u_s2.u_macro at FF, clock 261.4 ps, 154 launching flops at 289.2 ps mean, lead +27.8 ps (window 5 to 25 ps)
+
+Its figures were those of run clean-12 but for the power, the VSS drop and the mutant
+count, which the lead trim's nine threshold-voltage swaps and the mutant proof's time
+limit explain.
 
 Release run on clean-12
 -----------------------

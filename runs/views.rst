@@ -7,8 +7,11 @@ built in the development build; ``runs/clock.rst``). The abstract is unchanged. 
 them, the models of run lead-12 (commit ``3f9c46d``) were committed, and run clean-14
 (commit ``400efd6``) built an abstract and models byte for byte equal to those, and its
 ``rebuilt`` and ``make check-views`` passed (setup +22.8 ps and hold +13.2 ps at SS, hold
-+3.6 ps at FF in func through the view SDCs). The figures below were measured on the
-views of run clean-12.
++3.6 ps at FF in func through the view SDCs). Run clean-18 (commit ``f422491``, the flow of
+``7ea90f2`` from a clean checkout) built an abstract and models byte for byte equal to the
+committed ones; its ``rebuilt`` and ``make check-views`` passed (hold +4.4 ps at FF in func
+and shift through the view SDCs, every judged model arc at SS and FF within 10 ps of flat
+timing without derates). The figures below were measured on the views of run clean-12.
 
 Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 ``e31d0ec`` with an empty build folder. As steps of that command, ``make flow-final views``

@@ -10,72 +10,58 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Routed design](runs/route.png)
 
-**Status: not signed off; the last open target is met in a development run and awaits a
-run from a clean checkout.** Run clean-14 is one `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit `400efd6` with an empty build folder (130 minutes). It built the
-level from the RTL to GDS and the views and ended `SIGNOFF PASS` in func and shift at SS,
-TT and FF, with 29 checks passing and none failing (`runs/signoff.rst`). Of the project's
-own checks, `check-clock-tree` failed there on one target, the SRAM clock lead of DR-8:
-`u_s2` led its launching registers by +27.8 ps at FF (window 5 to 25 ps), after five
-attempts (`runs/clock.rst`).
-
-Commit `7ea90f2` changes the flow for that target: the tree stage places the SRAM chains'
-pin stages as in run clean-15, and the hold repair's route stage moves the pin stage of an
-SRAM whose routed leads lie near a window's edge, by leads measured on the routed
-database (`doc/implementation.rst`, SRAM pin-stage move). Run dev-17 built that flow from
-the RTL in the development build, not in a clean checkout: after the lead trim all eight
-SRAM leads lie inside both windows (`u_s2` +13.6 ps at SS and +23.3 ps at FF, 1.7 ps
-inside) and `check-clock-tree` passed; setup +21.2 ps at SS and hold +4.4 ps at FF in
-func, 0 router markers. `make signoff` on that build (without `--record`) then ended
-`SIGNOFF PASS homer_acq: 30 passed` and passed every own check: hold +4.4 ps at FF, +12.8
-ps at TT, +11.9 ps at SS; setup +21.2 ps at SS; 0 router and DRC markers judged, LVS pass;
-IR 9.23 mV; power 82.126 mW; SLVT 7.96%; idle 10.53% of full load; mutants 28 of 30 (the
-proof of the equivalent mutant 8 did not end) and 18 of 20. The timing models in `views/`
-are those of
-dev-17. No run from a clean checkout has built this flow yet: the machine of dev-17 routed
-about 2.3 times slower than that of clean-15 (the hold repair's whole-design route took
-64.7 minutes against 28.1), so that such a run, the next step, takes about five hours. Until then the item stays in `signoff/pending`, and the
-table below gives the figures of clean-14, where it names no other run. The SRAM hold
-that the lead protects passes at FF (an estimate on the typical-only SRAM model). Release
-1.0 (tag `v1.0`) is made from run clean-12, which built the layout without the lead trim
-(`doc/release_notes.rst`).
+**Status: signed off.** Run clean-18 is one `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit `f422491` (whose flow is that of `7ea90f2`) with an empty build
+folder (296 minutes on 15 cores). It built the level from the RTL to GDS and the views and
+ended `SIGNOFF PASS homer_acq: 29 passed` in func and shift at SS, TT and FF, and every own
+check passed, `check-clock-tree` with the SRAM clock lead of DR-8 included
+(`runs/signoff.rst`, `runs/clock.rst`). Setup +21.2 ps at SS; hold +4.4 ps at FF, +12.8
+ps at TT, +11.9 ps at SS; 0 router and DRC markers judged, LVS pass; IR 9.23 mV; power
+82.126 mW; SLVT 7.96%; idle 10.53% of full load; all eight SRAM leads inside both windows
+(`u_s2` +13.6 ps at SS and +23.3 ps at FF, 1.7 ps inside); mutants 29 of 30 and 18 of 20.
+`signoff/pending` is empty. Clean-18 equals development run dev-17 byte for byte in the
+routed layout, and the timing models in `views/` (committed from dev-17) equal the ones
+clean-18 built. Release 1.0 (tag `v1.0`) is made from run clean-12, which built the layout
+without the lead trim and the pin-stage move (`doc/release_notes.rst`); no release run was
+made on clean-18.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +22.8 ps in func at SS, +155.0 ps at TT, +219.6 ps at FF; shift +2,528.8 ps at SS | clean-14, `runs/signoff.rst` |
-| Hold | no violation | met at every corner in both modes: +3.6 ps at FF, +14.1 ps at TT, +13.2 ps at SS | clean-14 |
-| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-14 |
-| Size | about 50,000 placed cells | 44,691 cells after routing without taps and fill | clean-14 |
-| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-14 |
-| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | sign-off `goals`, clean-14 |
-| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-14 |
-| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-14 |
-| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-14 |
-| SLVT share | at most 28% of cells | 7.97% of the routed netlist (3,563 of 44,691) | `make check-gating`, clean-14 |
-| Clock gating | at least 90% of flops behind gates | 99.1% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-14 |
-| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.3 ps on `core_clk` against its 44.5 ps, 12.7 ps on `axi_clk`; own check: every port register within 18.8 ps at SS and 19.6 ps at FF | clean-14 |
-| Clock insertion | | `core_clk` 411.4 to 479.5 ps at SS (mean 457.8), 252.1 to 294.5 ps at FF (mean 274.9); `axi_clk` 443.4 to 466.4 ps at SS; clock pin slew 52.5 ps at TT against 60 ps | `make check-clock-tree`, clean-14 |
-| Slew | 0.32 ns | no pin over, worst 0.2759 ns at SS and 0.2661 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-14 |
-| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +8.2 ps, `u_s3` `wd_in[70]`); lead +15.3 to +30.1 ps at SS and +16.6 to +27.8 ps at FF after the lead trim, **`u_s2` over 25 ps at FF**; dev-17 (flow of `7ea90f2`, development build): all eight inside, +13.6 to +27.7 ps at SS and +15.0 to +23.3 ps at FF | `make check-sram-hold`, `make check-clock-tree`, clean-14, dev-17 |
-| Hold buffers | about 1,104 planned for the SRAM inputs | 3,143 after the tree and 4 after routing (5,975 in clean-7) | `make check-sram-hold`, clean-14 |
-| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.20 mV, VSS 6.34 mV (1.32% and 0.91%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-14 |
-| Idle power | at most 15% of full load | 10.4%: standard cells 2.57 mW idle, 24.64 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.81 mW idle and 49.94 mW at full load | `make check-power`, clean-14 |
-| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-14 |
-| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 control (28 of 30 in clean-12, where the proof of the equivalent mutant 8 did not end), each survivor killed by a unit bench or shown equivalent (`doc/verification.rst`) | clean-14 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | setup met at SS, TT and FF in both modes after routing (sign-off, extracted): +21.2 ps in func at SS, +145.5 ps at TT, +210.2 ps at FF; shift +2,526.7 ps at SS | clean-18, `runs/signoff.rst` |
+| Hold | no violation | met at every corner in both modes: +4.4 ps at FF, +12.8 ps at TT, +11.9 ps at SS | clean-18 |
+| Throughput | at most 1,152 + 8,192 / LANES cycles a hypothesis (5,248 at 2 lanes) | 4,562 cycles at 2 lanes | bench run `test=workload`, clean-18 |
+| Size | about 50,000 placed cells | 44,688 cells after routing without taps and fill | clean-18 |
+| Starting utilization | 53% | 52.9% at the floorplan, 53.9% after placement, 55.9% after routing | `make check-clock-tree`, clean-18 |
+| Outline | at most 32,721 um2, 1.39 to 1.41 high to 1 wide | die 152.82 x 214.11 um, 32,720 um2, 1.401 | sign-off `goals`, clean-18 |
+| Scan | 16 chains, full scan | 5,457 flops on 16 chains of 341 or 342, shift simulated at 200 MHz on the routed netlist (`make check-scan-shift`) | clean-18 |
+| Control outputs after reset | never unknown | no unknown control output over 5,206 cycles of a four-state run from unknown power-up (`make check-xprop`) | clean-18 |
+| Reset through closed clock gates (DR-3) | every reset flop at its reset value, then a run completes | seeds 1 to 4 pass on the RTL with every gate enable forced to 0; on `1_synth.v`, every clock gate in front of a reset flop is held open by the registered reset, the gate that makes `axi_clk` exempt (`make check-reset-gates`) | clean-18 |
+| SLVT share | at most 28% of cells | 7.96% of the routed netlist (3,558 of 44,688) | `make check-gating`, clean-18 |
+| Clock gating | at least 90% of flops behind gates | 99.08% (5,407 of 5,457) on the routed netlist | `make check-gating`, clean-18 |
+| Port register skew | within 30 ps of the mean arrival (DR-11) | sign-off: 19.8 ps on `core_clk` against its 44.5 ps, 12.3 ps on `axi_clk`; own check: every port register within 19.4 ps at SS and 18.8 ps at FF | clean-18 |
+| Clock insertion | | `core_clk` 410.4 to 479.5 ps at SS (mean 458.0), 254.0 to 293.9 ps at FF (mean 275.1); `axi_clk` 443.7 to 466.0 ps at SS; clock pin slew 51.8 ps at TT against 60 ps | `make check-clock-tree`, clean-18 |
+| Slew | 0.32 ns | no pin over, worst 0.2612 ns at SS and 0.2419 ns at FF (clean-9: 2 `scan_en` pins at 0.3242 ns at FF) | sign-off `electrical`, clean-18 |
+| SRAM hold at FF (DR-8), estimate | no violation, clock 10 to 40 ps ahead at SS and 5 to 25 ps at FF | no SRAM input negative at FF (worst +5.2 ps, `u_s0` `wd_in[126]`); lead +13.6 to +27.7 ps at SS and +15.0 to +23.3 ps at FF, all eight inside both windows (`u_s2` 1.7 ps inside at FF) | `make check-sram-hold`, `make check-clock-tree`, clean-18 |
+| Hold buffers | about 1,104 planned for the SRAM inputs | 3,134 in the routed database, 8 of them added by the repair after routing (5,975 in clean-7) | `make check-sram-hold`, clean-18 |
+| Static IR drop (DR-10) | 12.6 mV per rail | VDD 9.23 mV, VSS 5.37 mV (1.32% and 0.77%), fed over every M9 pin shape, not from bump positions | sign-off `ir`, `make check-ir`, clean-18 |
+| Idle power | at most 15% of full load | 10.53%: standard cells 2.596 mW idle, 24.660 mW at full load at TT with the routed parasitics; with the SRAMs (estimates) 27.83 mW idle and 49.96 mW at full load | `make check-power`, clean-18 |
+| DRC, LVS, antennas | clean | DRC: 0 markers in the judged rules (71 of 352 windows); LVS: pass; 0 router markers; the kit has no antenna rules | clean-18 |
+| Function | bit-exact against the reference model | 11 of 11 bench runs pass on the RTL and on the synthesized and routed netlists; coverage 99.7% of lines, 99.0% of branches; mutants 29 of 30 and 18 of 20 control (28 of 30 in clean-12 and dev-17, where the proof of the equivalent mutant 8 did not end), each survivor killed by a unit bench or shown equivalent (`doc/verification.rst`) | clean-18 |
 
 Figures through SRAM pins rest on the typical-only SRAM model and are estimates: setup
 and hold of paths that start or end at an SRAM, the SRAM hold at FF and its clock lead,
 and the SRAM part of the power. The RTL is that of commit `020b8b8`. The layout figures
-come from run clean-14 (`runs/signoff.rst`, `runs/clock.rst`, `runs/eco.rst`).
+come from run clean-18 (`runs/signoff.rst`, `runs/clock.rst`); the hold repair's
+derivation is in `runs/eco.rst`.
 
 ## RTL freeze
 
 The RTL (`rtl/` and the SRAM model `sim/fakeram_256x128.v`) is frozen at commit
 `020b8b8`. No sign-off since called for an RTL change: the bench, the gate-level
 simulation of the routed netlist, equivalence, structure, crossings and coverage pass, and
-every open item is in the layout. A later RTL change needs a reason from a report, a
+no open item remains. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
 ## Closed and open
@@ -83,18 +69,22 @@ review finding or a failing test.
 Closed: the specification and interface, the reference model and its cases, the RTL at
 full size with `LANES = 2`, the testbench with every run passing, coverage, mutants, the
 constraints of both modes, the flow from RTL to GDS and the views, hold after routing at
-every corner, the port register window, the slew of the `scan_en` nets, and the clock
-structure (a tree balanced through copies of each clock gate, 3,143 hold buffers against
-5,975). In the whole sign-off of run clean-14, 29 checks pass: lock, rebuilt, size,
-structure, design, crossings, grid, lvs, electrical, parasitics, corners, slack, placement,
-equiv, coverage, macros, exceptions, constrained, clocks, sdc, bench, routing, power, ir,
-rtl, gatesim, drc, mutants and goals.
+every corner, the port register window, the slew of the `scan_en` nets, the clock
+structure (a tree balanced through copies of each clock gate, 3,134 hold buffers against
+5,975) and the SRAM clock lead of DR-8 (the sixth attempt, the pin-stage move of commit
+`7ea90f2`). In the whole sign-off of run clean-18, 29 checks pass: lock, rebuilt, size,
+structure, design, parasitics, electrical, slack, corners, grid, crossings, equiv,
+placement, lvs, macros, routing, coverage, bench, power, exceptions, constrained, clocks,
+sdc, rtl, gatesim, ir, drc, mutants and goals; `record` is not applicable in a run with
+`--record`.
 
-Open, in `signoff/pending`: the SRAM clock lead of `u_s2`, +27.8 ps at FF against 25 ps
-in clean-14, which five attempts have missed (`runs/clock.rst`); the sixth, the pin-stage
-move of commit `7ea90f2`, brought all eight SRAMs inside both windows in development run
-dev-17 and awaits a run from a clean checkout. `signoff` has shown no fault of its
-own, so no item is open for the tool.
+Open: nothing in `signoff/pending`, which is empty. `signoff` has shown no fault of its
+own, so no item is open for the tool. Weaknesses that pass but stand listed: hold at FF is
++4.4 ps against the repair's +8 ps aim; the `u_s2` lead lies 1.7 ps inside its FF window;
+the SRAM model is typical-only, so SRAM path figures are estimates; the timing models
+leave out derates; the IR drop is fed over every M9 pin shape (a lower bound); DRC is
+judged on 71 of 352 windows; the proof of the equivalent mutant 8 does not always end
+within its time limit (`doc/integration.rst`, What is not signed off).
 
 ## Using the repository
 
