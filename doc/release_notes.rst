@@ -1,6 +1,89 @@
 Homer-ACQ release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is the build of run clean-18, one ``make signoff SIGNOFF_ARGS=--record`` in a
+fresh clone of commit ``f422491`` with an empty build folder. The RTL is frozen at commit
+``020b8b8``; the flow and constraints are those of commit ``7ea90f2``, and the committed
+views (``views/``) are those that clean-18 built, byte for byte. The release run, ``signoff
+run signoff/homer_acq.toml --release -j 6 --out build/signoff/release`` on the same build
+with the clone at commit ``2aa6371`` (which commits clean-18's ``runs/signoff.csv`` and the
+empty ``signoff/pending`` and changes no input of the build), ended
+``SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults``
+in 36 minutes (its longest check, mutants, 2,158 s), with the ``record`` check finding each of the 22 recorded figures within its
+tolerance of ``runs/signoff.csv``; its mutants gave 28 of 30 (the proof of mutant 8 did
+not end) and 18 of 20 (``runs/signoff.rst``). Commits after ``f422491`` change documents,
+run records, ``runs/signoff.csv`` and ``signoff/pending`` only.
+
+**The release is signed off.** The sign-off command passes in func and shift at SS, TT
+and FF, every own check of ``make signoff`` passes, and ``signoff/pending`` is empty. The
+SRAM clock lead of DR-8, open in release 1.0, is met (``runs/clock.rst``).
+
+Main figures
+~~~~~~~~~~~~
+
+All from run clean-18 (``runs/signoff.rst``), in func unless a row names shift. Figures
+through SRAM pins rest on the typical-only SRAM model and are estimates.
+
+================================== =====================================================
+Figure                             Value
+================================== =====================================================
+Clock                              ``core_clk`` 889 ps (1.125 GHz), ``axi_clk`` 1,778 ps
+Setup WNS                          +21.2 ps at SS, +145.5 ps at TT, +210.2 ps at FF,
+                                   shift +2,526.7 ps at SS
+Hold WNS                           +11.9 ps at SS, +12.8 ps at TT, +4.4 ps at FF, the
+                                   same in shift
+Throughput                         4,562 cycles a hypothesis at 2 lanes (budget 5,248)
+Cells                              44,688 placed, 6,014.6 um2, 55.9% of the core with the
+                                   SRAMs
+Outline                            152.820 x 214.110 um, 32,720 um2
+Port skew                          ``core_clk`` 19.8 ps, ``axi_clk`` 12.3 ps at SS
+SRAM clock lead                    +13.6 to +27.7 ps at SS (window 10 to 40), +15.0 to
+                                   +23.3 ps at FF (window 5 to 25)
+Slew                               worst 0.2612 ns at SS against 0.32 ns
+Static IR drop                     VDD 9.23 mV, VSS 5.37 mV, against 12.6 mV
+Standard-cell power at TT          24.66 mW at full load, 2.60 mW at idle (10.53%)
+Power with the SRAMs               49.96 mW at full load, 27.83 mW at idle (estimates)
+Sign-off power, workload           82.13 mW at TT, with 4 mW for each active SRAM
+DRC, LVS, routing                  0 judged DRC markers, LVS pass, 0 router markers
+Function                           11 bench runs pass on the RTL and both netlists,
+                                   coverage 99.7% of lines and 99.0% of branches, mutants
+                                   29 of 30 and 18 of 20 in the control units
+================================== =====================================================
+
+Views
+~~~~~
+
+``make views`` builds every view from the final database into ``build/flow/views/``, as
+listed under Release 1.0. The committed abstract has been unchanged since commit
+``da7ea4d``; the models were written by run dev-17 (commit ``7ea90f2``), and clean-18
+built all three again byte for byte, so the sign-off's ``rebuilt`` check passed on them.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +4.4 ps after routing, where the repair aims at +8 ps, because the route
+  that follows a hold buffer or a pin-stage move moves paths that the repair did not
+  touch.
+- ``u_sample_store.u_s2`` leads its launching registers by 23.3 ps at FF, 1.7 ps inside
+  the window. The SRAM write hold at FF is +5.2 ps or more (``u_s0``).
+- The SRAM has a typical view only, so every figure through its pins is an estimate.
+- The timing models leave out the block's derates and are optimistic against flat timing,
+  by the amounts in Homer-ACQ integration notes, section Using the models. No model covers
+  shift mode.
+- The static drop was computed with each rail fed over every M9 pin shape, not from bump
+  positions, so it is a lower bound.
+- The DRC deck ran on 71 of the die's 352 windows.
+- ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` are driven from the nets of
+  ``s_axi_rdata[17]`` and ``[22]`` (netlist of run clean-12), so the load on those two
+  pins shows in their delay.
+- 3,134 hold buffers stand in the layout, against about 1,104 planned for the SRAM
+  inputs.
+- The proof that mutant 8 is equivalent does not always end within the mutants check's
+  time limit; the count is then 28 of 30.
+
 Release 1.0
 -----------
 
@@ -9,7 +92,8 @@ fresh clone of commit ``e31d0ec`` with an empty build folder. The RTL is frozen 
 ``020b8b8``, and the flow, constraints and committed views are those of commit
 ``e31d0ec``. The release run, ``signoff run signoff/homer_acq.toml --release -j 6
 --out build/signoff/release`` on the same build with the clone at commit ``6df6219``, ended
-``SIGNOFF PASS homer_acq: 30 passed`` (``runs/signoff.rst``). The tag ``v1.0`` stands on the commit that adds these notes.
+``SIGNOFF PASS homer_acq: 30 passed`` (``runs/signoff.rst``). Its notes were added in commit ``64db997``; the tag ``v1.0`` that named it is not in this
+repository.
 Commits after ``e31d0ec`` change documents, run records, ``runs/signoff.csv`` and
 ``signoff/pending`` only, none of them an input of the build.
 
@@ -20,7 +104,7 @@ The requirements let the release go on from the best routed database in that cas
 the item stands in ``signoff/pending`` with its figures (``runs/clock.rst``).
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 All from run clean-12 (``runs/signoff.rst``), in func unless a row names shift. Figures
 through SRAM pins rest on the typical-only SRAM model and are estimates.
@@ -50,7 +134,7 @@ Function                           11 bench runs pass on the RTL and both netlis
 ================================== =====================================================
 
 Views
------
+~~~~~
 
 ``make views`` builds every view from the final database into ``build/flow/views/``.
 Homer-ACQ integration notes describe each one and how to use it.
@@ -75,7 +159,7 @@ run clean-10 (commit ``b41bb3f``), and clean-12 built all three again byte for b
 them in clean-12.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Three SRAM clocks lie outside the lead window of the specification: ``u_metric_store.u_m3``
   leads its launching registers by 7.6 ps at SS (10 to 40 ps), and ``u_metric_store.u_m1``
@@ -97,7 +181,7 @@ Known limitations
   24 ps at SS between the 10th and 90th percentiles.
 
 Earlier candidate
------------------
+~~~~~~~~~~~~~~~~~
 
 The build of run clean-9 (commit ``da7ea4d``) was the first candidate. Its sign-off ended
 ``SIGNOFF FAIL`` on the slew of two ``scan_en`` clock gate test enables at FF (0.3242 ns),

@@ -893,5 +893,8 @@ in 533 s. Run ci-15, ``.ci/run`` in a fresh clone of commit ``7ea90f2`` with an 
 ``HOME`` and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` kept, on a slower machine and
 beside a layout build, passed both lanes in 904 s. Run ci-16, the same on commit
 ``5f7d070`` with no other run on the machine, passed both lanes in 720 s.
+Run ci-17, the same on commit ``2aa6371`` (the records of run clean-18 and the empty
+``signoff/pending``), beside the release run on the clean-18 build, passed both lanes in
+901 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

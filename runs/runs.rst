@@ -505,3 +505,14 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.6 (sign-off)
      - ``runs/signoff.rst``
+   * - release-18
+     - ``2aa6371`` (build of clean-18)
+     - ``signoff run --release`` on the clean-18 build: SIGNOFF PASS, 30 checks, the
+       ``record`` check passing on 22 figures; release 1.1
+     - +21.2 (sign-off, extracted)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.6 (sign-off)
+     - ``runs/signoff.rst``

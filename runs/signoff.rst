@@ -164,9 +164,23 @@ The ``make signoff`` run ended with this summary::
    PASS  SIGNOFF PASS
    PASS  check-ir
 
-``make signoff`` exits with 1 when any line reads FAIL; here none did. No release run
-(``signoff run --release``) was made on the clean-18 build; release 1.0 stays that of
-clean-12 (below).
+``make signoff`` exits with 1 when any line reads FAIL; here none did.
+
+Release run on clean-18
+-----------------------
+
+``signoff run signoff/homer_acq.toml --release -j 6 --out build/signoff/release`` ran on
+the clean-18 build after ``make signoff``, with the clone brought to commit ``2aa6371``,
+which commits the figures of ``runs/signoff.csv`` and the empty ``signoff/pending`` and
+changes no input of the build. It took 36 minutes (mutants, its longest check, 2,158 s),
+beside CI run ci-17, and ended::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found each of the 22 recorded figures within its tolerance of
+``runs/signoff.csv``. The mutants gave 28 of 30 there (the proof of mutant 8 did not end
+within its time limit) and 18 of 20. This is release 1.1 (``doc/release_notes.rst``).
 
 Run clean-14
 ------------

@@ -21,9 +21,10 @@ ps at TT, +11.9 ps at SS; 0 router and DRC markers judged, LVS pass; IR 9.23 mV;
 (`u_s2` +13.6 ps at SS and +23.3 ps at FF, 1.7 ps inside); mutants 29 of 30 and 18 of 20.
 `signoff/pending` is empty. Clean-18 equals development run dev-17 byte for byte in the
 routed layout, and the timing models in `views/` (committed from dev-17) equal the ones
-clean-18 built. Release 1.0 (tag `v1.0`) is made from run clean-12, which built the layout
-without the lead trim and the pin-stage move (`doc/release_notes.rst`); no release run was
-made on clean-18.
+clean-18 built. Release 1.1 is the build of clean-18: the release run
+(`signoff run signoff/homer_acq.toml --release`) on that build, with the clone at commit
+`2aa6371`, ended `SIGNOFF PASS homer_acq: 30 passed` with the `record` check passing
+(`doc/release_notes.rst`). Release 1.0 was the build of run clean-12 (commit `64db997`).
 
 ## Targets and results
 
@@ -94,7 +95,7 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 15 minutes on 15 cores, runs ci-12 to ci-16) |
+| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 15 minutes on 15 cores, runs ci-12 to ci-17) |
 | `make check-cases` | regenerates the test cases from the reference model and compares them |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make unit-datapath unit-control` | unit benches |
@@ -119,7 +120,7 @@ inputs changes.
 - `doc/implementation.rst`: constraints and flow
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: the hand-off views and how to integrate the block
-- `doc/release_notes.rst`: release 1.0, its figures, views and known limitations
+- `doc/release_notes.rst`: releases 1.1 and 1.0, their figures, views and known limitations
 - `views/`: the abstract and the SS and FF timing models of the release
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure
