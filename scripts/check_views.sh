@@ -5,7 +5,10 @@ name=check-views
 build=${CHECK_BUILD:-build/views_check}
 views=${CHECK_VIEWS:-build/flow/views}
 threads=${CHECK_THREADS:-4}
-tolerance=${CHECK_TOLERANCE_PS:-10.0}
+tolerance=${CHECK_TOLERANCE_PS:-1.0}
+pessimism=${CHECK_PESSIMISM_PS:-15.0}
+clock_slew=${CHECK_CLOCK_SLEW_PS:-20}
+data_slew=${CHECK_DATA_SLEW_PS:-25}
 session_limit=${CHECK_SESSION_LIMIT:-1200}
 failed=""
 
@@ -23,6 +26,7 @@ session() {
   local start=$(date +%s)
   echo "$name: session $label started, log $log"
   env "$@" CHECK_SESSION=$label CHECK_BUILD=$build CHECK_VIEWS=$views CHECK_TOLERANCE_PS=$tolerance \
+    CHECK_PESSIMISM_PS=$pessimism CHECK_CLOCK_SLEW_PS=$clock_slew CHECK_DATA_SLEW_PS=$data_slew \
     timeout $session_limit openroad -exit -no_init -threads $threads scripts/check_views.tcl 2>&1 \
     | tee $log | grep --line-buffered -E "^($name:|  )"
   local status=${PIPESTATUS[0]}
@@ -38,22 +42,22 @@ session() {
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 command -v openroad > /dev/null || fail "openroad not found"
 for view in homer_acq.v homer_acq.lef homer_acq_func.sdc homer_acq_shift.sdc homer_acq_ss.spef homer_acq_ff.spef \
-  homer_acq_ss.lib homer_acq_ff.lib; do
+  homer_acq_ss.lib homer_acq_ss_early.lib homer_acq_ff.lib homer_acq_ff_early.lib; do
   [ -f $views/$view ] || fail "missing $views/$view"
 done
 mkdir -p $build
 find $build -mindepth 1 -maxdepth 1 ! -name check.log -exec rm -rf {} +
-echo "$name: views in $views, tolerance $tolerance ps"
+echo "$name: views in $views, optimism within $tolerance ps, pessimism within $pessimism ps"
 
 # Read the constraints of both modes as they stand
 session budget_func_ss CHECK_KIND=budget CHECK_MODE=func CHECK_CORNER=ss
 session budget_func_ff CHECK_KIND=budget CHECK_MODE=func CHECK_CORNER=ff
 session budget_shift_ff CHECK_KIND=budget CHECK_MODE=shift CHECK_CORNER=ff
 
-# Compare the models with flat timing at each corner
+# Time the models in a top, then the flat block in the same conditions
 for corner in ss ff; do
+  session top_$corner CHECK_KIND=top CHECK_CORNER=$corner
   session flat_$corner CHECK_KIND=flat CHECK_CORNER=$corner
-  session model_$corner CHECK_KIND=model CHECK_CORNER=$corner
 done
 
 [ -z "$failed" ] || fail "failed sessions:$failed"

@@ -93,9 +93,12 @@ proc clock_figures {text} {
   return [list $period $setup $hold]
 }
 
-# Worst slack in ps of the paths from or to a port, empty when none is timed
-proc port_slack {port direction side} {
+# Worst slack in ps of the paths from or to a port, for one edge at the port if given, empty when none is timed
+proc port_slack {port direction side {edge ""}} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  if {$edge ne ""} {
+    set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+  }
   set worst ""
   foreach end [sta::find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set slack [expr {[$end slack] * 1e12}]
@@ -107,12 +110,14 @@ proc port_slack {port direction side} {
   return $worst
 }
 
-# Turn the slacks of ports into arcs at the block's clock pin, in ps
-# With every port delay at 0 on core_clk, an input needs its data at the pin from
-# (period - setup uncertainty - setup slack) before the next edge to (- hold slack - hold
-# uncertainty) after this one, and an output changes between (hold slack + hold
-# uncertainty) and (period - setup uncertainty - setup slack) after the edge.
-proc measure_arcs {ports period setup_uncertainty hold_uncertainty} {
+# Turn the slacks of ports into arcs at the block's pins, in ps
+# Every port delay is 0 on core_clk, and the clock reaches the block's core_clk pin at
+# its late and early arrival (0 in the flat block). An input needs its data (period -
+# setup uncertainty - setup slack + early arrival) before the edge at the pin and (- hold
+# slack - hold uncertainty - late arrival) after it. An output changes (period - setup
+# uncertainty - setup slack - late arrival) after the edge at the latest and (hold slack +
+# hold uncertainty - early arrival) at the earliest. Edges are those at the port.
+proc measure_arcs {ports period setup_uncertainty hold_uncertainty {clock_late 0.0} {clock_early 0.0}} {
   set arcs {}
   foreach port $ports {
     set direction [get_property [get_ports $port] direction]
@@ -120,19 +125,25 @@ proc measure_arcs {ports period setup_uncertainty hold_uncertainty} {
     if {$group eq ""} {
       stop "port $port belongs to no group"
     }
-    set late [port_slack $port $direction max]
-    set early [port_slack $port $direction min]
-    if {$late ne ""} {
-      set late [format %.2f [expr {$period - $setup_uncertainty - $late}]]
-    }
-    if {$early ne ""} {
-      if {$direction eq "input"} {
-        set early [format %.2f [expr {-$early - $hold_uncertainty}]]
-      } else {
-        set early [format %.2f [expr {$early + $hold_uncertainty}]]
+    foreach edge {rise fall} {
+      set late [port_slack $port $direction max $edge]
+      set early [port_slack $port $direction min $edge]
+      if {$late ne ""} {
+        if {$direction eq "input"} {
+          set late [format %.2f [expr {$period - $setup_uncertainty - $late + $clock_early}]]
+        } else {
+          set late [format %.2f [expr {$period - $setup_uncertainty - $late - $clock_late}]]
+        }
       }
+      if {$early ne ""} {
+        if {$direction eq "input"} {
+          set early [format %.2f [expr {-$early - $hold_uncertainty - $clock_late}]]
+        } else {
+          set early [format %.2f [expr {$early + $hold_uncertainty - $clock_early}]]
+        }
+      }
+      dict set arcs "$port $edge" [list $direction $group $late $early]
     }
-    dict set arcs $port [list $direction $group $late $early]
   }
   return $arcs
 }
@@ -149,15 +160,15 @@ proc signal_ports {} {
 
 proc write_arcs {arcs path} {
   set file [open $path w]
-  puts $file "port\tdirection\tgroup\tlate\tearly"
-  dict for {port fields} $arcs {
-    puts $file [join [concat $port $fields] "\t"]
+  puts $file "port\tedge\tdirection\tgroup\tlate\tearly"
+  dict for {key fields} $arcs {
+    puts $file [join [concat $key $fields] "\t"]
   }
   close $file
-  puts "$::check_name: arcs of [dict size $arcs] ports in $path"
+  puts "$::check_name: [dict size $arcs] arcs in $path"
 }
 
-# Set every port delay to 0 on core_clk, with its load and no driver
+# Set every port delay to 0 on core_clk
 proc zero_port_delays {} {
   set text ""
   foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
@@ -174,10 +185,36 @@ proc read_arcs {path} {
   set arcs {}
   set lines [split [string trim [read_text $path]] "\n"]
   foreach line [lrange $lines 1 end] {
-    lassign [split $line "\t"] port direction group late early
-    dict set arcs $port [list $direction $group $late $early]
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      stop "cannot read the line '$line' of $path"
+    }
+    lassign $fields port edge direction group late early
+    dict set arcs "$port $edge" [list $direction $group $late $early]
   }
   return $arcs
+}
+
+# Outputs whose drivers hang on the net of another output, by feeding output
+proc fed_outputs {ports} {
+  set block [ord::get_db_block]
+  set coupled {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach driver [[$bterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach other [[$input getNet] getBTerms] {
+          if {[$other getIoType] eq "OUTPUT" && [$other getName] ne $port} {
+            dict lappend coupled [$other getName] $port
+          }
+        }
+      }
+    }
+  }
+  return $coupled
 }
 
 file mkdir $build
@@ -223,81 +260,31 @@ if {$kind eq "budget"} {
   exit
 }
 
-# Arcs of the flat block, timed as the models were written
-# The func view constraints lose their driving cells, and axi_clk is folded into core_clk
-# as in the model sessions, because an input delay on the generated clock would launch at
-# the gate output and take a pessimism credit that a driver outside the block never gets.
-if {$kind eq "flat"} {
-  read_netlist
-  set text [read_text [file join $views ${design}_func.sdc]]
-  lassign [clock_figures $text] period setup_uncertainty hold_uncertainty
-  regsub -all -line {^set_driving_cell .*\n} $text "" text
-  set removed [regsub -all -line {^(create_generated_clock -name axi_clk|set_clock_uncertainty .* axi_clk$|set_propagated_clock \[get_clocks \{axi_clk\}\]).*\n} $text "" text]
-  if {$removed != 4} {
-    stop "expected 4 lines that define axi_clk in the view constraints, found $removed"
-  }
-  regsub -all -line {^set_(input|output)_delay .*\n} $text "" text
-  set sdc [file join $build flat_$corner.sdc]
-  write_text $sdc $text
-  read_constraints $sdc
-  set zero [file join $build flat_${corner}_ports.sdc]
-  write_text $zero [zero_port_delays]
-  read_constraints $zero
-  puts "$check_name: flat constraints $sdc and $zero"
-  read_parasitics
-  set ports [signal_ports]
-  write_arcs [measure_arcs $ports $period $setup_uncertainty $hold_uncertainty] [file join $build arcs_flat_$corner.tsv]
-
-  # Time the same ports without derates, which the model leaves out
-  unset_timing_derate
-  set nominal [measure_arcs $ports $period $setup_uncertainty $hold_uncertainty]
-  puts "$check_name: derates lifted"
-
-  # Time each output fed from another output's net with that output unloaded
-  # The model takes each output's load alone, so it can't see the load on the port
-  # whose net feeds the buffer of another.
-  set block [ord::get_db_block]
-  set coupled {}
-  foreach port $ports {
-    set bterm [$block findBTerm $port]
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    foreach driver [[$bterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      foreach input [[$driver getInst] getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        foreach other [[$input getNet] getBTerms] {
-          if {[$other getIoType] eq "OUTPUT" && [$other getName] ne $port} {
-            dict lappend coupled [$other getName] $port
-          }
-        }
-      }
-    }
-  }
-  if {[dict size $coupled]} {
-    set_load 0 [get_ports [dict keys $coupled]]
-    read_parasitics
-    set fed [concat {*}[dict values $coupled]]
-    set nominal [dict merge $nominal [measure_arcs $fed $period $setup_uncertainty $hold_uncertainty]]
-    dict for {feeding outputs} $coupled {
-      puts "$check_name: [llength $outputs] outputs fed from the net of $feeding, timed with $feeding unloaded"
-    }
-  }
-  write_arcs $nominal [file join $build arcs_nominal_$corner.tsv]
-  puts "$check_name: $session PASS"
-  exit
-}
-
-# Arcs of the block from its abstract and model in a top of its own, compared with flat
-if {$kind eq "model"} {
-  set tolerance [setting CHECK_TOLERANCE_PS]
+# Block in a top of its own, timed through its abstract and models
+# The top is timed as the integration notes tell an integrator to: the early and late
+# models read with -min and -max, a clock tree ahead of the block's core_clk pin,
+# propagated clocks, the top's own 5% derates, and the line that keeps them off the
+# models, which hold the block's derates already.
+if {$kind eq "top"} {
   set lef [file join $views $design.lef]
-  set lib [file join $views ${design}_$corner.lib]
-  check_file $lef
-  check_file $lib
+  set early_lib [file join $views ${design}_${corner}_early.lib]
+  set late_lib [file join $views ${design}_$corner.lib]
+  foreach file [list $lef $early_lib $late_lib] {
+    check_file $file
+  }
+  suppress_message STA 1212
   read_lef $tech_lef
+  foreach cell_lef $cell_lefs {
+    read_lef $cell_lef
+  }
   read_lef $lef
-  read_liberty $lib
-  puts "$check_name: read $lef and $lib"
+  foreach file [corner_libraries $corner_name $final_vts] {
+    check_file $file
+    read_liberty $file
+  }
+  read_liberty -min $early_lib
+  read_liberty -max $late_lib
+  puts "$check_name: read $lef, $early_lib (min) and $late_lib (max)"
 
   # Write a top that takes every signal pin of the abstract to a port of the same name
   set master [[ord::get_db] findMaster $design]
@@ -323,78 +310,164 @@ if {$kind eq "model"} {
       set range "\[[tcl::mathfunc::max {*}[dict get $bits $bus]]:[tcl::mathfunc::min {*}[dict get $bits $bus]]\] "
     }
     lappend declarations "  $direction $range$bus;"
-    lappend connections "    .$bus\($bus\)"
+    lappend connections [expr {$bus eq "core_clk" ? "    .core_clk(block_clk)" : "    .$bus\($bus\)"}]
   }
+
+  # Clock the block through three stages of a top tree
+  set tree "  wire tree_1, tree_2, block_clk;\n"
+  append tree "  BUFx12f_ASAP7_75t_L u_tree_1 (.A(core_clk), .Y(tree_1));\n"
+  append tree "  BUFx12f_ASAP7_75t_L u_tree_2 (.A(tree_1), .Y(tree_2));\n"
+  append tree "  BUFx6f_ASAP7_75t_L u_tree_3 (.A(tree_2), .Y(block_clk));\n"
   set top [file join $build views_top.v]
-  write_text $top "module views_top ([join [dict keys $directions] {, }]);\n[join $declarations \n]\n  $design u_block (\n[join $connections ,\n]\n  );\nendmodule\n"
+  write_text $top "module views_top ([join [dict keys $directions] {, }]);\n[join $declarations \n]\n$tree  $design u_block (\n[join $connections ,\n]\n  );\nendmodule\n"
   read_verilog $top
   link_design views_top
   puts "$check_name: linked $top with [llength [get_ports *]] ports"
 
-  # Constrain the top as the flat block, without derates, which the model already holds
+  # Constrain the top
   lassign [clock_figures [read_text [file join $views ${design}_func.sdc]]] period setup_uncertainty hold_uncertainty
+  set data_slew [setting CHECK_DATA_SLEW_PS]
   set text "create_clock -name core_clk -period $period \[get_ports core_clk\]\n"
   append text "set_propagated_clock \[all_clocks\]\n"
   append text "set_clock_uncertainty -setup $setup_uncertainty \[all_clocks\]\n"
   append text "set_clock_uncertainty -hold $hold_uncertainty \[all_clocks\]\n"
+  append text "set_input_transition [setting CHECK_CLOCK_SLEW_PS] \[get_ports core_clk\]\n"
+  append text "set_timing_derate -early 0.95\nset_timing_derate -late 1.05\n"
+  append text "set_timing_derate -cell_delay -cell_check -early 1.0 \[get_cells u_block\]\n"
+  append text "set_timing_derate -cell_delay -cell_check -late 1.0 \[get_cells u_block\]\n"
   append text "set_case_analysis 0 \[get_ports scan_en\]\n"
+  append text "set_input_transition $data_slew \[all_inputs -no_clocks\]\n"
   append text "set_load 5.0 \[all_outputs\]\n"
   append text [zero_port_delays]
   set sdc [file join $build top_$corner.sdc]
   write_text $sdc $text
   read_constraints $sdc
-  set path [file join $build arcs_model_$corner.tsv]
-  set model [measure_arcs [signal_ports] $period $setup_uncertainty $hold_uncertainty]
-  write_arcs $model $path
 
-  # Judge the model against flat timing without derates, and report both
-  # write_timing_model leaves the derates out, and it writes one clock-to-output arc for
-  # each output edge, the latest. The earliest output change is therefore reported only.
-  set flat [read_arcs [file join $build arcs_flat_$corner.tsv]]
-  set nominal [read_arcs [file join $build arcs_nominal_$corner.tsv]]
-  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]] || [lsort [dict keys $nominal]] ne [lsort [dict keys $model]]} {
+  # Read the clock at the block's pin, after a timing update builds the graph
+  sta::find_timing_paths -path_delay min_max -group_path_count 1
+  set clock_pin [get_pins u_block/core_clk]
+  set conditions {}
+  foreach property {arrival_max_rise arrival_min_rise slew_max_rise slew_min_rise slew_max_fall slew_min_fall} {
+    set value [get_property $clock_pin $property]
+    if {![string is double -strict $value]} {
+      stop "no $property at u_block/core_clk"
+    }
+    dict set conditions $property [format %.4f $value]
+  }
+  set path [file join $build conditions_$corner.tsv]
+  set file [open $path w]
+  dict for {property value} $conditions {
+    puts $file "$property\t$value"
+  }
+  puts $file "data_slew\t$data_slew"
+  close $file
+  puts [format "%s: %s clock at the block pin %.1f ps late, %.1f ps early, transition %.1f ps rising, %.1f ps falling" \
+    $check_name $corner_name [dict get $conditions arrival_max_rise] [dict get $conditions arrival_min_rise] \
+    [dict get $conditions slew_max_rise] [dict get $conditions slew_max_fall]]
+
+  set arcs [measure_arcs [signal_ports] $period $setup_uncertainty $hold_uncertainty \
+    [dict get $conditions arrival_max_rise] [dict get $conditions arrival_min_rise]]
+  write_arcs $arcs [file join $build arcs_model_$corner.tsv]
+  puts "$check_name: $session PASS"
+  exit
+}
+
+# Arcs of the flat block in the conditions of the top, compared with the models
+# The func view constraints lose their driving cells, and axi_clk is folded into core_clk
+# as in the models, because an input delay on the generated clock would launch at the gate
+# output and take a pessimism credit that a driver outside the block never gets. The pins
+# get the transitions that the top gave them, and the outputs keep their 5 fF.
+if {$kind eq "flat"} {
+  set tolerance [setting CHECK_TOLERANCE_PS]
+  set pessimism_limit [setting CHECK_PESSIMISM_PS]
+  set conditions {}
+  foreach line [split [string trim [read_text [file join $build conditions_$corner.tsv]]] "\n"] {
+    lassign [split $line "\t"] property value
+    dict set conditions $property $value
+  }
+  foreach property {slew_max_rise slew_max_fall data_slew} {
+    if {![dict exists $conditions $property]} {
+      stop "conditions_$corner.tsv lacks $property"
+    }
+  }
+  read_netlist
+  set text [read_text [file join $views ${design}_func.sdc]]
+  lassign [clock_figures $text] period setup_uncertainty hold_uncertainty
+  regsub -all -line {^set_driving_cell .*\n} $text "" text
+  set removed [regsub -all -line {^(create_generated_clock -name axi_clk|set_clock_uncertainty .* axi_clk$|set_propagated_clock \[get_clocks \{axi_clk\}\]).*\n} $text "" text]
+  if {$removed != 4} {
+    stop "expected 4 lines that define axi_clk in the view constraints, found $removed"
+  }
+  regsub -all {\[get_clocks \{axi_clk\}\]} $text {[get_clocks {core_clk}]} text
+  regsub -all -line {^set_(input|output)_delay .*\n} $text "" text
+  append text [zero_port_delays]
+  append text "set_input_transition -rise [dict get $conditions slew_max_rise] \[get_ports core_clk\]\n"
+  append text "set_input_transition -fall [dict get $conditions slew_max_fall] \[get_ports core_clk\]\n"
+  append text "set_input_transition [dict get $conditions data_slew] \[all_inputs -no_clocks\]\n"
+  set sdc [file join $build flat_$corner.sdc]
+  write_text $sdc $text
+  read_constraints $sdc
+  puts "$check_name: flat constraints $sdc"
+  read_parasitics
+  set ports [signal_ports]
+  set flat [measure_arcs $ports $period $setup_uncertainty $hold_uncertainty]
+  write_arcs $flat [file join $build arcs_flat_$corner.tsv]
+  set fed [fed_outputs $ports]
+  dict for {feeding outputs} $fed {
+    puts "$check_name: [llength $outputs] outputs fed from the net of $feeding"
+  }
+  set fed_ports [concat {*}[dict values $fed]]
+
+  # Judge each arc of the models against flat timing
+  # Optimism is what a top would take that the block does not give: a smaller setup or
+  # hold need, an earlier latest output change or a later earliest one.
+  set model [read_arcs [file join $build arcs_model_$corner.tsv]]
+  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
     stop "the top has other ports than the flat block"
   }
   set failures {}
+  set wide {}
   set report [file join $build compare_$corner.tsv]
   set file [open $report w]
-  set columns {flat_late nominal_late model_late flat_early nominal_early model_early judged derated_late derated_early}
-  puts $file [join [concat group ports $columns] "\t"]
+  set columns {flat_late model_late flat_early model_early optimism pessimism fed_pessimism}
+  puts $file [join [concat group arcs $columns] "\t"]
   dict for {group title} $groups {
-    set worst {flat_late "" nominal_late "" model_late "" flat_early "" nominal_early "" model_early "" judged 0.0 derated_late 0.0 derated_early 0.0}
-    set ports 0
-    dict for {port fields} $model {
+    set worst {flat_late "" model_late "" flat_early "" model_early "" optimism "" pessimism "" fed_pessimism ""}
+    set count 0
+    dict for {key fields} $model {
       lassign $fields direction port_group model_late model_early
       if {$port_group ne $group} continue
-      incr ports
-      lassign [dict get $flat $port] - - flat_late flat_early
-      lassign [dict get $nominal $port] - - nominal_late nominal_early
+      lassign $key port edge
+      lassign [dict get $flat $key] - - flat_late flat_early
       foreach side {late early} {
-        set values [list [set flat_$side] [set nominal_$side] [set model_$side]]
-        if {[llength [lsearch -all -exact $values ""]] % 3} {
-          lappend failures "$port $side arc: flat [lindex $values 0], without derates [lindex $values 1], model [lindex $values 2]"
+        set model_value [set model_$side]
+        set flat_value [set flat_$side]
+        if {($model_value eq "") != ($flat_value eq "")} {
+          lappend failures "$port $edge $side arc: flat '$flat_value', model '$model_value'"
           continue
         }
-        lassign $values flat_value nominal_value model_value
         if {$model_value eq ""} continue
-        set judged [expr {$model_value - $nominal_value}]
-        set derated [expr {$model_value - $flat_value}]
-        if {$side eq "late" || $direction eq "input"} {
-          if {abs($judged) > $tolerance} {
-            lappend failures [format "%s %s arc: model %.2f ps, flat without derates %.2f ps, difference %+.2f ps" \
-              $port $side $model_value $nominal_value $judged]
-          }
-          if {abs($judged) > abs([dict get $worst judged])} {
-            dict set worst judged $judged
-          }
+        incr count
+        set optimism [expr {$direction eq "output" && $side eq "early" ? $model_value - $flat_value : $flat_value - $model_value}]
+        if {$optimism > $tolerance} {
+          lappend failures [format "%s %s %s arc: model %.2f ps, flat %.2f ps, optimistic by %.2f ps" \
+            $port $edge $side $model_value $flat_value $optimism]
         }
-        if {abs($derated) > abs([dict get $worst derated_$side])} {
-          dict set worst derated_$side $derated
+        set key_name [expr {$port in $fed_ports && $side eq "early" ? "fed_pessimism" : "pessimism"}]
+        if {$key_name eq "pessimism" && -$optimism > $pessimism_limit} {
+          lappend failures [format "%s %s %s arc: model %.2f ps, flat %.2f ps, pessimistic by %.2f ps" \
+            $port $edge $side $model_value $flat_value [expr {-$optimism}]]
+        }
+        foreach name [list optimism $key_name] value [list $optimism [expr {-$optimism}]] {
+          set old [dict get $worst $name]
+          if {$old eq "" || $value > $old} {
+            dict set worst $name $value
+          }
         }
 
         # Keep the latest setup or clock-to-output, the largest hold need, the earliest output change
         set pick [expr {$side eq "late" || $direction eq "input" ? "max" : "min"}]
-        foreach source {flat nominal model} value $values {
+        foreach source {flat model} value [list $flat_value $model_value] {
           set old [dict get $worst ${source}_$side]
           if {$old eq "" || [tcl::mathfunc::$pick $old $value] == $value} {
             dict set worst ${source}_$side $value
@@ -402,13 +475,13 @@ if {$kind eq "model"} {
         }
       }
     }
-    set cells [list $group $ports]
+    set cells [list $group $count]
     foreach key $columns {
       set value [dict get $worst $key]
       lappend cells [if {$value eq ""} {string cat -} {format %.1f $value}]
     }
     puts $file [join $cells "\t"]
-    puts [format "%s: %s %-20s %3d ports, late arc flat %s (no derate %s) model %s, early arc flat %s (no derate %s) model %s, worst model - no derate %s, model - flat late %s early %s ps" \
+    puts [format "%s: %s %-20s %3d arcs, late flat %s model %s, early flat %s model %s, most optimistic %s, most pessimistic %s, fed outputs' early arcs %s ps" \
       $check_name $corner_name $title {*}[lrange $cells 1 end]]
   }
   close $file
@@ -417,9 +490,9 @@ if {$kind eq "model"} {
     foreach line [lrange $failures 0 19] {
       puts "  $line"
     }
-    stop "[llength $failures] arcs at $corner_name lie more than $tolerance ps from flat timing without derates or exist on one side only"
+    stop "[llength $failures] arcs at $corner_name are optimistic by more than $tolerance ps, pessimistic by more than $pessimism_limit ps, or exist on one side only"
   }
-  puts "$check_name: every judged arc at $corner_name within $tolerance ps of flat timing without derates"
+  puts "$check_name: every judged arc at $corner_name within $tolerance ps of flat timing on the optimistic side and $pessimism_limit ps on the other"
   puts "$check_name: $session PASS"
   exit
 }
