@@ -11,8 +11,9 @@ Homer-ACQ interface.
 Every figure in these notes comes from run clean-12, one ``make signoff`` in a fresh
 clone of commit ``e31d0ec``, unless a sentence names another run. The figures come from
 its sign-off reports and from ``make views`` and ``make check-views``, which ran as steps
-of that command on its database. They stand in the tables below and are renewed with each
-release build.
+of that command on its database. The timing models and every figure about them come from
+run rel-12, the build of release 1.2 (section Using the models). The tables are renewed
+with each release build.
 
 Views
 -----
@@ -34,8 +35,10 @@ File                       View                             Written by
 ``homer_acq_ss.spef``      Parasitics at SS                 copy of ``6_final.spef``
 ``homer_acq_tt.spef``      Parasitics at TT                 copy of ``6_final.spef``
 ``homer_acq_ff.spef``      Parasitics at FF                 copy of ``6_final.spef``
-``homer_acq_ss.lib``       Timing model at SS, func mode    ``write_timing_model``, SS alone
-``homer_acq_ff.lib``       Timing model at FF, func mode    ``write_timing_model``, FF alone
+``homer_acq_ss.lib``       Late timing model at SS, func    characterized on the flat block, SS alone
+``homer_acq_ss_early.lib`` Early timing model at SS, func   the same session
+``homer_acq_ff.lib``       Late timing model at FF, func    characterized on the flat block, FF alone
+``homer_acq_ff_early.lib`` Early timing model at FF, func   the same session
 ========================== ================================ =============================================
 
 The three SPEF files are the same file. The kit has one set of extraction rules (one
@@ -51,63 +54,141 @@ delays count from a register near the mean clock arrival, named with ``-referenc
 ``axi_clk`` in the func SDC of run clean-12), which was chosen with SS and FF loaded
 together. Read the SDC after the netlist, and read the SPEF after the SDC.
 
-Each timing model is written in a session that loads its corner alone, from the func
-SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not counted
-into every arc. The gate that makes ``axi_clk`` sits inside the block, and
-``write_timing_model`` writes arcs only for clocks that enter at a port. The model
-sessions therefore clock the AXI4-Lite registers by ``core_clk`` through that gate, and
-every AXI4-Lite arc is related to ``core_clk``. The models cover func mode only.
+The timing models of a corner are characterized in a session that loads that corner
+alone. It times the routed block flat, with the parasitics and the func SDC and its
+derates, with every port delay at 0 on ``core_clk`` and without the SDC's driving cells,
+over a grid of 5 transitions at ``core_clk`` (5 to 80 ps), 11 data transitions (5 to
+160 ps) and 13 output loads (1.44 to 92.16 fF). The SPEF is read again after each change
+of load, because OpenSTA takes a port's load into a net's parasitics only when it reads
+them. The gate that makes ``axi_clk`` sits inside the block, so the session clocks the
+AXI4-Lite registers by ``core_clk`` through that gate, and every AXI4-Lite arc is related
+to ``core_clk``. The models cover func mode only.
 
-``make views-commit`` copies the abstract and both models into ``views/`` of the
+``make views-commit`` copies the abstract and the four models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. The committed models were written by run dev-17 (commit ``7ea90f2``, the flow with
-the SRAM pin-stage move, in the development build), and the abstract has been unchanged
-since commit ``da7ea4d``. Run clean-18, one ``make signoff`` from a clean checkout of that
-flow, built models and an abstract equal to the committed ones byte for byte. The tables
-below were
-measured on the views of clean-12. ``make check-views`` reads the views back
-(``runs/views.rst``).
+ones. The committed models were built by run rel-12 (release 1.2) from the final database
+of run clean-18, whose ``6_final.def`` and ``6_final.gds`` it used unchanged, byte for
+byte. The abstract has been unchanged since commit ``da7ea4d``. ``make check-views`` reads
+the views back (``runs/views.rst``).
 
 Using the models
 ~~~~~~~~~~~~~~~~
 
-A model holds the block's arcs without the 5% derates of the block's constraints, and one
-clock-to-output arc for each edge of an output, taken from the latest path. At the top,
-the block's ports therefore look better than they are. The table gives for each port
-group the largest amount in ps by which the model is optimistic against flat timing of
-the block with its derates, measured by ``make check-views`` on the views of run
-clean-12.
+Each corner has a late model and an early model of the same cell, ``homer_acq``. Both
+hold the same setup and hold arcs. The late model holds the latest change of every
+output after the clock and the latest output transition, the early model the earliest.
+OpenSTA keeps only one timing group per pin pair, type and condition when it reads a
+library, so the two can't share one file. Read them for ``-max`` and ``-min``::
 
-================================ ========= ========= ========= =========
-Ports                            Setup SS  Hold SS   Setup FF  Hold FF
-================================ ========= ========= ========= =========
-Sample bus                       28.5      28.2      17.2      17.8
-``disp_ready``                   10.7      27.2      6.7       16.5
-Dispersion command               37.3      54.0      24.9      28.3
-``res_ready``                    33.0      27.2      19.5      16.8
-Result port, ``irq``             34.4      50.0      21.3      28.5
-AXI4-Lite inputs                 36.3      27.3      21.8      16.6
-AXI4-Lite outputs                62.2      54.2      31.8      29.2
-``core_rst_n``, ``axi_phase``    27.1      29.7      16.2      17.1
-``axi_rst_n``                    26.8      27.0      16.3      16.0
-``scan_en``, ``scan_in``         28.0      27.9      16.4      16.9
-``scan_out``                     30.3      60.0      17.8      32.1
-================================ ========= ========= ========= =========
+   read_lef homer_acq.lef
+   read_liberty -max homer_acq_ss.lib
+   read_liberty -min homer_acq_ss_early.lib
 
-For an input, the model asks for the data that much later (setup) or lets it go that
-much sooner (hold) than the layout. For an output, it makes the latest change that much
-earlier (setup at your receiver) or the earliest change that much later (hold at your
-receiver). The AXI4-Lite outputs include ``s_axi_rdata[18]`` to ``[30]`` other than
-``[22]``, whose setup figure at SS holds about 33 to 35 ps of load coupling (section
-What is not signed off). The setup figures of ``disp_ready`` are small because its worst
-setup path ends at a clock gate, which is clocked ahead of the flops behind it. When you
-time the top with the models, add these figures to your margins at the block's ports, or
-time the block's ports flat with the netlist, SPEF and SDC views.
+The arcs hold the block's own derates, counted inside the block as the sign-off counts
+them: 5% late and early on cells and wires, 10% on the SRAM, the late factor on the
+data path and the early one on the clock path of a setup check, and the other way round
+for hold. Derating the model again at the top would count them twice, and a derate on a
+check arc can't split it into its clock and data parts. Keep your derates off the block
+instance, so that they are counted exactly once, for example::
 
-With ideal clocks, before your tree is built, OpenSTA takes the model's clock tree path
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``) off every arc, as
-if your tree already matched the block's insertion delay. Once your tree is built,
-propagate the clocks, and the arcs then count from the ``core_clk`` pin.
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_acq]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_acq]
+
+OpenSTA takes an instance's derate before a library cell's or the global one. Your
+derates still apply to your tree up to the block's ``core_clk`` pin and to your nets at
+the block's pins.
+
+Setup and hold are tables over the transition at ``core_clk`` and at the data pin. Each
+output's delay after the clock and its transition are tables over the transition at
+``core_clk`` and the load on the pin. Output pins have no capacitance in the models, so
+the load in the tables is your load alone, and each input's capacitance is that of its
+net inside the block, pins and wire. ``max_transition`` and ``max_capacitance`` give the
+ends of the tables, except on ``s_axi_rdata[17]`` and ``[22]`` (below).
+
+Propagate your clocks once your tree is built. The arcs then count from the arrival at
+the block's ``core_clk`` pin, with the transition there. ``make check-views`` times the
+models that way in a generated top: a tree of ``BUFx12f``, ``BUFx12f`` and ``BUFx6f``
+ahead of the block, 20 ps at the top's clock port, 25 ps at every data pin, 5 fF on every
+output, the derate lines above and all port delays at 0. It compares every arc, for each
+edge at the pin, with flat timing of the routed block with its derates in the same
+conditions. The table gives, for each port group, the most optimistic and the most
+pessimistic difference in ps between the models and flat timing (run rel-12). A positive
+optimism is a smaller setup or hold need, an earlier latest output change or a later
+earliest one than flat timing gives. The check fails above 1 ps of optimism and 15 ps of
+pessimism.
+
+================================ ======= ========= ========== ========= ==========
+Ports                            Arcs    Optimism  Pessimism  Optimism  Pessimism
+                                         SS        SS         FF        FF
+================================ ======= ========= ========== ========= ==========
+Sample bus                       1,032   0.0       0.0        0.0       0.0
+``disp_ready``                   4       0.0       0.0        0.0       0.0
+Dispersion command               68      0.1       0.1        0.1       0.0
+``res_ready``                    4       0.0       0.0        0.0       0.0
+Result port, ``irq``             268     0.5       0.5        0.2       0.2
+AXI4-Lite inputs                 172     0.0       0.4        0.0       0.1
+AXI4-Lite outputs                148     0.4       31.6       0.2       14.1
+``core_rst_n``, ``axi_phase``    8       0.0       0.0        0.0       0.0
+``axi_rst_n``                    4       0.0       0.0        0.0       0.0
+``scan_en``, ``scan_in``         64      0.0       0.0        0.0       0.0
+``scan_out``                     64      0.1       0.1        0.0       0.0
+================================ ======= ========= ========== ========= ==========
+
+An arc is a setup or hold need of an input, or the latest or earliest change of an
+output, for one edge at the pin. 22 AXI4-Lite inputs, 4 AXI4-Lite outputs and
+``scan_en`` have no timed path and no arc. The remaining differences come from the
+interpolation in the tables, and the grid has a midpoint in each step of load and data
+transition for that reason: the weak output drivers give a delay that bends with the
+load (7.5 ps/fF at 2 fF and 4.3 ps/fF at 15 fF for ``res_metric[3]`` at SS), and a grid
+of doubling loads put the result port 0.8 ps early at 5 fF.
+
+The pessimism of the AXI4-Lite outputs at SS (31.6 ps) and FF (14.1 ps) is that of the
+earliest change of ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]``. Their drivers hang
+on the nets of ``s_axi_rdata[17]`` (ten of them) and ``[22]`` (``[27]`` and ``[30]``), so
+their delay grows with your load on those two pins, which an arc of one output can't
+hold. The late models take their arcs with 5 fF on ``[17]`` and ``[22]``, and give those
+two pins a ``max_capacitance`` of 5 fF. The early models take them with both pins
+unloaded, so the earliest change is drawn up to 31.6 ps early at SS when the pins carry
+5 fF. Keep the load on ``s_axi_rdata[17]`` and ``[22]`` within 5 fF each (section What is
+not signed off).
+
+Clock tree path
+~~~~~~~~~~~~~~~
+
+``min_clock_tree_path`` in the early model and ``max_clock_tree_path`` in the late one
+give the earliest and latest arrival at the block's 5,457 flops and eight SRAMs after the
+rising edge at the ``core_clk`` pin, with the early and the late derate, as tables over
+the transition at the pin. They hold no driving cell: your tree drives the pin. The
+falling entries count from the falling edge.
+
+============ ============= ============================= ================================
+Corner       Transition    Models: earliest to latest    ``make check-clock-tree``,
+             at the pin    (mean of the latest)          clean-18: earliest to latest
+                                                         (mean)
+============ ============= ============================= ================================
+SS           5 ps          330.2 to 457.5 (435.9)        410.4 to 479.5 (458.0)
+SS           20 ps         333.2 to 460.8 (439.3)
+SS           40 ps         337.2 to 465.3 (443.7)
+FF           5 ps          213.9 to 286.1 (267.3)        254.0 to 293.9 (275.1)
+FF           20 ps         215.5 to 287.9 (269.1)
+FF           40 ps         217.7 to 290.3 (271.5)
+============ ============= ============================= ================================
+
+The figures are in ps. ``make check-clock-tree`` takes the latest arrival at the 5,332
+flops on ``core_clk`` with the late derate, from the func SDC, whose ``BUFx4_ASAP7_75t_L``
+driving cell on ``core_clk`` adds about 22 ps at SS. Its earliest figure is therefore a
+late arrival too, where the models give the earliest arrival with the early derate.
+
+Balance your tree so that your registers that exchange data with the block are clocked
+about the block's mean insertion after its ``core_clk`` pin, 439 ps at SS and 269 ps at
+FF with about 20 ps of transition at the pin. The port budgets assume that. With ideal
+clocks, before your tree exists, OpenSTA places the clock at the block's pin ahead of the
+edge by about the models' clock tree path. In one probe on the SS models of rel-12 it
+placed it 334.9 ps ahead, where the earliest clock tree path is 330.2 ps at 5 ps of
+transition. Port slacks read with ideal clocks are therefore estimates, and ``make
+check-views`` does not judge that case.
 
 Outline and pins
 ----------------
@@ -205,33 +286,27 @@ the models every AXI4-Lite arc is related to ``core_clk``, and a transfer spans 
 
 These lines were tried once in run views-clean7, on the read-back top of ``make
 check-views`` with a virtual AXI4-Lite clock of 1,778 ps. Setup was then checked over
-1,778 ps and hold at the launch edge, both ways. They were not tried on the views of runs
-clean-9 or clean-12. In flat timing with the view SDC, ``axi_clk`` is defined inside the
+1,778 ps and hold at the launch edge, both ways. They were not tried on the views of later
+runs. In flat timing with the view SDC, ``axi_clk`` is defined inside the
 block and needs no such exception.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Balance your clock tree so that the chip's registers that exchange data with the block
-are clocked about the block's mean insertion delay after the block's ``core_clk`` pin.
-The port budgets assume that.
+The table gives the arrivals in ps at the block's flops from the ``core_clk`` pin, each
+taken as the latest arrival with the late derate (``make check-clock-tree`` on the routed
+database of run clean-18, with its SPEF and the func SDC, whose ``BUFx4_ASAP7_75t_L``
+driving cell on ``core_clk`` is included). The models' clock tree path and how to balance
+your tree against it are given under Clock tree path above.
 
-============ ======= ============ ========= ============ ==========================
-Clock        Corner  Earliest     Mean      Latest       Model clock tree path
-============ ======= ============ ========= ============ ==========================
-``core_clk`` SS      411.4        457.8     479.5        347.2 to 434.5
-``core_clk`` FF      252.1        274.9     294.5        222.2 to 272.5
-``axi_clk``  SS      443.4        458.0     466.4
-``axi_clk``  FF      268.5        277.5     285.0
-============ ======= ============ ========= ============ ==========================
-
-The first three columns are the arrivals in ps at the block's flops from the ``core_clk``
-pin, each taken as the latest arrival with the late derate (``make check-clock-tree`` on
-the routed database of run clean-12, with its SPEF). The last column is the rising edge
-of the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``, read
-from ``views/homer_acq_ss.lib`` and ``views/homer_acq_ff.lib``. The models are written
-without the derates and without the clock port's driving cell, so their range is not
-measured in the same way as the first three columns, and it lies lower at both corners.
+============ ======= ============ ========= ============
+Clock        Corner  Earliest     Mean      Latest
+============ ======= ============ ========= ============
+``core_clk`` SS      410.4        458.0     479.5
+``core_clk`` FF      254.0        275.1     293.9
+``axi_clk``  SS      443.7        457.8     466.0
+``axi_clk``  FF      268.6        277.1     284.5
+============ ======= ============ ========= ============
 
 Resets
 ------
@@ -379,15 +454,17 @@ The following passes with a thin margin or is not covered by any sign-off:
   this kit, so a top should time the block flat or leave that margin.
 - ``u_sample_store.u_s2`` leads by +23.3 ps at FF, 1.7 ps inside its window; its move's
   estimate was 6 to 7 ps off after routing (``runs/clock.rst``).
-- The models leave out the block's derates and the earliest clock-to-output, as given
-  under Using the models. ``make check-views`` judges them against flat timing without
-  derates and reports the rest.
-- ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` are driven by buffers on the net of
-  ``s_axi_rdata[17]`` or ``[22]`` in the netlist of run clean-12. A model takes each
-  output's load alone, so the load that the top puts on those two pins is not seen in the
-  arcs of the others.
+- ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` are driven by buffers on the nets of
+  ``s_axi_rdata[17]`` and ``[22]`` (netlist of run clean-18). Their arcs hold only while
+  each of those two pins carries at most 5 fF, the ``max_capacitance`` that the models
+  give them. With both pins at 5 fF, flat timing of these twelve outputs equals the late
+  models, and their earliest change lies 29.8 to 31.6 ps later at SS and up to 14.1 ps
+  later at FF than the early models draw it (run rel-12). Their own drivers come with the
+  next layout.
 - No model covers shift mode, and the AXI4-Lite multicycle lines above were tried on a
-  generated top only, in run views-clean7.
+  generated top only, in run views-clean7, not on the models of release 1.2.
+- The models were judged with propagated clocks after a tree. With ideal clocks the
+  port slacks at a top are estimates.
 - The static drop was computed with each strap fed along its length, not from bump
   positions, and the spacing of the feeds above is an estimate.
 - SRAM timing and power rest on the typical-only model.
