@@ -1,6 +1,80 @@
 Homer-ACQ release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with new timing models and a new model check. The layout is
+that of run clean-18 and does not change: the build of release 1.2, run rel-12, holds
+clean-18's ``6_final.def`` and ``6_final.gds`` byte for byte, and ``make views`` at commit
+``d998bcd`` built the models from them. The models, the abstract and the rest of the
+repository are those of commit ``e921614``. In a fresh clone of that commit on the rel-12
+build, ``make signoff SIGNOFF_ARGS=--release`` ended ``SIGNOFF PASS homer_acq: 30 passed;
+not applicable: frozen, antenna, levels, faults``, with ``record`` finding the 22 figures
+of clean-18 and ``rebuilt`` the five committed views, and every own check of ``make
+signoff`` passed (``runs/signoff.rst``). Release 1.1 stays buildable from commit
+``a166b61``.
+
+**The release is signed off.** Every figure of release 1.1 below stands unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- Each corner has a late model (``homer_acq_ss.lib``, ``homer_acq_ff.lib``) and an early
+  model (``homer_acq_ss_early.lib``, ``homer_acq_ff_early.lib``), read with ``-max`` and
+  ``-min``. They are characterized on the routed block flat with its derates, over tables
+  of the ``core_clk`` transition, the data transition and the output load, so that they
+  hold the block's derates and the earliest change of each output. The top keeps its own
+  derates off the block instance (Homer-ACQ integration notes, section Using the models).
+- ``make check-views`` times the models in a generated top with a clock tree, propagated
+  clocks and the top's derates, exactly as the integration notes say, and judges every arc
+  for each edge against flat timing of the routed block in the same conditions. It fails
+  at more than 1 ps of optimism or 15 ps of pessimism. It failed on all 1,836 arcs a
+  corner of the release 1.1 models (``runs/views.rst``).
+- ``s_axi_rdata[17]`` and ``[22]`` carry a ``max_capacitance`` of 5 fF in the models.
+- The integration notes no longer ask for margins at the block's ports.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The most optimistic arc of each group in ps, as ``make check-views`` reads it, for the
+release 1.1 models (from ``write_timing_model``, one a corner) and those of release 1.2.
+A positive figure is one that a top would take and the block does not give.
+
+================================ ========== ========== ========== ==========
+Ports                            1.1 SS     1.2 SS     1.1 FF     1.2 FF
+================================ ========== ========== ========== ==========
+Sample bus                       30.6       0.0        22.7       0.0
+``disp_ready``                   27.1       0.0        13.7       0.0
+Dispersion command               48.5       0.1        27.9       0.1
+``res_ready``                    36.6       0.0        25.9       0.0
+Result port, ``irq``             44.4       0.5        27.1       0.2
+AXI4-Lite inputs                 37.5       0.0        25.9       0.0
+AXI4-Lite outputs                69.0       0.4        33.7       0.2
+``core_rst_n``, ``axi_phase``    28.9       0.0        21.2       0.0
+``axi_rst_n``                    29.0       0.0        21.1       0.0
+``scan_en``, ``scan_in``         30.9       0.0        22.9       0.0
+``scan_out``                     54.0       0.1        30.6       0.0
+================================ ========== ========== ========== ==========
+
+The most pessimistic arc of release 1.2 lies within 0.5 ps in every group, except the
+earliest change of the twelve AXI4-Lite outputs that hang on the nets of
+``s_axi_rdata[17]`` and ``[22]``: 31.6 ps at SS and 14.1 ps at FF, because those arcs are
+taken with both pins unloaded.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The arcs of ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` hold only while
+  ``s_axi_rdata[17]`` and ``[22]`` carry at most 5 fF each, and their earliest change is
+  drawn up to 31.6 ps early. Their own drivers come with the next layout.
+- The models were judged in one set of conditions a corner (the transitions and loads of
+  the check), and between grid points the tables are interpolated. With ideal clocks the
+  port slacks at a top are estimates. No model covers shift mode.
+- Every limitation of release 1.1 but the models' own stands: hold at FF +4.4 ps against
+  the repair's +8 ps aim, ``u_s2`` 1.7 ps inside its FF lead window, the typical-only SRAM
+  model, the IR drop fed over every M9 pin shape, DRC on 71 of 352 windows.
+
 Release 1.1
 -----------
 

@@ -749,17 +749,21 @@ Hand-off views
 the views in ``build/flow/views``, or in the folder named by ``VIEWS_CHECK_DIR``, back in
 fresh OpenROAD sessions. It first reads the routed netlist, each mode's SDC and the SPEF
 of SS and FF, stops on any constraint that matches nothing or any loaded net without
-parasitics, and reports the worst setup and hold slack of each port group. It then takes
-the arc of every port at SS and FF twice: flat, from the netlist and SPEF with the func
-SDC without its driving cells, and from a generated top that instantiates the block by
-its abstract and model. The check fails when an arc exists on one side only, or when an
-input's setup or hold arc or an output's latest arc lies more than 10 ps from flat timing
-without derates (``VIEWS_CHECK_TOLERANCE_PS``). The reasons for that tolerance and the
-figures are in ``runs/views.rst``. On the clean-7 views it passes with 6.6 ps at most, on
-the clean-9 views with 6.4 ps, and on the clean-12 views with 6.5 ps.
-Given the FF model that clean-7's flow wrote, whose AXI4-Lite ports have no arcs, it
-failed on 258 arcs (``VIEWS_CHECK_DIR=build/views_bad_clean7``), and given an SS model
-written with the driving cells, on all 781 judged arcs at SS.
+parasitics, and reports the worst setup and hold slack of each port group. It then times,
+at SS and at FF, a generated top that instantiates the block by its abstract and its late
+and early models (read with ``-max`` and ``-min``) behind a three-stage clock tree, with
+propagated clocks, the top's 5% derates and the lines that keep them off the block, as
+Homer-ACQ integration notes, section Using the models, tell an integrator to. The flat
+session times the routed netlist with the SPEF and the func SDC and its derates in the
+same conditions at the pins. The check fails when an arc, taken for each edge at the
+pin, exists on one side only, is more than 1 ps optimistic
+(``VIEWS_CHECK_TOLERANCE_PS``) or more than 15 ps pessimistic
+(``VIEWS_CHECK_PESSIMISM_PS``); the earliest change of outputs driven from another
+output's net is judged for optimism only. On the models of release 1.2 (run rel-12) it
+passes with 0.5 ps at SS and 0.2 ps at FF at most. On the models of release 1.1 it failed
+on all 1,836 arcs of each corner, up to 69.0 ps optimistic at SS (``runs/views.rst``).
+The check of releases 1.0 and 1.1 judged one model a corner against flat timing without
+derates, with 10 ps of tolerance, and failed on the models that clean-7's flow wrote.
 
 The sign-off check ``rebuilt`` holds ``views/homer_acq.lef`` and both models in
 ``views/`` to the ones in ``build/flow/views``. ``signoff run signoff/homer_acq.toml
@@ -895,6 +899,8 @@ beside a layout build, passed both lanes in 904 s. Run ci-16, the same on commit
 ``5f7d070`` with no other run on the machine, passed both lanes in 720 s.
 Run ci-17, the same on commit ``2aa6371`` (the records of run clean-18 and the empty
 ``signoff/pending``), beside the release run on the clean-18 build, passed both lanes in
-901 s.
+901 s. Run ci-18 on commit ``a166b61`` passed both lanes in 801 s, and run ci-19 on commit
+``472cb8e`` (the models of release 1.2, their check and the clock breakdown scripts)
+passed both lanes in 872 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

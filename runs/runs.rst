@@ -516,3 +516,49 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.6 (sign-off)
      - ``runs/signoff.rst``
+   * - views-dev-19
+     - ``d998bcd`` less its final grid (development build on the clean-18 database)
+     - the new model sessions with a grid of doubling loads: ``check-views`` passed, the
+       result port 0.8 ps optimistic at SS (``res_metric[3]``), so the grid gained a
+       midpoint in each step
+     - +21.2 (view SDC)
+     - --
+     - +4.4 (view SDC, FF)
+     - --
+     - --
+     - --
+     - ``runs/views.rst``
+   * - views-r11
+     - ``d998bcd`` (``check-views`` on the models of release 1.1)
+     - ``make check-views`` with the 1.1 models as both early and late models: FAIL,
+       1,836 of 1,836 arcs at each corner, up to 69.0 ps optimistic at SS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``runs/views.rst``
+   * - rel-12
+     - ``d998bcd`` (views), ``e921614`` (committed)
+     - ``make views`` on a copy of the clean-18 build (``6_final.def`` and
+       ``6_final.gds`` unchanged), ``make views-commit``; ``check-views`` PASS, at most
+       0.5 ps optimistic at SS and 0.2 ps at FF
+     - +21.2 (view SDC)
+     - --
+     - +4.4 (view SDC, FF)
+     - --
+     - --
+     - --
+     - ``runs/views.rst``
+   * - release-12
+     - ``e921614`` (build of rel-12)
+     - ``make signoff SIGNOFF_ARGS=--release`` on the rel-12 build in a fresh clone:
+       SIGNOFF PASS, 30 checks, ``record`` 22 of 22, every own check PASS; release 1.2
+     - +21.2 (sign-off, extracted)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 6,014.6 (sign-off)
+     - ``runs/signoff.rst``

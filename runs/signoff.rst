@@ -166,6 +166,39 @@ The ``make signoff`` run ended with this summary::
 
 ``make signoff`` exits with 1 when any line reads FAIL; here none did.
 
+Release run rel-12
+------------------
+
+Release 1.2 changes the timing models and their check only. Its build, run rel-12, is a
+copy of the clean-18 build in which ``make views`` at commit ``d998bcd`` characterized
+the four new models (``runs/views.rst``); ``make flow-final`` found every stage up to
+date, and ``6_final.def`` and ``6_final.gds`` are clean-18's files byte for byte. In a
+fresh clone of commit ``e921614``, which commits those models, with its build linked to
+that folder, ``make signoff SIGNOFF_ARGS=--release`` ran the sign-off command in release
+mode beside every own check, in 41 minutes (mutants, the longest check, 2,065 s)::
+
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  mutants      2 of 2 items passed, 2065 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff: results
+   PASS  layout and views
+   PASS  flow-check
+   PASS  checks
+   PASS  check-clock-tree
+   PASS  check-sram-hold
+   PASS  check-power
+   PASS  check-views
+   PASS  SIGNOFF PASS
+   PASS  check-ir
+
+``rebuilt`` held the abstract and the four models in ``views/`` to the built ones. The
+record check found each of the 22 recorded figures of clean-18 within its tolerance, as
+the layout is unchanged. The mutants gave 28 of 30 (survivors 8 and 16, as in the
+release run of 1.1) and 18 of 20 in the control units. This is release 1.2
+(``doc/release_notes.rst``).
+
 Release run on clean-18
 -----------------------
 

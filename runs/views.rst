@@ -1,314 +1,289 @@
-Hand-off views of run clean-12
-==============================
+Hand-off views
+==============
 
-The models in ``views/`` were committed again from run dev-17 (commit ``7ea90f2``, the
-tree stage's placing fine pass and the SRAM pin-stage move before the hold repair's route,
-built in the development build; ``runs/clock.rst``). The abstract is unchanged. Before
-them, the models of run lead-12 (commit ``3f9c46d``) were committed, and run clean-14
-(commit ``400efd6``) built an abstract and models byte for byte equal to those, and its
-``rebuilt`` and ``make check-views`` passed (setup +22.8 ps and hold +13.2 ps at SS, hold
-+3.6 ps at FF in func through the view SDCs). Run clean-18 (commit ``f422491``, the flow of
-``7ea90f2`` from a clean checkout) built an abstract and models byte for byte equal to the
-committed ones; its ``rebuilt`` and ``make check-views`` passed (hold +4.4 ps at FF in func
-and shift through the view SDCs, every judged model arc at SS and FF within 10 ps of flat
-timing without derates). The figures below were measured on the views of run clean-12.
+The abstract and the four timing models in ``views/`` are those of run rel-12, the build
+of release 1.2. Run rel-12 is ``make views`` and ``make views-commit`` at commit
+``d998bcd`` in a build folder that holds the final database of run clean-18: a copy of
+that build, whose ``6_final.def`` and ``6_final.gds`` are the files of clean-18 byte for
+byte. ``make flow-final`` found every stage up to date, so only the views stage ran again,
+because ``flow/views.tcl`` had changed. The abstract and both SDC views came out equal to
+those of clean-18 byte for byte. The models are new.
 
-Run clean-12 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-``e31d0ec`` with an empty build folder. As steps of that command, ``make flow-final views``
-built the hand-off views in its own build from the final database, and ``make check-views``
-read them back. The abstract and both models of the run were byte for byte equal to the
-files then in ``views/``. The models there had been committed from run clean-10 at commit
-``b41bb3f``, and the abstract has been unchanged since commit ``da7ea4d``. The sign-off's
-``rebuilt`` check passed on all three. ``make check-views`` wrote its logs and tables into
-``build/views_check/`` and ended::
+Models
+------
 
-   check-views: every judged arc at FF within 10.0 ps of flat timing without derates
-   check-views: model_ff PASS
-   check-views: PASS
+Each model session loads one corner, times the routed block flat with its SPEF and the
+func SDC with its derates, and writes a late model (``homer_acq_ss.lib``,
+``homer_acq_ff.lib``) and an early one (``homer_acq_ss_early.lib``,
+``homer_acq_ff_early.lib``). The grid is 5 transitions at ``core_clk`` (5 to 80 ps), 11
+at the data pins (5 to 160 ps) and 13 output loads (1.44 to 92.16 fF), and each output is
+timed three times: with every output at the load of the grid, and for the twelve outputs
+fed from the nets of ``s_axi_rdata[17]`` and ``[22]`` once with those two pins at their
+5 fF limit and once unloaded. The SS session took 21.6 minutes and the FF session 22.7
+minutes on 4 threads each, side by side (``6_3_model_ss.log`` and ``6_3_model_ff.log``),
+most of it in the 39 reads of the SPEF that a change of port load needs::
 
-In the build, ``homer_acq.gds``, ``homer_acq.v`` and the three SPEF views are byte for
-byte equal to ``6_final.gds``, ``6_final.v`` and ``6_final.spef``. The sign-off's SS, TT
-and FF files in ``signoff/homer_acq/parasitics/`` equal ``6_final.spef`` but for the date
-line, because the kit has one set of extraction rules. The three SPEF views are therefore
-copies of one file.
+   views: 346 driving cells and the port delays dropped, axi_clk folded into core_clk, .../model_func_ss.sdc
+   views: 12 outputs fed from the nets of {s_axi_rdata[17]} {s_axi_rdata[22]}, characterized with those at 0 and 5.0 fF
+   views: 459 of 486 ports have timed paths
+   views: 5465 flop and SRAM clock pins at a core_clk transition of 20 ps, earliest 333.2 ps early, latest 460.8 ps late, mean 439.3 ps late
+
+A development build of the same code on the clean-18 database, with a grid of doubling
+loads (1.44 to 92.16 fF in 7 steps) and data transitions (5 to 160 ps in 6 steps), passed
+the check with the result port at 0.8 ps of optimism at SS (``res_metric[3]``, falling,
+latest change 637.56 ps in the model against 638.40 ps flat). That output's delay bends
+with the load, from 7.5 ps/fF at 2 fF to 4.3 ps/fF at 15 fF, and the interpolation
+between 2.88 and 5.76 fF fell short. The grid of rel-12 has a midpoint in each step of
+load and of data transition, which brought the worst optimism to 0.5 ps.
 
 Read back
 ---------
 
-Each SDC view was read alone with the routed netlist and the SPEF view of its corner, and
-every constraint matched (sessions ``budget_func_ss``, ``budget_func_ff`` and
-``budget_shift_ff``). With the func SDC, the budget sessions gave the same worst slacks as
-the sign-off of clean-12 for setup at SS (+22.8 ps) and for hold at SS (+13.2 ps) and FF
-(+3.6 ps)::
+``make check-views`` on the rel-12 views first read each SDC view alone with the routed
+netlist and the SPEF of its corner. Every constraint matched, and the worst slacks equal
+those of the clean-18 sign-off::
 
-   check-views: func SS worst setup slack +22.8 ps, worst hold slack +13.2 ps
-   check-views: func FF worst setup slack +219.0 ps, worst hold slack +3.6 ps
+   check-views: func SS worst setup slack +21.2 ps, worst hold slack +11.9 ps
+   check-views: func FF worst setup slack +211.2 ps, worst hold slack +4.4 ps
+   check-views: shift FF worst setup slack +2724.1 ps, worst hold slack +4.4 ps
 
-The worst setup slack at FF is a port path, from ``axi_phase`` to the enable of
-``u_axi_gate.u_icg``, which the sign-off lists at +219.6 ps. For the groups on
-``core_clk``, the port slack lies within 3.2 ps at SS and 2.5 ps at FF of the worst paths
-that the sign-off lists for the same ports in ``signoff/homer_acq/timing/func/SS/sta.tsv``
-and ``FF/sta.tsv``. The sign-off picks the reference register of ``core_clk`` at each
-corner alone (``u_refine.denominator_abs[1]_reg`` at SS and ``u_sequencer.hyp_last[2]_reg``
-at FF), where the view SDC names ``u_peak.lane[0].s_re_3[2]_reg`` for both. The AXI4-Lite
-groups agree to within 0.1 ps, since both refer them to ``s_axi_rdata[16]_reg``. The
-setup of ``axi_rst_n`` could not be compared, because the sign-off lists only its path to
-``axi_rst_q_reg/D`` (+678.7 ps at SS) and not its worst (+620.6 ps in
-``budget_func_ss``).
+It then generated a top with every pin of the abstract on a port of the same name and a
+tree of ``BUFx12f``, ``BUFx12f`` and ``BUFx6f`` ahead of the block's ``core_clk``, read
+the late model with ``-max`` and the early one with ``-min``, and timed it with
+propagated clocks, the top's 5% derates, the instance lines that keep them off the block,
+20 ps at the clock port, 25 ps at every data pin, 5 fF on every output and every port
+delay at 0::
 
-The clean-7 figures below are those of run views-clean7, and the clean-9 figures those of
-the read-back of the clean-9 views. Both were read back in the same way.
+   check-views: SS clock at the block pin 62.7 ps late, 56.1 ps early, transition 28.7 ps rising, 22.8 ps falling
+   check-views: FF clock at the block pin 36.8 ps late, 33.0 ps early, transition 14.3 ps rising, 12.8 ps falling
 
-======================================== ============ ============ ============
-Func mode                                clean-7      clean-9      clean-12
-======================================== ============ ============ ============
-Worst setup slack at SS                  +34.1 ps     +23.4 ps     +22.8 ps
-Worst hold slack at SS                   -2.4 ps      +9.2 ps      +13.2 ps
-Worst hold slack at FF                   -6.1 ps      +5.8 ps      +3.6 ps
-Largest judged model difference at SS    -5.0 ps      -5.0 ps      -5.0 ps
-Largest judged model difference at FF    -6.6 ps      -6.4 ps      -6.5 ps
-======================================== ============ ============ ============
+Each arc is the slack of a port for one edge, taken back to the block's pins with the
+clock's arrival at ``core_clk``. The flat session timed the routed netlist with the SPEF
+and the func SDC without its driving cells, ``axi_clk`` folded into ``core_clk`` as in
+the models, the same transitions at the pins and 5 fF on every output, and compared. The
+check ended::
 
-For the arcs, the flat block was read from the netlist, the SPEF and the func SDC
-without its driving cells. The top was a generated netlist that takes every pin of the
-abstract to a port of the same name, linked against the abstract and the model. Every
-port delay was set to 0 on ``core_clk``, so that each slack gives the arc at the block's
-clock pin. The tables give the worst arc of each group in ps (``compare_ss.tsv`` and
-``compare_ff.tsv`` of clean-12), the setup and hold arcs of the inputs and the latest and
-earliest clock-to-output of the outputs. Each cell reads flat / flat without derates /
-model, and the last column is the largest difference between the model and flat timing
-without derates.
+   check-views: every judged arc at SS within 1.0 ps of flat timing on the optimistic side and 15.0 ps on the other
+   check-views: every judged arc at FF within 1.0 ps of flat timing on the optimistic side and 15.0 ps on the other
+   check-views: PASS
+
+The tables give the worst arc of each group in ps (``compare_ss.tsv`` and
+``compare_ff.tsv`` in ``build/views_check``): the largest setup need or latest output
+change, the largest hold need or earliest output change, each flat / model, then the
+most optimistic and the most pessimistic difference of the group, and that of the early
+arcs of the twelve fed outputs, which are judged for optimism only.
 
 .. list-table:: SS
    :header-rows: 1
 
    * - Ports
-     - Count
+     - Arcs
      - Setup or latest output
      - Hold or earliest output
-     - Model less flat without derates
+     - Optimism
+     - Pessimism
    * - Sample bus
-     - 258
-     - -170.6 / -198.3 / -198.3
-     - 332.5 / 307.3 / 307.3
+     - 1,032
+     - -167.6 / -167.6
+     - 330.7 / 330.7
+     - 0.0
      - 0.0
    * - ``disp_ready``
-     - 1
-     - 4.6 / -6.1 / -6.1
-     - 331.2 / 304.0 / 304.0
+     - 4
+     - 5.4 / 5.4
+     - 331.4 / 331.4
+     - 0.0
      - 0.0
    * - Dispersion command
-     - 17
-     - 681.8 / 649.3 / 644.5
-     - 523.0 / 550.5 / 565.7
-     - -5.0
+     - 68
+     - 691.7 / 691.7
+     - 528.8 / 528.8
+     - 0.1
+     - 0.1
    * - ``res_ready``
-     - 1
-     - -103.7 / -136.6 / -136.6
-     - 323.4 / 296.2 / 296.2
+     - 4
+     - -94.6 / -94.6
+     - 317.2 / 317.2
+     - 0.0
      - 0.0
    * - Result port, ``irq``
-     - 67
-     - 676.4 / 644.1 / 641.9
-     - 499.7 / 526.0 / 545.9
-     - -2.5
+     - 268
+     - 682.1 / 682.0
+     - 506.2 / 506.1
+     - 0.5
+     - 0.5
    * - AXI4-Lite inputs
-     - 65
-     - -20.6 / -57.0 / -57.0
-     - 335.5 / 310.7 / 310.7
-     - -0.8
+     - 172
+     - -19.7 / -19.7
+     - 333.4 / 333.4
+     - 0.0
+     - 0.4
    * - AXI4-Lite outputs
-     - 41
-     - 642.3 / 611.7 / 611.4
-     - 454.1 / 478.1 / 502.5
-     - -2.4
+     - 148
+     - 638.8 / 638.8
+     - 460.2 / 460.2
+     - 0.4
+     - 0.3, fed 31.6
    * - ``core_rst_n``, ``axi_phase``
-     - 2
-     - -69.4 / -82.4 / -82.4
-     - 316.1 / 289.4 / 289.4
+     - 8
+     - -52.1 / -52.1
+     - 310.4 / 310.4
+     - 0.0
      - 0.0
    * - ``axi_rst_n``
-     - 1
-     - -160.6 / -187.4 / -187.4
-     - 326.5 / 299.5 / 299.5
+     - 4
+     - -153.2 / -153.2
+     - 320.8 / 320.8
+     - 0.0
      - 0.0
    * - ``scan_en``, ``scan_in``
-     - 17
-     - -199.6 / -227.3 / -227.3
-     - 338.0 / 311.4 / 311.4
+     - 64
+     - -196.6 / -196.6
+     - 338.5 / 338.5
+     - 0.0
      - 0.0
    * - ``scan_out``
-     - 16
-     - 618.5 / 589.0 / 588.5
-     - 458.7 / 482.9 / 506.5
-     - -1.6
+     - 64
+     - 624.3 / 624.3
+     - 464.9 / 464.8
+     - 0.1
+     - 0.1
 
 .. list-table:: FF
    :header-rows: 1
 
    * - Ports
-     - Count
+     - Arcs
      - Setup or latest output
      - Hold or earliest output
-     - Model less flat without derates
+     - Optimism
+     - Pessimism
    * - Sample bus
-     - 258
-     - -140.6 / -157.5 / -157.5
-     - 216.3 / 201.1 / 201.1
+     - 1,032
+     - -135.6 / -135.6
+     - 211.6 / 211.6
+     - 0.0
      - 0.0
    * - ``disp_ready``
-     - 1
-     - -20.1 / -26.8 / -26.8
-     - 215.5 / 199.1 / 199.1
+     - 4
+     - -15.8 / -15.8
+     - 211.7 / 211.7
+     - 0.0
      - 0.0
    * - Dispersion command
-     - 17
-     - 395.0 / 376.2 / 370.1
-     - 315.5 / 332.1 / 338.3
-     - -6.5
+     - 68
+     - 399.4 / 399.4
+     - 317.1 / 317.1
+     - 0.1
+     - 0.0
    * - ``res_ready``
-     - 1
-     - -87.5 / -107.0 / -107.0
-     - 215.5 / 198.8 / 198.8
+     - 4
+     - -80.2 / -80.2
+     - 210.5 / 210.5
+     - 0.0
      - 0.0
    * - Result port, ``irq``
-     - 67
-     - 397.4 / 378.5 / 376.1
-     - 302.5 / 318.4 / 328.6
-     - -2.5
+     - 268
+     - 399.1 / 399.1
+     - 304.6 / 304.6
+     - 0.2
+     - 0.2
    * - AXI4-Lite inputs
-     - 65
-     - -35.3 / -57.1 / -57.1
-     - 217.2 / 202.2 / 202.2
-     - -0.1
+     - 172
+     - -32.2 / -32.2
+     - 211.9 / 211.9
+     - 0.0
+     - 0.1
    * - AXI4-Lite outputs
-     - 41
-     - 364.6 / 342.9 / 342.6
-     - 274.2 / 288.6 / 300.8
-     - -2.2
+     - 148
+     - 366.7 / 366.7
+     - 275.5 / 275.5
+     - 0.2
+     - 0.1, fed 14.1
    * - ``core_rst_n``, ``axi_phase``
-     - 2
-     - -70.5 / -78.5 / -78.5
-     - 215.7 / 199.1 / 199.1
+     - 8
+     - -57.1 / -57.1
+     - 209.4 / 209.4
+     - 0.0
      - 0.0
    * - ``axi_rst_n``
-     - 1
-     - -122.1 / -138.4 / -138.4
-     - 216.1 / 200.1 / 200.1
+     - 4
+     - -115.9 / -115.9
+     - 210.2 / 210.2
+     - 0.0
      - 0.0
    * - ``scan_en``, ``scan_in``
-     - 17
-     - -145.9 / -161.7 / -161.7
-     - 216.4 / 200.6 / 200.6
+     - 64
+     - -139.5 / -139.5
+     - 211.8 / 211.8
+     - 0.0
      - 0.0
    * - ``scan_out``
-     - 16
-     - 361.1 / 343.9 / 343.4
-     - 274.0 / 288.4 / 300.2
-     - -1.4
+     - 64
+     - 362.4 / 362.4
+     - 275.7 / 275.7
+     - 0.0
+     - 0.0
 
-The count is that of the ports in the group. Of them, 22 AXI4-Lite inputs, 4 AXI4-Lite
-outputs and ``scan_en`` have no arc on either side, which leaves 781 judged arcs at each
-corner.
+The 1,836 judged arcs at each corner are the setup and hold needs of 231 inputs and the
+latest and earliest change of 228 outputs, each for a rising and a falling edge. 22
+AXI4-Lite inputs, 4 AXI4-Lite outputs and ``scan_en`` have no timed path on either side.
+The fed outputs are ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]``. Their earliest
+change is taken with ``s_axi_rdata[17]`` and ``[22]`` unloaded, and the check's 5 fF on
+those pins makes it 29.8 to 31.6 ps later at SS, which is the pessimism of those arcs.
+Their latest change is taken at the 5 fF limit and agrees with flat timing.
 
-Differences and their causes
-----------------------------
+Failing on the release 1.1 models
+---------------------------------
 
-``write_timing_model`` leaves the SDC's derates out. Without derates, flat timing gives
-every input arc of the model to within 0.8 ps at SS and 0.1 ps at FF. With the 5%
-derates, flat timing needs an input's data 10.7 to 36.3 ps earlier at SS than the model
-does, and holds it 24.8 to 29.7 ps longer (6.7 to 21.8 ps and 14.8 to 17.8 ps at FF). The
-gap is 5% of the clock and data delays inside the block. The smallest setup gap is that of
-``disp_ready``, whose worst setup path ends at the enable of the clock gate ``_68503_``
-in the sign-off's endpoint list of clean-12, not at a flop. A gate is clocked ahead of the
-flops behind it, so less clock delay is derated on that path.
+The check was run once on the models of release 1.1 (``views/homer_acq_ss.lib`` and
+``homer_acq_ff.lib`` at commit ``a166b61``, written by ``write_timing_model``), used the
+way the 1.1 notes said: one library a corner, here copied under both names, with the
+other views of clean-18::
 
-The model has one clock-to-output arc for each edge of an output, from the latest path,
-and the top's timer uses it for the earliest change too. Without derates an output can
-change 15.2 to 33.6 ps earlier at SS than the model lets it (6.1 to 16.6 ps at FF), and
-24.3 to 60.0 ps earlier with them (14.1 to 32.1 ps at FF). The latest arc of an output
-lies 0.2 to 5.0 ps early in the model at SS and 0.3 to 6.5 ps at FF, and these are the
-outputs' judged differences. In run views-clean7 the top was found to put the same load
-on the pin as flat timing (for ``disp_valid`` the 5 fF and the 6.0 fF that the clean-7
-model gave the pin, 11.0 fF in all), so the gap lies in how the model's load table was
-formed. It was not traced further. The loads were measured in views-clean7 only and were
-not compared again for clean-9 or clean-12. The models that clean-12 rebuilt give
-``disp_valid`` 6.1 fF at both corners.
+   make check-views VIEWS_CHECK_DIR=<views of clean-18 with the 1.1 models> VIEWS_CHECK_BUILD=<own folder>
 
-``s_axi_rdata[18]`` to ``[30]``, except ``[22]``, are driven by ``BUFx2_ASAP7_75t_L``
-buffers in the clean-12 netlist. Ten of them (``[18]`` to ``[21]``, ``[23]`` to ``[26]``,
-``[28]`` and ``[29]``) hang on the net of ``s_axi_rdata[17]``, and ``[27]`` and ``[30]``
-on that of ``[22]``. Their delay therefore grows with the load on those two pins, which a
-model of one output at a time can't hold. The flat sessions time these outputs once more
-with the two feeding pins unloaded, as the model does, and the column without derates holds
-those figures. The clean-12 log reads the same at both corners::
+Every judged arc failed at both corners, against 1 ps of optimism::
 
-   check-views: 10 outputs fed from the net of s_axi_rdata[17], timed with s_axi_rdata[17] unloaded
-   check-views: 2 outputs fed from the net of s_axi_rdata[22], timed with s_axi_rdata[22] unloaded
-
-With 5 fF on every output and the derates, flat timing puts the latest change of these
-twelve outputs 61.5 to 62.2 ps later at SS than the model (31.2 to 31.8 ps at FF), against
-25.7 to 30.8 ps (15.3 to 18.5 ps at FF) for the other AXI4-Lite outputs. Taking 5% of each
-arc off for the derates leaves 32.8 to 34.7 ps of load coupling at SS and 14.3 to 15.5 ps
-at FF. The coupled outputs reach 631.4 ps at SS in the flat column, so the group's latest
-flat figure at SS (642.3 ps) is that of ``s_axi_rdata[1]``, which is not coupled. At FF
-the group's latest flat figure (364.6 ps) is that of ``s_axi_rdata[29]``, which is.
-
-Two faults of the clean-7 models were found in run views-clean7 and fixed in
-``flow/views.tcl`` before run clean-9. With ``axi_clk`` defined at the gate output,
-``write_timing_model`` gave no arc to 96 ports (81 AXI4-Lite ports and ``axi_rst_n``, and
-15 scan ports of chains through the AXI4-Lite registers). And a timing report in the same
-session ahead of ``write_timing_model`` made the output arcs 14 to 52 ps later at SS. The
-model sessions since then clock those registers by ``core_clk`` through the gate and call
-``write_timing_model`` before any other timing command. In clean-12 their logs
-(``flow/logs/6_3_model_ss.log`` and ``6_3_model_ff.log``) read, for SS::
-
-   views: 346 driving cells dropped, axi_clk folded into core_clk, /work/clean12/build/flow/reports/model_func_ss.sdc
-
-Every port that has an arc in flat timing has one in the clean-12 models at both corners.
-
-Tolerance
----------
-
-The check fails when an arc exists on one side only, or when an input's setup or hold
-arc or an output's latest arc lies more than 10 ps from flat timing without derates.
-Clean-12 has 781 judged arcs at each corner, and the largest difference is 5.0 ps at SS
-and 6.5 ps at FF, both on the dispersion command. The faults that the tolerance was
-weighed against were tried in run views-clean7, and the driving cell of the clock port was
-the smallest of them. An SS model written there from the func SDC with its
-``set_driving_cell`` lines moved every judged arc by 17.0 to 24.0 ps, and the check failed
-on all 781 of them. The tolerance lies below that and above the amounts by which the
-model's latest output arcs lie early, 6.6 ps in clean-7, 6.4 ps in clean-9 and 6.5 ps in
-clean-12. The derates and the earliest outputs are reported, not judged, because no arc of
-this model can hold them. Homer-ACQ integration notes give them as margins in section
-Using the models.
-
-Failing inputs
---------------
-
-No faulty view was read back for clean-9 or clean-12. That the check fails on a faulty
-model was shown in run views-clean7. There, ``make check-views
-VIEWS_CHECK_DIR=build/views_bad_clean7`` read the views of that run with the FF model that
-clean-7's flow wrote in place of the new one. SS passed, and FF failed on 258 arcs, 192
-that the old model lacks (the 96 ports above, both sides) and 66 latest output arcs that
-lie 11.4 to 23.3 ps late, from the timing report ahead of ``write_timing_model``::
-
-   check-views: 258 arcs at FF lie more than 10.0 ps from flat timing without derates or exist on one side only
-   check-views: model_ff FAIL
-   check-views: failed sessions: model_ff
+   check-views: SS AXI4-Lite outputs    148 arcs, late flat 638.9 model 598.0, early flat 460.3 model 502.3, most optimistic 69.0, most pessimistic -32.1, fed outputs' early arcs -13.8 ps
+   check-views: SS scan_out              64 arcs, late flat 624.4 model 587.8, early flat 465.0 model 506.6, most optimistic 54.0, most pessimistic -32.4, fed outputs' early arcs - ps
+   check-views: SS Dispersion command    68 arcs, late flat 691.8 model 647.0, early flat 529.0 model 565.3, most optimistic 48.5, most pessimistic -36.3, fed outputs' early arcs - ps
+   check-views: SS Result port, irq     268 arcs, late flat 682.2 model 641.0, early flat 506.3 model 546.4, most optimistic 44.4, most pessimistic -35.0, fed outputs' early arcs - ps
+     smp_data[0] rise late arc: model -227.59 ps, flat -199.78 ps, optimistic by 27.81 ps
+     smp_data[0] rise early arc: model 265.19 ps, flat 292.52 ps, optimistic by 27.33 ps
+   check-views: 1836 arcs at SS are optimistic by more than 1.0 ps, pessimistic by more than 15.0 ps, or exist on one side only
+   check-views: flat_ss FAIL
+   check-views: FF AXI4-Lite outputs    148 arcs, late flat 366.8 model 336.8, early flat 275.6 model 300.4, most optimistic 33.7, most pessimistic -17.1, fed outputs' early arcs -12.2 ps
+   check-views: 1836 arcs at FF are optimistic by more than 1.0 ps, pessimistic by more than 15.0 ps, or exist on one side only
+   check-views: flat_ff FAIL
+   check-views: failed sessions: flat_ss flat_ff
    check-views: FAIL
 
-The SS model written with the driving cell, above, failed in a model session of its own
-on the flat arcs of that run.
+The 1.1 models leave out the derates and give each output one arc, from its latest
+path, so the top took up to 69.0 ps at SS and 33.7 ps at FF that the block does not
+give. These are the figures that the 1.1 notes asked an integrator to add as margins.
+An earlier pass of the same command, before ``port_slack`` took its edge as an optional
+argument, also failed its three budget sessions on a Tcl error, which shows that a
+session that crashes fails the check.
+
+Earlier models
+--------------
+
+Releases 1.0 and 1.1 carried one model a corner from ``write_timing_model``. The check of
+that time judged them against flat timing without derates, with 10 ps of tolerance, and
+passed with 5.0 ps at SS and 6.5 ps at FF at most on the clean-12 models. Run
+views-clean7 found two faults in the first models and ``flow/views.tcl`` fixed them: with
+``axi_clk`` defined at the gate output, 96 ports had no arc, and a timing report ahead of
+``write_timing_model`` made the output arcs 14 to 52 ps late at SS.
 
 What was not run
 ----------------
 
-The TT SPEF was not read back, since no model is written at TT. The shift SDC was read at
-FF only. The GDS view was compared with ``6_final.gds`` byte for byte and was not read by
-OpenROAD or KLayout. No shift-mode model exists. Neither the driving-cell fault nor an old
-model was tried on the clean-12 views. The multicycle lines for the AXI4-Lite ports in
-Homer-ACQ integration notes, section Clocks, were tried once in run views-clean7, on the
-generated top with a virtual AXI4-Lite clock (setup over 1,778 ps, hold at the launch
-edge), in a session that is not part of the check. They were not tried on the clean-9 or
-clean-12 views.
+No TT model is written and the TT SPEF was not read back. The shift SDC was read at FF
+only, and no model covers shift mode. The GDS view was compared with ``6_final.gds`` byte
+for byte and was not read by OpenROAD or KLayout. The check judges one set of conditions
+a corner (the transitions and loads above). Between the grid points the tables are
+interpolated, and other conditions were not compared with flat timing. The models were
+not tried with ideal clocks, apart from one probe on the SS models, which placed the
+clock at the block's pin 334.9 ps ahead of the edge. The AXI4-Lite multicycle lines of the
+integration notes were not tried on these models.

@@ -23,8 +23,17 @@ ps at TT, +11.9 ps at SS; 0 router and DRC markers judged, LVS pass; IR 9.23 mV;
 routed layout, and the timing models in `views/` (committed from dev-17) equal the ones
 clean-18 built. Release 1.1 is the build of clean-18: the release run
 (`signoff run signoff/homer_acq.toml --release`) on that build, with the clone at commit
-`2aa6371`, ended `SIGNOFF PASS homer_acq: 30 passed` with the `record` check passing
-(`doc/release_notes.rst`). Release 1.0 was the build of run clean-12 (commit `64db997`).
+`2aa6371`, ended `SIGNOFF PASS homer_acq: 30 passed` with the `record` check passing.
+Release 1.0 was the build of run clean-12 (commit `64db997`).
+
+**Release 1.2** is the current release: the layout of clean-18 with new timing models.
+Run rel-12 built an early and a late model a corner (`views/homer_acq_ss.lib`,
+`homer_acq_ss_early.lib`, and the same at FF) from clean-18's final database, whose
+`6_final.def` and `6_final.gds` it used byte for byte, and `make check-views` found every
+judged arc within 0.5 ps of flat timing with the block's derates on the optimistic side
+(`runs/views.rst`). In a fresh clone of commit `e921614` on that build, `make signoff
+SIGNOFF_ARGS=--release` ended `SIGNOFF PASS homer_acq: 30 passed` with `record` passing
+and every own check passing (`runs/signoff.rst`, run release-12, `doc/release_notes.rst`).
 
 ## Targets and results
 
@@ -82,10 +91,17 @@ sdc, rtl, gatesim, ir, drc, mutants and goals; `record` is not applicable in a r
 Open: nothing in `signoff/pending`, which is empty. `signoff` has shown no fault of its
 own, so no item is open for the tool. Weaknesses that pass but stand listed: hold at FF is
 +4.4 ps against the repair's +8 ps aim; the `u_s2` lead lies 1.7 ps inside its FF window;
-the SRAM model is typical-only, so SRAM path figures are estimates; the timing models
-leave out derates; the IR drop is fed over every M9 pin shape (a lower bound); DRC is
+the SRAM model is typical-only, so SRAM path figures are estimates; the models' arcs of
+`s_axi_rdata[18]` to `[30]` (but `[22]`) hold only up to 5 fF on `s_axi_rdata[17]` and
+`[22]`, and their earliest change is drawn up to 31.6 ps early; the IR drop is fed over every M9 pin shape (a lower bound); DRC is
 judged on 71 of 352 windows; the proof of the equivalent mutant 8 does not always end
 within its time limit (`doc/integration.rst`, What is not signed off).
+
+Open work after release 1.2: a clock network with less insertion and power. Its starting
+point, the clean-18 insertion by stage and clock power by class, is in `runs/clock.rst`
+(padding 122.0 ps of the 458.0 ps mean at SS, tree and padding buffers 78% of 7.44 mW);
+no new tree has been built yet. `scripts/check_output_drivers.py` fails on the clean-18
+netlist, where 12 AXI4-Lite read-data outputs share drivers' nets, until that layout.
 
 ## Using the repository
 
@@ -95,7 +111,7 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 15 minutes on 15 cores, runs ci-12 to ci-17) |
+| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 15 minutes on 15 cores, runs ci-12 to ci-19) |
 | `make check-cases` | regenerates the test cases from the reference model and compares them |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make unit-datapath unit-control` | unit benches |
@@ -104,7 +120,7 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-final` | the clock tree, routing, the hold repair after routing with the SRAM pin-stage move, the SRAM clock lead trim, the final database and the GDS |
 | `make views` | the hand-off views from the final database into `build/flow/views/` (`doc/integration.rst`); `make views-commit` copies the abstract and models into `views/` |
-| `make check-views` | reads the views back in a small top and compares their port arcs with flat timing (`runs/views.rst`) |
+| `make check-views` | times the models in a small top with its own tree and derates, as the integration notes say, and judges every port arc against flat timing (`runs/views.rst`) |
 | `make signoff` | builds the level to GDS where inputs have changed, runs `signoff run` with the own checks beside it, and prints what passed and what failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks`, `make layout-checks`, `make check-power` | the project's own checks (`doc/verification.rst`) |
 
@@ -120,7 +136,7 @@ inputs changes.
 - `doc/implementation.rst`: constraints and flow
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: the hand-off views and how to integrate the block
-- `doc/release_notes.rst`: releases 1.1 and 1.0, their figures, views and known limitations
-- `views/`: the abstract and the SS and FF timing models of the release
+- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0, their figures, views and known limitations
+- `views/`: the abstract and the early and late timing models at SS and FF of release 1.2
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure
