@@ -20,8 +20,8 @@ ps at TT, +11.9 ps at SS; 0 router and DRC markers judged, LVS pass; IR 9.23 mV;
 82.126 mW; SLVT 7.96%; idle 10.53% of full load; all eight SRAM leads inside both windows
 (`u_s2` +13.6 ps at SS and +23.3 ps at FF, 1.7 ps inside); mutants 29 of 30 and 18 of 20.
 `signoff/pending` is empty. Clean-18 equals development run dev-17 byte for byte in the
-routed layout, and the timing models in `views/` (committed from dev-17) equal the ones
-clean-18 built. Release 1.1 is the build of clean-18: the release run
+routed layout, and the timing models then in `views/` (committed from dev-17) equal the
+ones clean-18 built. Release 1.1 is the build of clean-18: the release run
 (`signoff run signoff/homer_acq.toml --release`) on that build, with the clone at commit
 `2aa6371`, ended `SIGNOFF PASS homer_acq: 30 passed` with the `record` check passing.
 Release 1.0 was the build of run clean-12 (commit `64db997`).
