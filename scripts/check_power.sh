@@ -32,7 +32,7 @@ sources="tb/homer_acq_tb.sv tests/checks/power_window.sv"
 for file in $sources $models scripts/power.tcl flow/setup.tcl constraints/func.sdc $netlist $database; do
   [ -f $file ] || fail "missing $file"
 done
-if [ "$parasitics" != global ]; then
+if [ "$parasitics" != global ] && [ "$parasitics" != placement ]; then
   [ -f $parasitics ] || fail "missing $parasitics"
 fi
 mkdir -p $build/sim

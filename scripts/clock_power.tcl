@@ -54,9 +54,24 @@ puts "$check_name: read [llength $libraries] libraries at TT, clocked SRAM arcs 
 check_file $database
 read_db $database
 set block [ord::get_db_block]
-check_file $parasitics
-read_spef $parasitics
-check_annotation
+# The parasitics are a SPEF file, or the word placement or global for the flow's estimate
+# before routing, with clock wires on M5 as the tree stage estimates them
+if {$parasitics in {placement global}} {
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  if {$parasitics eq "global"} {
+    if {![grt::have_routes]} {
+      stop "$database holds no global routes to estimate from"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+} else {
+  check_file $parasitics
+  read_spef $parasitics
+  check_annotation
+}
 puts "$check_name: read $database and $parasitics"
 
 # Set up the ports, or the whole mode for a VCD

@@ -11,7 +11,8 @@ POWER_MIN_ANNOTATED_PERCENT := 90
 .PHONY: check-power
 
 # Standard-cell power at idle against full load, from the workload's activity on the netlist.
-# Set POWER_SPEF=global to estimate parasitics from the global routes of POWER_ODB instead.
+# Set POWER_SPEF=global to estimate parasitics from the global routes of POWER_ODB instead,
+# or POWER_SPEF=placement for the tree stage's estimate from the placement.
 check-power:
 	@$(if $(value check_run),,echo "check-power: check_run is not defined, include scripts/checks.mk"; \
 	  echo "check-power: FAIL"; exit 1)

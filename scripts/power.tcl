@@ -50,6 +50,12 @@ if {$parasitics eq "global"} {
   }
   estimate_parasitics -global_routing
   puts "power: parasitics estimated from the global routes"
+} elseif {$parasitics eq "placement"} {
+  # The tree stage's estimate, with clock wires on M5
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "power: parasitics estimated from the placement"
 } else {
   read_spef $parasitics
   puts "power: parasitics from $parasitics"
