@@ -8,7 +8,7 @@ BACKEND_CELL_GDS := $(addprefix $(BACKEND_PLATFORM)/gds/,asap7sc7p5t_28_L_220121
   asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
 
 BACKEND_CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FLOW_ROOT)/constraints/func.sdc \
-  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl clock.tcl clock_gates.tcl clock_balance.tcl scan.tcl scan_order.tcl)
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl clock.tcl clock_gates.tcl clock_balance.tcl output_drivers.tcl scan.tcl scan_order.tcl)
 BACKEND_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl route.tcl)
 BACKEND_ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(FLOW_ROOT)/constraints/func.sdc \

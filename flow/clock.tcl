@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] output_drivers.tcl]
 file mkdir $report_dir
 set_thread_count $thread_count
 
@@ -207,6 +208,11 @@ if {$corner eq ""} {
   }
   foreach iterm $sram_clocks {
     $iterm disconnect
+  }
+
+  # Give each output port a driver of its own (placed and legalized with the gate copies)
+  if {[own_output_drivers [file join $report_dir output_drivers.rpt]] != 12} {
+    error "clock: expected 12 output ports on the nets of other output ports"
   }
 
   # Copy the clock gates to their registers
