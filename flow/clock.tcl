@@ -59,12 +59,16 @@ set port_overshoot 5.0
 set port_delay_limit 22.0
 set setup_margin 5.0
 set hold_margin 10.0
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_chain_derate 1.20
 set gate_tile_columns 4
 set gate_tile_rows 6
 set gate_min_registers 8
-set balance_buffer BUFx12_ASAP7_75t_L
-set balance_stage {24.0 14.0}
+set balance_buffer BUFx4_ASAP7_75t_L
+set leaf_buffer BUFx4f_ASAP7_75t_L
+# The delay of one BUFx4_ASAP7_75t_L padding stage at SS and FF, the mean of all padding
+# stages at the tree stage of run tree-b (scripts/clock_breakdown.tcl, placement parasitics)
+set balance_stage {27.6 16.0}
 set balance_passes 3
 
 proc microns {value} {
@@ -218,6 +222,19 @@ if {$corner eq ""} {
   # Copy the clock gates to their registers
   clone_clock_gates $gate_tile_columns $gate_tile_rows $gate_min_registers u_axi_gate.u_icg \
     [file join $report_dir clock_gates.rpt]
+  # Clock gates in LVT
+  # The RVT gates were the slowest cells on the clock paths: at the tree stage an ICGx2 unit
+  # gate copy that drives one clock pin took 58 ps at SS, and an ICGx1 enable gate 36 ps.
+  # The LVT twin has the same outline, pins and function.
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      incr swapped
+    }
+  }
+  puts "clock: $swapped clock gates swapped to LVT"
+
   detailed_placement
   check_placement -verbose
 
@@ -226,7 +243,8 @@ if {$corner eq ""} {
   # between gate groups and the AXI4-Lite gate 340 ps late. The groups are balanced below,
   # by their arrival in timing analysis.
   clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+    -sink_clustering_enable -sink_clustering_buffer $leaf_buffer -repair_clock_nets -no_insertion_delay \
+    -dont_use_dummy_load
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -863,6 +881,12 @@ if {$corner eq ""} {
   # Their routed delay came out up to 15 ps over the placed estimate, which left SRAM
   # inputs short of hold at FF after routing.
   set_timing_derate -cell_delay -late $sram_chain_derate [get_cells sram_clock_*]
+
+  # Let the hold repair use the delay cells
+  # With BUFx2 alone, about 5 buffers went in front of each endpoint that missed hold:
+  # 3,015 buffers for 664 endpoints in func in clean-18. A delay cell gives the delay of
+  # several buffers in one cell.
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   estimate_parasitics -placement
   append summary [timing_summary tree]
 }

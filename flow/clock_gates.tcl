@@ -131,7 +131,11 @@ proc clone_clock_gates {tile_columns tile_rows min_registers keep_gate report} {
     }
   }
 
-  # Clock each enable gate copy from a copy of its unit gate in the same tile
+  # Clock each enable gate copy from a unit gate copy of its own, placed beside it
+  # One unit gate copy a tile drove every enable gate copy there through a tree of two
+  # BUFx12 levels that the tree builder built on its output, 49 to 56 ps at SS, and the
+  # copy itself drove a long wire, 37 to 86 ps (clean-18, runs/clock.rst). A copy beside each
+  # enable gate copy drives one clock pin through a short wire, and needs no tree.
   set unit_loads {}
   dict for {key copy} $gate_in_tile {
     lassign $key gate_name tile
@@ -141,22 +145,23 @@ proc clone_clock_gates {tile_columns tile_rows min_registers keep_gate report} {
   }
   dict for {key loads} $unit_loads {
     lassign $key parent_name tile
-    if {[dict exists $original_used $parent_name]} {
-      set copy [gate_copy [$block findInst $parent_name] ${parent_name}_g$tile]
-      [$copy findITerm CLK] connect [[[$block findInst $parent_name] findITerm CLK] getNet]
-      incr copies
-    } else {
-      set copy [$block findInst $parent_name]
-      dict set original_used $parent_name 1
-    }
-    lassign [gate_centroid $loads] x y
-    $copy setLocation [expr {round($x)}] [expr {round($y)}]
-    $copy setPlacementStatus PLACED
-    lappend lines [format "%s tile %d enable gates %d" [$copy getName] $tile [llength $loads]]
+    set index 0
     foreach load $loads {
+      if {[dict exists $original_used $parent_name]} {
+        set copy [gate_copy [$block findInst $parent_name] ${parent_name}_g${tile}_$index]
+        [$copy findITerm CLK] connect [[[$block findInst $parent_name] findITerm CLK] getNet]
+        incr copies
+      } else {
+        set copy [$block findInst $parent_name]
+        dict set original_used $parent_name 1
+      }
+      $copy setLocation {*}[$load getLocation]
+      $copy setPlacementStatus PLACED
+      lappend lines [format "%s tile %d enable gate %s" [$copy getName] $tile [$load getName]]
       set iterm [$load findITerm CLK]
       $iterm disconnect
       $iterm connect [[$copy findITerm GCLK] getNet]
+      incr index
     }
   }
 
