@@ -562,3 +562,65 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers, 0 DRC markers judged, LVS pass
      - 6,014.6 (sign-off)
      - ``runs/signoff.rst``
+   * - tree-a
+     - development branch, not landed (``runs/clock.rst``, Trees for release 1.3)
+     - ``make flow-cts`` on clean-18's placed database: a unit gate copy beside each
+       enable gate copy, delay cells for the hold repair, own output drivers; mean
+       ``core_clk`` arrival 431.8 ps at SS by estimate, 1,671 hold cells, clock network
+       7.040 mW at the tree stage
+     - +7.0 (tree)
+     - 0
+     - -53.7 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - tree-b
+     - development branch, not landed
+     - ``make flow-cts``: as tree-a with ``BUFx4`` padding, no dummy loads, ``BUFx4f``
+       sink clustering; 429.3 ps, 1,567 hold cells, clock network 5.315 mW at the tree
+       stage
+     - +7.2 (tree)
+     - 0
+     - -51.8 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - tree-c
+     - development branch, not landed
+     - ``make flow-cts``, ``flow-route``, ``flow-eco``: as tree-b with LVT clock gates and a
+       ``BUFx24`` root buffer; 420.0 ps at the tree stage, 377.5 ps routed; clock network
+       7.161 mW at global route and 6.846 mW routed (533 ``BUFx24`` in the gates' trees);
+       after the hold repair hold +6.3 ps at FF, 1,603 hold cells
+     - +29.6 (after the hold repair, extracted)
+     - 0
+     - +6.3 (FF, after the hold repair)
+     - 0
+     - 0 router markers
+     - --
+     - ``runs/clock.rst``
+   * - tree-d
+     - development branch, not landed
+     - ``make flow-cts``: as tree-c with groups over 100 registers split; 418.6 ps, 7 port
+       registers beyond 30 ps at the tree stage; dropped
+     - +5.8 (tree)
+     - 0
+     - -61.2 before repair
+     - --
+     - --
+     - --
+     - ``runs/clock.rst``
+   * - tree-e
+     - flow of ``cb016fa``
+     - ``make flow-cts``, ``flow-route``: as tree-c with the ``BUFx12`` root and the
+       ``BUFx4`` stage taken as 27.6/16.0 ps; 405.4 ps at the tree stage, 356.9 ps routed
+       at SS and 214.2 ps at FF; 1,529 hold cells; clock network 5.454 mW at global route
+       and 5.164 mW routed, standard cells 22.69 mW at global route
+     - +4.2 (global route, repaired)
+     - 0
+     - -48.3 before repair
+     - 0
+     - 0 router markers
+     - --
+     - ``runs/clock.rst``

@@ -97,11 +97,24 @@ the SRAM model is typical-only, so SRAM path figures are estimates; the models' 
 judged on 71 of 352 windows; the proof of the equivalent mutant 8 does not always end
 within its time limit (`doc/integration.rst`, What is not signed off).
 
-Open work after release 1.2: a clock network with less insertion and power. Its starting
-point, the clean-18 insertion by stage and clock power by class, is in `runs/clock.rst`
-(padding 122.0 ps of the 458.0 ps mean at SS, tree and padding buffers 78% of 7.44 mW);
-no new tree has been built yet. `scripts/check_output_drivers.py` fails on the clean-18
-netlist, where 12 AXI4-Lite read-data outputs share drivers' nets, until that layout.
+Open work after release 1.2: a clock network with less insertion and power (release 1.3).
+The flow of this commit builds a new tree, that of run tree-e (`runs/clock.rst`, Trees for
+release 1.3): a unit gate copy beside each enable gate copy instead of one a tile with a
+tree below it, LVT clock gates, `BUFx4` padding with no dummy loads, a hold repair that
+may use delay cells, and an own driver for each output port. Routed in a development
+build from clean-18's placed database (`make flow-route`, before the hold repair after
+routing), tree-e gives a mean `core_clk` arrival of 356.9 ps at SS and 214.2 ps at FF
+(clean-18: 458.0 and 275.1 ps), 5.164 mW of clock network power and 22.13 mW of
+standard cells at full load (7.437 and 24.66 mW), and it holds 1,529 hold cells after
+the tree stage (clean-18: 3,142 in the routed database). Its forerunner tree-c, taken
+through the hold repair after routing, ended at +6.3 ps of hold at FF, short of the +8 ps
+aim, because the route of the whole design after the repair moves slack; tree-e has not
+been through that repair, the views or a sign-off, so none of these figures is a result
+of the block yet. `views/` still holds the models of release 1.2, so a `make signoff`
+from this commit rebuilds the layout with the new tree and fails `rebuilt` until views
+built from it are committed; release 1.2 stays the released design and builds from commit
+`ae32d55`. `scripts/check_output_drivers.py` fails on the clean-18 netlist and passes on
+the netlist of tree-c at global route.
 
 ## Using the repository
 
