@@ -901,6 +901,8 @@ Run ci-17, the same on commit ``2aa6371`` (the records of run clean-18 and the e
 ``signoff/pending``), beside the release run on the clean-18 build, passed both lanes in
 901 s. Run ci-18 on commit ``a166b61`` passed both lanes in 801 s, and run ci-19 on commit
 ``472cb8e`` (the models of release 1.2, their check and the clock breakdown scripts)
-passed both lanes in 872 s.
+passed both lanes in 872 s. Run ci-20 on commit ``027516d`` (the tree of run tree-e, the
+own output drivers and their records) passed both lanes in 1,105 s, beside other runs on
+the machine.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.
