@@ -19,13 +19,16 @@ set routed_spef [file join $build_dir eco_route.spef]
 set final_spef [file join $build_dir eco_final.spef]
 set rejected_list [file join $build_dir eco_rejected.txt]
 
-# Hold is repaired up to +8 ps at FF, because a hold buffer has the whole design routed
-# again, which moved slack by up to 7 ps elsewhere. A change passes when the setup slack at
-# SS through the changed cell stays at least 15 ps in func and in shift. The margin covers
-# the wires of the new cells, which are not extracted until they are routed, and the
-# rerouted nets that feed them.
-set hold_margin 8.0
-set setup_margin 15.0
+# Hold is repaired up to +12 ps at FF, because a hold buffer or a moved SRAM pin stage has
+# the whole design routed again, which moves slack elsewhere: repaired to +8 ps, the worst
+# hold endpoint came out at +4.4 ps in run clean-18 and +6.3 ps in run tree-c, 3.6 and
+# 1.7 ps below the aim. The 4 ps over the +8 ps aim at every register endpoint cover that.
+# A change passes when the setup slack at SS through the changed cell stays at least 20 ps
+# in func and in shift, the setup aim of the block. The margin covers the wires of the new
+# cells, which are not extracted until they are routed, and the rerouted nets that feed
+# them.
+set hold_margin 12.0
+set setup_margin 20.0
 set max_rounds 40
 
 # Cells that delay a hold path, shortest delay first
