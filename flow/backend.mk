@@ -17,15 +17,20 @@ BACKEND_ECO_FILES = $(addprefix $(FLOW_BUILD)/,eco_changes_func.txt eco_changes_
   eco_pass_1.txt eco_pass_2.txt eco_pass_3.txt reports/eco_summary.rpt lead_move_ss.txt lead_move_ff.txt eco_moves.txt)
 ECO_RUN := openroad -exit -no_init -threads 4
 ECO_ROUTE_RUN := openroad -exit -no_init -threads 14
-BACKEND_LEAD_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_final.spef $(FLOW_ROOT)/constraints/func.sdc \
+BACKEND_HOLD_INPUTS = $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_final.spef $(FLOW_ROOT)/constraints/func.sdc \
+  $(FLOW_ROOT)/constraints/shift.sdc $(call FLOW_SCRIPTS,setup.tcl eco.tcl)
+BACKEND_HOLD_FILES = $(addprefix $(FLOW_BUILD)/,hold_changes_func.txt hold_changes_shift.txt hold_rejected.txt \
+  hold_pass_1.txt hold_pass_2.txt hold_pass_3.txt reports/hold_summary.rpt)
+BACKEND_LEAD_INPUTS = $(FLOW_BUILD)/5_hold.odb $(FLOW_BUILD)/eco_final.spef $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl lead.tcl)
 BACKEND_FINAL_INPUTS = $(FLOW_BUILD)/5_lead.odb $(FLOW_ROOT)/constraints/func.sdc \
   $(call FLOW_SCRIPTS,setup.tcl finish.tcl backend.mk stream_def.py)
 
-.PHONY: flow-cts flow-route flow-eco flow-lead flow-final views
+.PHONY: flow-cts flow-route flow-eco flow-hold flow-lead flow-final views
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-route: $(FLOW_BUILD)/5_route.odb
 flow-eco: $(FLOW_BUILD)/5_eco.odb
+flow-hold: $(FLOW_BUILD)/5_hold.odb
 flow-lead: $(FLOW_BUILD)/5_lead.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
 views: $(addprefix $(BACKEND_VIEWS)/,homer_acq.gds homer_acq.v homer_acq.lef homer_acq_func.sdc homer_acq_shift.sdc \
@@ -40,7 +45,10 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/4_cts.odb flow-force
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/5_route.odb flow-force
 	$(call flow_hash,$(BACKEND_ECO_INPUTS),openroad -version)
 
-$(FLOW_BUILD)/lead.inputs: $(FLOW_BUILD)/5_eco.odb flow-force
+$(FLOW_BUILD)/hold.inputs: $(FLOW_BUILD)/5_eco.odb flow-force
+	$(call flow_hash,$(BACKEND_HOLD_INPUTS),openroad -version)
+
+$(FLOW_BUILD)/lead.inputs: $(FLOW_BUILD)/5_hold.odb flow-force
 	$(call flow_hash,$(BACKEND_LEAD_INPUTS),openroad -version)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_lead.odb flow-force
@@ -83,6 +91,29 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,5_5_eco_report_func_ss,1800,env FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
 	$(call flow_run,5_5_eco_report_shift_ss,1800,env FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_summary.rpt
+
+define hold_pass
+	$(call flow_run,5_5_hold_choose_func_$(1),1800,env FLOW_ROUND=2 FLOW_STEP=choose FLOW_MODE=func FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_choose_shift_$(1),1800,env FLOW_ROUND=2 FLOW_STEP=choose FLOW_MODE=shift FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_check_func_$(1),1800,env FLOW_ROUND=2 FLOW_STEP=check FLOW_MODE=func FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_check_shift_$(1),1800,env FLOW_ROUND=2 FLOW_STEP=check FLOW_MODE=shift FLOW_PASS=$(1) $(ECO_RUN) flow/eco.tcl)
+endef
+
+# Trim hold on the repaired route by threshold-voltage swaps alone, which keep every wire
+# The whole-design route of the repair moves the slack of paths that it did not touch, so
+# the repair's second round chooses and checks swaps again on the routed result, in up to
+# three passes, and reports.
+$(FLOW_BUILD)/5_hold.odb: $(FLOW_BUILD)/hold.inputs
+	rm -f $(BACKEND_HOLD_FILES)
+	$(call hold_pass,1)
+	$(call hold_pass,2)
+	$(call hold_pass,3)
+	$(call flow_run,5_5_hold_apply,1800,env FLOW_ROUND=2 FLOW_STEP=route $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_report_func_ff,1800,env FLOW_ROUND=2 FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_report_shift_ff,1800,env FLOW_ROUND=2 FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ff $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_report_func_ss,1800,env FLOW_ROUND=2 FLOW_STEP=report FLOW_MODE=func FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
+	$(call flow_run,5_5_hold_report_shift_ss,1800,env FLOW_ROUND=2 FLOW_STEP=report FLOW_MODE=shift FLOW_CORNER=ss $(ECO_RUN) flow/eco.tcl)
+	@cat $(FLOW_BUILD)/reports/hold_summary.rpt
 
 # Trim the SRAM clock leads on the repaired route by threshold-voltage swaps
 $(FLOW_BUILD)/5_lead.odb: $(FLOW_BUILD)/lead.inputs

@@ -10,6 +10,14 @@ set step $::env(FLOW_STEP)
 if {$step ni {choose check route report}} {
   error "eco: unknown FLOW_STEP $step"
 }
+# Round 1 repairs the routed database 5_route.odb and routes the changes (5_eco.odb). Round 2
+# trims hold on that repaired route by swaps alone, which keep every wire (5_hold.odb), so
+# that no route follows it and moves slack again.
+set eco_round [expr {[info exists ::env(FLOW_ROUND)] ? $::env(FLOW_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+  error "eco: unknown FLOW_ROUND $eco_round"
+}
+set prefix [expr {$eco_round == 1 ? "eco" : "hold"}]
 set mode [expr {$step eq "route" ? "func" : $::env(FLOW_MODE)}]
 if {$mode ni {func shift}} {
   error "eco: unknown FLOW_MODE $mode"
@@ -17,7 +25,7 @@ if {$mode ni {func shift}} {
 set pass [expr {[info exists ::env(FLOW_PASS)] ? $::env(FLOW_PASS) : 1}]
 set routed_spef [file join $build_dir eco_route.spef]
 set final_spef [file join $build_dir eco_final.spef]
-set rejected_list [file join $build_dir eco_rejected.txt]
+set rejected_list [file join $build_dir ${prefix}_rejected.txt]
 
 # Hold is repaired up to +12 ps at FF, because a hold buffer or a moved SRAM pin stage has
 # the whole design routed again, which moves slack elsewhere: repaired to +8 ps, the worst
@@ -29,6 +37,11 @@ set rejected_list [file join $build_dir eco_rejected.txt]
 # them.
 set hold_margin 12.0
 set setup_margin 20.0
+# Round 2 is followed by no route, so it aims at +9 ps: the +8 ps aim and 1 ps for the
+# difference between this extraction and the sign-off's own.
+if {$eco_round == 2} {
+  set hold_margin 9.0
+}
 set max_rounds 40
 
 # Cells that delay a hold path, shortest delay first
@@ -36,11 +49,11 @@ set hold_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp6
   HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc change_list {mode} {
-  return [file join $::build_dir eco_changes_$mode.txt]
+  return [file join $::build_dir ${::prefix}_changes_$mode.txt]
 }
 
 proc pass_file {pass} {
-  return [file join $::build_dir eco_pass_$pass.txt]
+  return [file join $::build_dir ${::prefix}_pass_$pass.txt]
 }
 
 proc read_lines {path} {
@@ -95,7 +108,8 @@ foreach lib [corner_libraries $corner $final_vts] {
   read_liberty $lib
 }
 read_liberty $macro_lib
-read_db [file join $build_dir [expr {$step eq "report" ? "5_eco.odb" : "5_route.odb"}]]
+set databases [dict get {1 {5_route.odb 5_eco.odb} 2 {5_eco.odb 5_hold.odb}} $eco_round]
+read_db [file join $build_dir [lindex $databases [expr {$step eq "report" ? 1 : 0}]]]
 set block [ord::get_db_block]
 source [file join $platform_dir setRC.tcl]
 set rejected [read_lines $rejected_list]
@@ -123,8 +137,37 @@ proc apply_change {change} {
   return [get_full_name $buffer]
 }
 
-if {$step eq "route"} {
+if {$step eq "route" && $eco_round == 1} {
   source [file join $flow_dir eco_route.tcl]
+  exit
+}
+
+# Round 2: swap the kept cells to their RVT twins in the database
+# A twin keeps the outline and pins of its cell, so every wire and fill cell stays.
+if {$step eq "route"} {
+  set changes {}
+  foreach change_mode {func shift} {
+    foreach change [read_lines [change_list $change_mode]] {
+      if {[lsearch -exact $rejected $change] < 0} {
+        lappend changes $change
+      }
+    }
+  }
+  foreach change $changes {
+    lassign $change kind name master
+    if {$kind ne "swap"} {
+      error "eco: round 2 makes swaps alone, not $change"
+    }
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "eco: swapping $name to $master failed"
+    }
+  }
+  connect_supply_pins
+  write_db [file join $build_dir 5_hold.odb]
+  set summary "round 2: [llength $changes] swaps to RVT, every wire and fill cell kept\n"
+  write_report hold_route.rpt $summary
+  puts "eco: summary\n$summary"
   exit
 }
 
@@ -132,9 +175,10 @@ if {$step eq "route"} {
 # M8 and M9
 # Extraction drops the router's patches from the database it runs on, so no session of this
 # script writes a database.
-set spef [expr {$step eq "report" ? $final_spef : $routed_spef}]
-set first [expr {($step eq "choose" && $mode eq "func" && $pass == 1) || \
-  ($step eq "report" && $mode eq "func" && $corner eq "FF")}]
+# Round 2 keeps the wires of 5_eco.odb, so it reads round 1's extraction of them.
+set spef [expr {$step eq "report" || $eco_round == 2 ? $final_spef : $routed_spef}]
+set first [expr {$eco_round == 1 && (($step eq "choose" && $mode eq "func" && $pass == 1) || \
+  ($step eq "report" && $mode eq "func" && $corner eq "FF"))}]
 if {$first} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
@@ -184,17 +228,17 @@ proc setup_through {kind cell} {
 
 # Report the routed result in every corner and mode that the stage checks
 if {$step eq "report"} {
-  set summary [hold_line "eco $corner"]
+  set summary [hold_line "$prefix $corner"]
   if {$corner eq "SS"} {
-    append summary [setup_line "eco $corner"]
+    append summary [setup_line "$prefix $corner"]
   }
   sta::redirect_string_begin
   report_checks -path_delay min -group_path_count 5 -format full_clock -digits 1
   if {$corner eq "SS"} {
     report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1
   }
-  write_report eco_timing_${mode}_[string tolower $corner].rpt [sta::redirect_string_end]
-  set file [open [file join $report_dir eco_summary.rpt] a]
+  write_report ${prefix}_timing_${mode}_[string tolower $corner].rpt [sta::redirect_string_end]
+  set file [open [file join $report_dir ${prefix}_summary.rpt] a]
   puts -nonewline $file $summary
   close $file
   if {$corner eq "SS" && [sta::worst_slack -max] < 0} {
@@ -240,7 +284,7 @@ if {$step eq "check"} {
     }
   }
   write_lines $rejected_list $rejected
-  write_report eco_check_${mode}_$pass.rpt "$summary[join $lines "\n"]\n"
+  write_report ${prefix}_check_${mode}_$pass.rpt "$summary[join $lines "\n"]\n"
 
   # Count the rejections of the pass, func first
   set count_file [pass_file $pass]
@@ -365,8 +409,9 @@ append summary [hold_line swapped]
 # Buffer the load pin with the most FF setup slack on each path that still fails
 # Only paths through that pin are slowed. The shortest delay cell that brings the endpoint
 # to the margin is kept, and a second round may buffer another pin of the same path.
+# Round 2 adds no buffer, since a buffer needs a route.
 set buffered {}
-for {set round 1} {$round <= $max_rounds} {incr round} {
+for {set round 1} {$eco_round == 1 && $round <= $max_rounds} {incr round} {
   set failing [failing_paths]
   if {![llength $failing]} break
   set chosen {}
@@ -407,9 +452,9 @@ append summary [hold_line buffered]
 # List what is left
 sta::redirect_string_begin
 report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1
-write_report eco_hold_$mode.rpt [sta::redirect_string_end]
+write_report ${prefix}_hold_$mode.rpt [sta::redirect_string_end]
 
 write_lines [change_list $mode] $new_changes
-write_report eco_changes_$mode.rpt "[join $chosen_lines "\n"]\n"
-write_report eco_summary_$mode.rpt $summary
+write_report ${prefix}_changes_$mode.rpt "[join $chosen_lines "\n"]\n"
+write_report ${prefix}_summary_$mode.rpt $summary
 puts "eco: summary\n$summary"

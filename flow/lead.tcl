@@ -8,7 +8,8 @@
 # of stages of an SRAM's own clock chain, which keeps each cell's outline and pins, so that
 # no wire changes and no route is needed.
 #
-# Sessions, each with one corner loaded, on 5_eco.odb and its extraction eco_final.spef:
+# Sessions, each with one corner loaded, on 5_hold.odb (the repaired route after the hold
+# trim, whose wires are those of 5_eco.odb) and its extraction eco_final.spef:
 #   FLOW_STEP=measure FLOW_CORNER=ss and ff: the lead of each SRAM as routed, the lead
 #     with each chain stage swapped to each other threshold voltage, one at a time, and the
 #     slack of the SRAM's read and write paths (lead_ss.txt, lead_ff.txt)
@@ -374,7 +375,7 @@ read_liberty $macro_lib
 # The move sessions read the routed database ahead of the hold repair's route, and its
 # extraction from the hold repair's first session; the trim reads the repaired database.
 set move_step [expr {$step eq "move_measure"}]
-read_db [file join $build_dir [expr {$move_step ? "5_route.odb" : "5_eco.odb"}]]
+read_db [file join $build_dir [expr {$move_step ? "5_route.odb" : "5_hold.odb"}]]
 set block [ord::get_db_block]
 source [file join $platform_dir setRC.tcl]
 read_spef [file join $build_dir [expr {$move_step ? "eco_route.spef" : "eco_final.spef"}]]
