@@ -64,7 +64,7 @@ ci-layout:
 
 # Project checks that run on the layout, each a make target. The first group runs beside
 # the sign-off command, and check-ir reads its report afterwards.
-SIGNOFF_SCRIPTS := flow-check checks check-clock-tree check-sram-hold check-power check-views
+SIGNOFF_SCRIPTS := flow-check checks check-output-drivers check-clock-tree check-sram-hold check-power check-views
 SIGNOFF_REPORT_SCRIPTS := check-ir
 SIGNOFF_SCRIPT_VARS := SCAN_NETLIST=build/flow/6_final.v SCAN_CHAINS=build/flow/reports/scan_chains_tree.rpt \
   GATING_NETLIST=build/flow/6_final.v

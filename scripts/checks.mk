@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
 
-.PHONY: checks check-gating check-xprop check-reset-gates check-scan-shift
+.PHONY: checks check-gating check-xprop check-reset-gates check-scan-shift check-output-drivers
 
 checks: check-gating check-xprop check-reset-gates check-scan-shift
 
@@ -53,3 +53,10 @@ check-scan-shift:
 	@$(call check_run,check-scan-shift,$(CHECKS_BUILD)/scan_shift/check.log,1800,\
 	  env CHECK_BUILD=$(CHECKS_BUILD)/scan_shift CHECK_NETLIST=$(SCAN_NETLIST) CHECK_CHAINS=$(SCAN_CHAINS) \
 	  scripts/check_scan_shift.sh)
+
+# Each output port driven by a cell of its own: no output pin's net feeds another output port
+OUTPUT_DRIVERS_NETLIST ?= build/flow/6_final.v
+
+check-output-drivers:
+	@$(call check_run,check-output-drivers,$(CHECKS_BUILD)/output_drivers/check.log,600,\
+	  python3 scripts/check_output_drivers.py $(OUTPUT_DRIVERS_NETLIST))
