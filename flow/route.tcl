@@ -31,6 +31,9 @@ proc timing_summary {stage} {
 # buffers time nothing.
 set scan_enable_slew_margin 40
 
+# Setup margin of the repair at global route, in ps (below)
+set setup_margin 25.0
+
 # Return the nets of the scan_en distribution: the port's net and every net behind a
 # buffer or inverter on it
 proc scan_enable_nets {} {
@@ -122,7 +125,11 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_enable_repair [repair_scan_enable $scan_enable_slew_margin]
 append summary [format "scan_en nets: %d, buffers added at a %.0f%% slew margin: %d\n" \
   [lindex $scan_enable_repair 0] $scan_enable_slew_margin [lindex $scan_enable_repair 1]]
-repair_timing -setup -repair_tns 100 -verbose
+# The repair aims at +25 ps of setup: the block's setup aim at SS is +20 ps, and the
+# enable path of a clock gate near the root (_68499_/ENA, run dev-19) came out at +8.4 ps
+# routed after a repair to 0 ps at global route (+4.2 ps there). The 5 ps over the aim are
+# for paths that the extraction makes slower than the global-route estimate.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair.rpt]
