@@ -903,6 +903,8 @@ Run ci-17, the same on commit ``2aa6371`` (the records of run clean-18 and the e
 ``472cb8e`` (the models of release 1.2, their check and the clock breakdown scripts)
 passed both lanes in 872 s. Run ci-20 on commit ``027516d`` (the tree of run tree-e, the
 own output drivers and their records) passed both lanes in 1,105 s, beside other runs on
-the machine.
+the machine. Run ci-21 on commit ``b99056e`` (the hold trim, the setup margin at global
+route and the own check of the output drivers) passed both lanes in 725 s, beside the
+hold repair's sessions of run dev-19.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.
