@@ -13,7 +13,10 @@ clone of commit ``e31d0ec``, unless a sentence names another run. The figures co
 its sign-off reports and from ``make views`` and ``make check-views``, which ran as steps
 of that command on its database. The timing models and every figure about them come from
 run rel-12, the build of release 1.2 (section Using the models). The tables are renewed
-with each release build.
+with each release build. The models in ``views/`` at this commit are those of run dev-19,
+the development build of the flow for release 1.3 (``runs/clock.rst``), which is not
+released; the figures of these notes stay those of release 1.2, which builds from commit
+``ae32d55``.
 
 Views
 -----
@@ -66,8 +69,9 @@ to ``core_clk``. The models cover func mode only.
 
 ``make views-commit`` copies the abstract and the four models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. The committed models were built by run rel-12 (release 1.2) from the final database
-of run clean-18, whose ``6_final.def`` and ``6_final.gds`` it used unchanged, byte for
+ones. The models committed at this commit were built by run dev-19 with the method of
+release 1.2 (``make -j3 views``, a session a corner). Those of release 1.2 were built by run
+rel-12 from the final database of run clean-18, whose ``6_final.def`` and ``6_final.gds`` it used unchanged, byte for
 byte. The abstract has been unchanged since commit ``da7ea4d``. ``make check-views`` reads
 the views back (``runs/views.rst``).
 

@@ -624,3 +624,17 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router markers
      - --
      - ``runs/clock.rst``
+   * - dev-19
+     - flow of ``41d4742``
+     - ``make flow-final``, ``views``, ``signoff`` (no ``--record``) from the RTL: tree-e with
+       the hold repair after routing to +12 ps, the hold trim by swaps and a 25 ps setup
+       margin at global route; 356.8 ps mean insertion at SS, clock network 5.165 mW,
+       1,563 hold cells; sign-off 29 passed, ``record`` failed on area and power (the
+       block changed)
+     - +20.4 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 router and judged DRC markers
+     - 5,816.3
+     - ``runs/clock.rst``, ``runs/signoff.rst``

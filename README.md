@@ -10,7 +10,11 @@ SRAMs, a 1.125 GHz core clock and an AXI4-Lite slave on the core clock divided b
 
 ![Routed design](runs/route.png)
 
-**Status: signed off.** Run clean-18 is one `make signoff SIGNOFF_ARGS=--record` in a
+The status and the targets table below are those of the released design, release 1.2,
+whose layout is that of run clean-18. The flow of this commit builds a new layout, that of
+run dev-19, which is not signed off yet (Closed and open, below).
+
+**Status of release 1.2: signed off.** Run clean-18 is one `make signoff SIGNOFF_ARGS=--record` in a
 fresh clone of commit `f422491` (whose flow is that of `7ea90f2`) with an empty build
 folder (296 minutes on 15 cores). It built the level from the RTL to GDS and the views and
 ended `SIGNOFF PASS homer_acq: 29 passed` in func and shift at SS, TT and FF, and every own
@@ -98,23 +102,26 @@ judged on 71 of 352 windows; the proof of the equivalent mutant 8 does not alway
 within its time limit (`doc/integration.rst`, What is not signed off).
 
 Open work after release 1.2: a clock network with less insertion and power (release 1.3).
-The flow of this commit builds a new tree, that of run tree-e (`runs/clock.rst`, Trees for
-release 1.3): a unit gate copy beside each enable gate copy instead of one a tile with a
-tree below it, LVT clock gates, `BUFx4` padding with no dummy loads, a hold repair that
-may use delay cells, and an own driver for each output port. Routed in a development
-build from clean-18's placed database (`make flow-route`, before the hold repair after
-routing), tree-e gives a mean `core_clk` arrival of 356.9 ps at SS and 214.2 ps at FF
-(clean-18: 458.0 and 275.1 ps), 5.164 mW of clock network power and 22.13 mW of
-standard cells at full load (7.437 and 24.66 mW), and it holds 1,529 hold cells after
-the tree stage (clean-18: 3,142 in the routed database). Its forerunner tree-c, taken
-through the hold repair after routing, ended at +6.3 ps of hold at FF, short of the +8 ps
-aim, because the route of the whole design after the repair moves slack; tree-e has not
-been through that repair, the views or a sign-off, so none of these figures is a result
-of the block yet. `views/` still holds the models of release 1.2, so a `make signoff`
-from this commit rebuilds the layout with the new tree and fails `rebuilt` until views
-built from it are committed; release 1.2 stays the released design and builds from commit
-`ae32d55`. `scripts/check_output_drivers.py` fails on the clean-18 netlist and passes on
-the netlist of tree-c at global route.
+The flow of this commit is that of run dev-19 (`runs/clock.rst`, Run dev-19): the tree of
+run tree-e (a unit gate copy beside each enable gate copy with no tree below it, LVT clock
+gates, `BUFx4` padding with no dummy loads, delay cells for the hold repair, an own driver
+for each output port), setup repaired to +25 ps at global route, the hold repair after
+routing aimed at +12 ps at FF, and a hold trim by swaps alone on the repaired route
+(`make flow-hold`). Dev-19 is a development build from the RTL with an empty build folder,
+not a clean-checkout run. On it, `make signoff` (without `--record`) ended `SIGNOFF FAIL
+homer_acq (not signed off): 29 passed; failed: record`: `record` compares with
+`runs/signoff.csv` of clean-18 and found cell area (5,816.3 against 6,014.6 um2) and power
+(79.315 against 82.126 mW) beyond their bounds, because the block changed; every other
+check passed, `rebuilt` with the models of dev-19, which `views/` now holds. Its figures
+against clean-18: mean `core_clk` insertion 356.8 ps at SS (458.0) and 214.0 ps at FF
+(275.1); clock network 5.165 mW (7.437); 1,563 hold cells (3,142); hold +10.1 ps at FF in
+both modes (+4.4); setup +20.4 ps at SS (+21.2); every SRAM lead inside both windows with
+6.6 ps or more to spare; `make check-output-drivers` passes. The own checks of `make
+signoff` on dev-19 are in `runs/signoff.rst`. Release 1.3 is not made: it needs one `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of this flow, which renews
+`runs/signoff.csv`, and a release run. Release 1.2 stays the released design and builds
+from commit `ae32d55`; a `make signoff` from this commit builds the dev-19 layout, not
+that of release 1.2.
 
 ## Using the repository
 
