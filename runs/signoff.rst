@@ -1,6 +1,59 @@
 Whole sign-off
 ==============
 
+Run dev-19 (development build of the flow for release 1.3)
+-----------------------------------------------------------
+
+Run dev-19 built the flow of commit ``41d4742`` from the RTL in a clone of main whose
+``build/`` was a link to an empty folder, with ``make flow-final`` and ``make -j3 views``
+(the first route was stopped and the route stage run again after the setup margin at global
+route changed, ``runs/clock.rst``), copied the models into the clone's ``views/`` with
+``make views-commit`` and ran ``make signoff`` without ``--record`` on that build (01:27 to
+02:37). It is not a clean-checkout run and it does not sign the block off. The sign-off
+command ended::
+
+   SIGNOFF FAIL homer_acq (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 5816.3, recorded as 6014.6 (within 120)
+           fail power_mw: 79.315, recorded as 82.126 (within 1.64)
+
+``record`` holds a run to ``runs/signoff.csv``, which clean-18 wrote; the new tree took
+198 um2 of cells and 2.8 mW off the block, beyond the recorded bounds. A ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout renews the file, and was not run on this
+flow. Every other check passed, ``rebuilt`` (5 of 5) with the models of dev-19 in
+``views/``. Its figures (``report.json``): setup +20.4 ps at SS, +155.1 ps at TT and
++212.4 ps at FF in func, +2,521.4 ps at SS in shift; hold +26.7 ps at SS, +17.8 ps at TT
+and +10.1 ps at FF in both modes; 42,536 placed cells, 5,816.3 um2, 55.3% utilization;
+0 router markers and 0 judged DRC markers (71 of 352 windows); LVS pass; power 79.315 mW
+(clock network 5.165 mW, SRAMs 57.385 mW); IR 7.49 mV; port skew 14.9 ps; clock slew
+50.6 ps; mutants 28 of 30 (93.3%) and 18 of 20 control.
+
+The own checks of ``make signoff`` all passed::
+
+   PASS  layout and views
+   PASS  flow-check
+   PASS  checks
+   PASS  check-output-drivers
+   PASS  check-clock-tree
+   PASS  check-sram-hold
+   PASS  check-power
+   PASS  check-views
+   FAIL  SIGNOFF FAIL
+   PASS  check-ir
+
+* ``checks``: gated 5,407 of 5,457 flops (99.08%), SLVT 3,303 of 42,536 cells (7.77%),
+  xprop, reset gates and the scan shift of the routed netlist through all 16 chains.
+* ``check-output-drivers``: every output port has a driver of its own.
+* ``check-clock-tree``: ``core_clk`` 321.9 / 356.8 / 376.5 ps at SS and 192.9 / 214.0 /
+  227.9 ps at FF; port registers within 12.8 ps at SS and 13.0 ps at FF (``core_clk``),
+  13.2 and 8.5 ps (``axi_clk``); SRAM leads +19.5 to +28.7 ps at SS and +11.5 to +18.4 ps
+  at FF, all eight inside both windows.
+* ``check-sram-hold``: no SRAM input negative at FF, the worst +14.5 ps.
+* ``check-power``: standard cells 21.851 mW at full load and 1.670 mW idle, 7.65%.
+* ``check-views``: every judged arc within 0.5 ps of flat timing at SS and FF; no output
+  port is fed from another's net, so no arc is judged for optimism alone.
+* ``check-ir``: VDD 7.49 mV, VSS 4.72 mV against 12.6 mV.
+
 Run clean-18 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 ``f422491`` whose ``build/`` was a link to an empty folder. That one invocation built
 everything: synthesis, the floorplan, placement, the clock tree, routing, the hold repair

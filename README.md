@@ -114,10 +114,12 @@ homer_acq (not signed off): 29 passed; failed: record`: `record` compares with
 (79.315 against 82.126 mW) beyond their bounds, because the block changed; every other
 check passed, `rebuilt` with the models of dev-19, which `views/` now holds. Its figures
 against clean-18: mean `core_clk` insertion 356.8 ps at SS (458.0) and 214.0 ps at FF
-(275.1); clock network 5.165 mW (7.437); 1,563 hold cells (3,142); hold +10.1 ps at FF in
+(275.1); clock network 5.165 mW (7.437) and standard cells 21.85 mW (24.66) at full
+load; 1,563 hold cells (3,142); hold +10.1 ps at FF in
 both modes (+4.4); setup +20.4 ps at SS (+21.2); every SRAM lead inside both windows with
-6.6 ps or more to spare; `make check-output-drivers` passes. The own checks of `make
-signoff` on dev-19 are in `runs/signoff.rst`. Release 1.3 is not made: it needs one `make
+6.6 ps or more to spare; every own check of `make signoff` passed, the new `make
+check-output-drivers` among them (`runs/signoff.rst`). Each of the six aims of release 1.3
+is met on dev-19. Release 1.3 is not made: it needs one `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout of this flow, which renews
 `runs/signoff.csv`, and a release run. Release 1.2 stays the released design and builds
 from commit `ae32d55`; a `make signoff` from this commit builds the dev-19 layout, not
