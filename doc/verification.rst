@@ -905,6 +905,7 @@ passed both lanes in 872 s. Run ci-20 on commit ``027516d`` (the tree of run tre
 own output drivers and their records) passed both lanes in 1,105 s, beside other runs on
 the machine. Run ci-21 on commit ``b99056e`` (the hold trim, the setup margin at global
 route and the own check of the output drivers) passed both lanes in 725 s, beside the
-hold repair's sessions of run dev-19.
+hold repair's sessions of run dev-19. Run ci-22 on commit ``43e9048`` (the models and
+records of run dev-19) passed both lanes in 663 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.
