@@ -114,7 +114,11 @@ the unit benches ran.
        SIGNOFF_ARGS=--record`` from a clean checkout of ``f422491``, all eight SRAMs lie
        inside both windows (``u_s2`` 13.6 ps at SS and 23.3 ps at FF, as in development
        run dev-17), and ``check-clock-tree`` and ``check-sram-hold`` pass (worst +5.2 ps
-       at ``u_s0``, 3,134 hold buffers); ``signoff/pending`` no longer holds the item. The check failed as it should on clean-7's leads (-9.3 to
+       at ``u_s0``, 3,134 hold buffers); ``signoff/pending`` no longer holds the item. In
+       run clean-19, the layout of release 1.3 with its new clock tree, all eight lie
+       inside both windows with 6.5 ps or more to spare (+19.5 to +28.7 ps at SS, +11.5 to
+       +18.4 ps at FF) and the SRAM input hold at FF is +14.5 ps or more (``u_s3``) with
+       1,563 hold cells. The check failed as it should on clean-7's leads (-9.3 to
        +40.3 ps at SS). These figures rest on the typical-only SRAM model and are
        estimates.
    * - DR-9
@@ -130,7 +134,8 @@ the unit benches ran.
      - The grid is sized for 12.6 mV, 2% of 0.63 V.
      - The sign-off's ir check and ``make check-ir`` in run clean-12: VDD 9.20 mV (1.31%)
        and VSS 6.25 mV (0.89%) against 12.6 mV. Each rail is fed over every one of its M9
-       pin shapes, since no bump positions are given, so the drop is a lower bound.
+       pin shapes, since no bump positions are given, so the drop is a lower bound. In run
+       clean-19: VDD 7.49 mV (1.07%) and VSS 4.72 mV (0.67%).
    * - DR-11
      - not a fault
      - The result port budget was said to carry the clock insertion delay as well.
@@ -140,7 +145,9 @@ the unit benches ran.
        44.5 ps, ``axi_clk`` 12.7 ps against 88.9 ps), and setup and hold are met at every
        corner. The stricter own ``make check-clock-tree`` finds every port register within
        18.8 ps of its clock's mean at SS and 19.6 ps at FF. In clean-7 it had read two
-       ``core_clk`` port registers at +30.1 and +30.5 ps at SS.
+       ``core_clk`` port registers at +30.1 and +30.5 ps at SS. In run clean-19 the
+       sign-off reads 14.8 ps on ``core_clk`` and 11.5 ps on ``axi_clk``, and the own
+       check every port register within 13.2 ps at SS and 13.0 ps at FF.
    * - DR-12
      - high
      - With the reset term in its enable, the gate that makes ``axi_clk`` passes every

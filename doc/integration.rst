@@ -8,15 +8,13 @@ clocked at 1.125 GHz by ``core_clk`` and programmed over an AXI4-Lite slave that
 talks to the rest of the DSP on its north edge. The ports and registers are described in
 Homer-ACQ interface.
 
-Every figure in these notes comes from run clean-12, one ``make signoff`` in a fresh
-clone of commit ``e31d0ec``, unless a sentence names another run. The figures come from
-its sign-off reports and from ``make views`` and ``make check-views``, which ran as steps
-of that command on its database. The timing models and every figure about them come from
-run rel-12, the build of release 1.2 (section Using the models). The tables are renewed
-with each release build. The models in ``views/`` at this commit are those of run dev-19,
-the development build of the flow for release 1.3 (``runs/clock.rst``), which is not
-released; the figures of these notes stay those of release 1.2, which builds from commit
-``ae32d55``.
+Every figure in these notes comes from run clean-19, the build of release 1.3: one
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit ``a2ddaa7``, unless a
+sentence names another run. The figures come from its sign-off reports and from ``make
+views``, ``make check-views`` and the other own checks, which ran as steps of that command
+on its database. The timing models in ``views/`` are the ones it built. The tables are
+renewed with each release build; those of release 1.2 (the layout of run clean-18) are in
+these notes at commit ``ae32d55``.
 
 Views
 -----
@@ -48,13 +46,13 @@ The three SPEF files are the same file. The kit has one set of extraction rules 
 density model in ``rcx_patterns.rules``), so an extraction at SS, TT or FF gives the same
 parasitics. The sign-off extracted each corner on its own in run clean-7, and its three
 files equal the flow's ``6_final.spef`` byte for byte but for the date line. The same holds
-for the sign-off files of run clean-12.
+for the sign-off files of runs clean-12 and clean-19.
 
 Each SDC stands alone. It holds the clocks, case analysis, derates, drivers, loads and
 port delays as they were read on the routed block, and it sources no file. The port
 delays count from a register near the mean clock arrival, named with ``-reference_pin``
-(``u_peak.lane[0].s_re_3[2]_reg/CLK`` on ``core_clk`` and ``s_axi_rdata[16]_reg/CLK`` on
-``axi_clk`` in the func SDC of run clean-12), which was chosen with SS and FF loaded
+(``u_peak.lane[1].power_3[32]_reg/CLK`` on ``core_clk`` and ``s_axi_wready_reg/CLK`` on
+``axi_clk`` in the func SDC of run clean-19), which was chosen with SS and FF loaded
 together. Read the SDC after the netlist, and read the SPEF after the SDC.
 
 The timing models of a corner are characterized in a session that loads that corner
@@ -69,11 +67,10 @@ to ``core_clk``. The models cover func mode only.
 
 ``make views-commit`` copies the abstract and the four models into ``views/`` of the
 repository, and the sign-off check ``rebuilt`` holds the committed files to the built
-ones. The models committed at this commit were built by run dev-19 with the method of
-release 1.2 (``make -j3 views``, a session a corner). Those of release 1.2 were built by run
-rel-12 from the final database of run clean-18, whose ``6_final.def`` and ``6_final.gds`` it used unchanged, byte for
-byte. The abstract has been unchanged since commit ``da7ea4d``. ``make check-views`` reads
-the views back (``runs/views.rst``).
+ones. The committed models were built by run clean-19 with the method of release 1.2, a
+session a corner, and equal those of the development run dev-19 byte for byte. The
+abstract has been unchanged since commit ``da7ea4d``, since the outline and pins did not
+change. ``make check-views`` reads the views back (``runs/views.rst``).
 
 Using the models
 ~~~~~~~~~~~~~~~~
@@ -109,7 +106,8 @@ output's delay after the clock and its transition are tables over the transition
 ``core_clk`` and the load on the pin. Output pins have no capacitance in the models, so
 the load in the tables is your load alone, and each input's capacitance is that of its
 net inside the block, pins and wire. ``max_transition`` and ``max_capacitance`` give the
-ends of the tables, except on ``s_axi_rdata[17]`` and ``[22]`` (below).
+ends of the tables. Every output port has a driver of its own, so no output's delay
+depends on the load of another pin.
 
 Propagate your clocks once your tree is built. The arcs then count from the arrival at
 the block's ``core_clk`` pin, with the transition there. ``make check-views`` times the
@@ -118,7 +116,7 @@ ahead of the block, 20 ps at the top's clock port, 25 ps at every data pin, 5 fF
 output, the derate lines above and all port delays at 0. It compares every arc, for each
 edge at the pin, with flat timing of the routed block with its derates in the same
 conditions. The table gives, for each port group, the most optimistic and the most
-pessimistic difference in ps between the models and flat timing (run rel-12). A positive
+pessimistic difference in ps between the models and flat timing (run clean-19). A positive
 optimism is a smaller setup or hold need, an earlier latest output change or a later
 earliest one than flat timing gives. The check fails above 1 ps of optimism and 15 ps of
 pessimism.
@@ -129,11 +127,11 @@ Ports                            Arcs    Optimism  Pessimism  Optimism  Pessimis
 ================================ ======= ========= ========== ========= ==========
 Sample bus                       1,032   0.0       0.0        0.0       0.0
 ``disp_ready``                   4       0.0       0.0        0.0       0.0
-Dispersion command               68      0.1       0.1        0.1       0.0
+Dispersion command               68      0.1       0.1        0.0       0.0
 ``res_ready``                    4       0.0       0.0        0.0       0.0
 Result port, ``irq``             268     0.5       0.5        0.2       0.2
-AXI4-Lite inputs                 172     0.0       0.4        0.0       0.1
-AXI4-Lite outputs                148     0.4       31.6       0.2       14.1
+AXI4-Lite inputs                 172     0.0       0.2        0.0       0.1
+AXI4-Lite outputs                148     0.4       0.3        0.1       0.1
 ``core_rst_n``, ``axi_phase``    8       0.0       0.0        0.0       0.0
 ``axi_rst_n``                    4       0.0       0.0        0.0       0.0
 ``scan_en``, ``scan_in``         64      0.0       0.0        0.0       0.0
@@ -148,15 +146,11 @@ transition for that reason: the weak output drivers give a delay that bends with
 load (7.5 ps/fF at 2 fF and 4.3 ps/fF at 15 fF for ``res_metric[3]`` at SS), and a grid
 of doubling loads put the result port 0.8 ps early at 5 fF.
 
-The pessimism of the AXI4-Lite outputs at SS (31.6 ps) and FF (14.1 ps) is that of the
-earliest change of ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]``. Their drivers hang
-on the nets of ``s_axi_rdata[17]`` (ten of them) and ``[22]`` (``[27]`` and ``[30]``), so
-their delay grows with your load on those two pins, which an arc of one output can't
-hold. The late models take their arcs with 5 fF on ``[17]`` and ``[22]``, and give those
-two pins a ``max_capacitance`` of 5 fF. The early models take them with both pins
-unloaded, so the earliest change is drawn up to 31.6 ps early at SS when the pins carry
-5 fF. Keep the load on ``s_axi_rdata[17]`` and ``[22]`` within 5 fF each (section What is
-not signed off).
+Release 1.2 drew the earliest change of ``s_axi_rdata[18]`` to ``[30]`` (but ``[22]``) up
+to 31.6 ps early at SS, because their drivers hung on the nets of ``s_axi_rdata[17]`` and
+``[22]``, and limited those two pins to 5 fF. In release 1.3 each output has its own
+driver (``make check-output-drivers``), no arc is judged for optimism alone, and the
+limit is gone.
 
 Clock tree path
 ~~~~~~~~~~~~~~~
@@ -169,15 +163,15 @@ falling entries count from the falling edge.
 
 ============ ============= ============================= ================================
 Corner       Transition    Models: earliest to latest    ``make check-clock-tree``,
-             at the pin    (mean of the latest)          clean-18: earliest to latest
+             at the pin    (mean of the latest)          clean-19: earliest to latest
                                                          (mean)
 ============ ============= ============================= ================================
-SS           5 ps          330.2 to 457.5 (435.9)        410.4 to 479.5 (458.0)
-SS           20 ps         333.2 to 460.8 (439.3)
-SS           40 ps         337.2 to 465.3 (443.7)
-FF           5 ps          213.9 to 286.1 (267.3)        254.0 to 293.9 (275.1)
-FF           20 ps         215.5 to 287.9 (269.1)
-FF           40 ps         217.7 to 290.3 (271.5)
+SS           5 ps          258.3 to 355.1 (335.3)        321.9 to 376.5 (356.8)
+SS           20 ps         261.3 to 358.5 (338.6)
+SS           40 ps         265.4 to 362.9 (343.1)
+FF           5 ps          159.9 to 220.2 (206.3)        192.9 to 227.9 (214.0)
+FF           20 ps         161.6 to 222.1 (208.1)
+FF           40 ps         163.7 to 224.5 (210.5)
 ============ ============= ============================= ================================
 
 The figures are in ps. ``make check-clock-tree`` takes the latest arrival at the 5,332
@@ -186,12 +180,13 @@ driving cell on ``core_clk`` adds about 22 ps at SS. Its earliest figure is ther
 late arrival too, where the models give the earliest arrival with the early derate.
 
 Balance your tree so that your registers that exchange data with the block are clocked
-about the block's mean insertion after its ``core_clk`` pin, 439 ps at SS and 269 ps at
-FF with about 20 ps of transition at the pin. The port budgets assume that. With ideal
-clocks, before your tree exists, OpenSTA places the clock at the block's pin ahead of the
-edge by about the models' clock tree path. In one probe on the SS models of rel-12 it
-placed it 334.9 ps ahead, where the earliest clock tree path is 330.2 ps at 5 ps of
-transition. Port slacks read with ideal clocks are therefore estimates, and ``make
+about the block's mean insertion after its ``core_clk`` pin, 339 ps at SS and 208 ps at
+FF with about 20 ps of transition at the pin (439 and 269 ps in release 1.2). The port
+budgets assume that. With ideal clocks, before your tree exists, OpenSTA places the clock
+at the block's pin ahead of the edge by about the models' clock tree path. In one probe on
+the SS models of release 1.2 (run rel-12) it placed it 334.9 ps ahead, where their earliest
+clock tree path was 330.2 ps at 5 ps of transition; the models of release 1.3 were not
+probed so. Port slacks read with ideal clocks are therefore estimates, and ``make
 check-views`` does not judge that case.
 
 Outline and pins
@@ -237,16 +232,16 @@ VSS    19      3.76, 11.76, ... 147.76        57
 The top must connect every strap of both nets, from the Pad layer through V9, or by M9
 straps that continue the block's straps at the north and south edges.
 
-The static drop inside the block is 9.20 mV on ``VDD`` (1.31%) and 6.25 mV on ``VSS``
-(0.89%) at the workload's power, with each strap fed along its whole length. These are the
-sign-off figures of run clean-12, with ideal supplies on all 54 ``VDD`` and 57 ``VSS`` pin
+The static drop inside the block is 7.49 mV on ``VDD`` (1.07%) and 4.72 mV on ``VSS``
+(0.67%) at the workload's power, with each strap fed along its whole length. These are the
+sign-off figures of run clean-19, with ideal supplies on all 54 ``VDD`` and 57 ``VSS`` pin
 shapes on M9, and they rest on the typical-only SRAM model, so they are estimates. Fed
 at points d apart, a ``VDD`` strap drops about 5 mV x (d / 50 um)^2 more midway between
 them (an estimate from the grid's sizing in Homer-ACQ implementation, section Power
 grid). The drop of your grid adds to both, and all of it must stay within 2% of the
-0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 14.2 mV in
+0.63 V slow supply, 12.6 mV. With feeds 50 um apart, ``VDD`` would reach about 12.5 mV in
 the block alone. Feed every strap at least every 20 um (about 0.8 mV more), which leaves
-your grid about 2.6 mV on ``VDD`` and 5.5 mV on ``VSS`` up to the feed points.
+your grid about 4.3 mV on ``VDD`` and 7.1 mV on ``VSS`` up to the feed points.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -275,9 +270,9 @@ on the same ``core_clk`` edges as the chip's AXI4-Lite clock.
 
 Clock your AXI4-Lite master with that divided clock, from the same tree as the block's
 ``core_clk`` pin, and generated from the chip's core clock so that your timer relates
-them. Inside the block, ``axi_clk`` reaches its registers on average 0.2 ps (SS) and
-2.6 ps (FF) later than ``core_clk`` reaches the core registers (``make check-clock-tree``
-in run clean-12), and the AXI4-Lite budgets count from the mean ``axi_clk`` arrival. In
+them. Inside the block, ``axi_clk`` reaches its registers on average 2.7 ps earlier (SS)
+and 1.0 ps later (FF) than ``core_clk`` reaches the core registers (``make
+check-clock-tree`` in run clean-19), and the AXI4-Lite budgets count from the mean ``axi_clk`` arrival. In
 the models every AXI4-Lite arc is related to ``core_clk``, and a transfer spans two
 ``core_clk`` cycles. Tell your timer so, for example::
 
@@ -299,17 +294,17 @@ Insertion delay
 
 The table gives the arrivals in ps at the block's flops from the ``core_clk`` pin, each
 taken as the latest arrival with the late derate (``make check-clock-tree`` on the routed
-database of run clean-18, with its SPEF and the func SDC, whose ``BUFx4_ASAP7_75t_L``
+database of run clean-19, with its SPEF and the func SDC, whose ``BUFx4_ASAP7_75t_L``
 driving cell on ``core_clk`` is included). The models' clock tree path and how to balance
 your tree against it are given under Clock tree path above.
 
 ============ ======= ============ ========= ============
 Clock        Corner  Earliest     Mean      Latest
 ============ ======= ============ ========= ============
-``core_clk`` SS      410.4        458.0     479.5
-``core_clk`` FF      254.0        275.1     293.9
-``axi_clk``  SS      443.7        457.8     466.0
-``axi_clk``  FF      268.6        277.1     284.5
+``core_clk`` SS      321.9        356.8     376.5
+``core_clk`` FF      192.9        214.0     227.9
+``axi_clk``  SS      340.9        354.1     367.2
+``axi_clk``  FF      206.5        215.0     222.9
 ============ ======= ============ ========= ============
 
 Resets
@@ -352,23 +347,23 @@ block's registers, not from the clock pin. The block uses the rest of the period
 27 ps of setup uncertainty. The minimum delay outside is 0 on every port, and every input
 is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. The table gives the
 setup slack at SS and the hold slack at FF of the view SDC on the routed netlist with its
-SPEF (budget sessions of ``make check-views`` in run clean-12).
+SPEF (budget sessions of ``make check-views`` in run clean-19).
 
 ================================ ============ ========= ========= ========= ========= =========
 Ports                            Outside      Inside    Setup SS  Used SS   Hold FF   Hold FF
                                  (ps)         (ps)      (ps)      (ps)      (ps)      shift (ps)
 ================================ ============ ========= ========= ========= ========= =========
-Sample bus, in                   355          534       +234.7    299.3     +6.7      +9.9
-``disp_ready``, in               355          534       +59.7     474.3     +7.3      +10.5
-Dispersion command, out          400          489       +215.8    273.2     +77.8     +74.6
-``res_ready``, in                445          444       +77.9     366.1     +7.2      +10.4
-Result port and ``irq``, out     445          444       +176.3    267.7     +64.8     +61.6
-AXI4-Lite, in                    890          888       +479.8    408.2     +27.8     +9.3
-AXI4-Lite, out                   890          888       +650.0    238.0     +36.3     +33.3
-``core_rst_n``, ``axi_phase``    444.5        444.5     +43.3     401.2     +7.4      +10.6
-``axi_rst_n``                    889          889       +620.6    268.4     +28.5     +10.1
-``scan_en``, ``scan_in``         355.6        533.4     +262.4    271.0     +6.5      +9.7
-``scan_out``                     355.6        533.4     +323.5    209.9     +36.3     +33.1
+Sample bus, in                   355          534       +202.7    331.3     +11.1     +11.1
+``disp_ready``, in               355          534       +116.9    417.1     +23.8     +23.8
+Dispersion command, out          400          489       +254.0    235.0     +68.3     +68.3
+``res_ready``, in                445          444       +61.5     382.5     +24.3     +24.3
+Result port and ``irq``, out     445          444       +135.2    308.8     +50.8     +50.8
+AXI4-Lite, in                    890          888       +438.9    449.1     +26.5     +10.0
+AXI4-Lite, out                   890          888       +672.4    215.6     +33.7     +35.4
+``core_rst_n``, ``axi_phase``    444.5        444.5     +53.5     391.0     +14.3     +14.3
+``axi_rst_n``                    889          889       +622.6    266.4     +36.8     +20.3
+``scan_en``, ``scan_in``         355.6        533.4     +236.5    296.9     +20.4     +20.4
+``scan_out``                     355.6        533.4     +334.3    199.1     +35.3     +35.3
 ================================ ============ ========= ========= ========= ========= =========
 
 Inside is the period less the budget (1,778 ps for the AXI4-Lite ports and
@@ -415,58 +410,50 @@ Power
 -----
 
 Power is taken at TT from the activity of the testbench's sustained workload on the
-routed netlist with its parasitics (``make check-power`` in run clean-12, with 98.5% of
+routed netlist with its parasitics (``make check-power`` in run clean-19, with 98.5% of
 the pins annotated from the traces). Full load is the ten hypotheses of the workload, and
 idle is 4 us after lock with the sample bus live and ``STATUS`` polled.
 
 ========================== =============== ============= =============================
 Window                     Standard cells  SRAMs         Total
 ========================== =============== ============= =============================
-Full load                  24.64 mW        25.30 mW      49.94 mW
-Idle                       2.57 mW         25.24 mW      27.81 mW
+Full load                  21.85 mW        25.30 mW      47.15 mW
+Idle                       1.67 mW         25.24 mW      26.91 mW
 ========================== =============== ============= =============================
 
 The SRAM figures and the totals are estimates from the typical-only model. The standard
-cells draw 10.44% of their full-load power at idle, against the 15% that the module budget
-allows. The sign-off's power check, which adds 4 mW for each active SRAM, reads 82.10 mW
-on the same workload at TT. It holds 57.38 mW in the SRAMs (an estimate) and 7.42 mW in
-the clock network, and its leakage is 1.12 mW. Size the top's grid for the sign-off's
+cells draw 7.65% of their full-load power at idle, against the 15% that the module budget
+allows. The sign-off's power check, which adds 4 mW for each active SRAM, reads 79.32 mW
+on the same workload at TT. It holds 57.38 mW in the SRAMs (an estimate) and 5.16 mW in
+the clock network, and its leakage is 1.11 mW. Size the top's grid for the sign-off's
 figure.
 
 What is not signed off
 ----------------------
 
-Run clean-18, one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
-``f422491``, ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
+Run clean-19, one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+``a2ddaa7``, ended ``SIGNOFF PASS homer_acq: 29 passed``, with the checks ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` not applicable, and every own check of
-``make signoff`` passed. Every pin's slew lies within 0.32 ns in both modes (worst 0.2612
-ns at SS and 0.2419 ns at FF). ``signoff/pending`` is empty. The SRAM clock lead of DR-8,
-which five earlier attempts had missed, is met: each SRAM clock leads its launching
-registers by 10 to 40 ps at SS and 5 to 25 ps at FF, and in clean-18 all eight lie inside
-(+13.6 to +27.7 ps at SS, +15.0 to +23.3 ps at FF), ``u_sample_store.u_s2`` nearest the
-edge at +23.3 ps at FF (``runs/clock.rst``).
+``make signoff`` passed. Every pin's slew lies within 0.32 ns in both modes (worst 0.3117
+ns at SS and 0.3064 ns at FF). ``signoff/pending`` is empty. Each SRAM clock leads its
+launching registers by 10 to 40 ps at SS and 5 to 25 ps at FF (DR-8), and in clean-19 all
+eight lie inside with 6.5 ps or more to spare (+19.5 to +28.7 ps at SS, +11.5 to +18.4 ps
+at FF, ``runs/clock.rst``).
 
 The lead protects the hold of the SRAM inputs. That hold passes at FF in func and shift
-with +5.2 ps or more on every input (``u_sample_store.u_s0`` at ``wd_in[126]``, ``make
+with +14.5 ps or more on every input (``u_sample_store.u_s3`` at ``addr_in[0]``, ``make
 check-sram-hold``). The lead and the hold slack rest on the typical-only SRAM model and are
 estimates.
 
 The following passes with a thin margin or is not covered by any sign-off:
 
-- Hold at FF is +4.4 ps in clean-18, where the hold repair after routing aims at +8 ps;
-  flat timing at a top read hold inside a block 4 to 6 ps worse than the block alone on
+- Setup at SS is +20.4 ps in func, at the enable of a clock gate. Hold at FF is +10.1 ps.
+  Flat timing at a top read hold inside a block 4 to 6 ps worse than the block alone on
   this kit, so a top should time the block flat or leave that margin.
-- ``u_sample_store.u_s2`` leads by +23.3 ps at FF, 1.7 ps inside its window; its move's
-  estimate was 6 to 7 ps off after routing (``runs/clock.rst``).
-- ``s_axi_rdata[18]`` to ``[30]`` other than ``[22]`` are driven by buffers on the nets of
-  ``s_axi_rdata[17]`` and ``[22]`` (netlist of run clean-18). Their arcs hold only while
-  each of those two pins carries at most 5 fF, the ``max_capacitance`` that the models
-  give them. With both pins at 5 fF, flat timing of these twelve outputs equals the late
-  models, and their earliest change lies 29.8 to 31.6 ps later at SS and up to 14.1 ps
-  later at FF than the early models draw it (run rel-12). Their own drivers come with the
-  next layout.
+- The worst slew is 0.3117 ns at SS (``u_capture.beat_data[210]_reg/SI``), 8.3 ps under
+  the limit.
 - No model covers shift mode, and the AXI4-Lite multicycle lines above were tried on a
-  generated top only, in run views-clean7, not on the models of release 1.2.
+  generated top only, in run views-clean7, not on the models of releases 1.2 or 1.3.
 - The models were judged with propagated clocks after a tree. With ideal clocks the
   port slacks at a top are estimates.
 - The static drop was computed with each strap fed along its length, not from bump

@@ -1,6 +1,118 @@
 Homer-ACQ release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the build of run clean-19, one ``make signoff SIGNOFF_ARGS=--record`` in a
+fresh clone of commit ``a2ddaa7`` with an empty build folder (03:14 to 08:01, 287 minutes on 15 cores). The RTL is
+frozen at commit ``020b8b8`` and does not change; the flow and constraints are those of
+commit ``41d4742``, and the committed views (``views/``) are those that clean-19 built,
+byte for byte. The sign-off ended ``SIGNOFF PASS homer_acq: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`` in func and shift at SS, TT and FF, and every own
+check of ``make signoff`` passed. The release run, ``signoff run signoff/homer_acq.toml
+--release -j 8 --out build/signoff/release`` in a fresh clone of commit ``ed64c6d`` (which
+commits clean-19's ``runs/signoff.csv`` and changes no input of the build) on the clean-19
+build, ended ``SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` finding the figures of clean-19 within
+their tolerances (``runs/signoff.rst``). Commits after ``a2ddaa7`` change documents, run
+records and ``runs/signoff.csv`` only. Release 1.2 stays buildable from commit
+``ae32d55``.
+
+**The release is signed off.** The function, the ports, the outline, the pins and the
+method of the timing models are those of release 1.2; the layout is new.
+
+What changed
+~~~~~~~~~~~~
+
+The clock network and the hold repair, all in the flow (``runs/clock.rst``):
+
+- Each enable gate copy has a unit gate copy beside it, in place of one unit gate copy a
+  tile that drove every enable gate copy there through two ``BUFx12`` levels. The clock
+  gates are LVT.
+- The padding that balances the gate groups is ``BUFx4``, not ``BUFx12``, and the tree
+  builder adds no dummy loads. The balance takes a padding stage as 27.6 ps at SS and
+  16.0 ps at FF, the mean ``BUFx4`` stage of an earlier tree (run tree-b).
+- The hold repair of the tree stage uses the delay cell ``HB4xp67``.
+- Setup is repaired to a margin of 25 ps at global route.
+- The hold repair after routing aims at +12 ps at FF with a setup bound of +20 ps at SS,
+  and a hold trim by threshold-voltage swaps alone follows its route (``make flow-hold``),
+  so that no route comes after the last hold change.
+- Every output port has a driver of its own (``flow/output_drivers.tcl``), and ``make
+  check-output-drivers`` in ``make signoff`` holds the netlist to that.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1 (and 1.2, the same layout) is run clean-18, release 1.3 run clean-19. Each
+figure comes from the run's sign-off report or from the own check named. Figures through
+SRAM pins rest on the typical-only SRAM model and are estimates.
+
+=================================== ========================== ==========================
+Figure                              1.1 (clean-18)             1.3 (clean-19)
+=================================== ========================== ==========================
+Mean ``core_clk`` insertion, SS     458.0 ps (410.4 to 479.5)  356.8 ps (321.9 to 376.5)
+Mean ``core_clk`` insertion, FF     275.1 ps (254.0 to 293.9)  214.0 ps (192.9 to 227.9)
+Clock network power, full load      7.437 mW                   5.165 mW
+Standard cells, full load / idle    24.66 / 2.60 mW (10.53%)   21.85 / 1.67 mW (7.65%)
+Sign-off power, workload, TT        82.126 mW                  79.315 mW
+Hold cells                          3,142 (211 SRAM, 1,022     1,563 (14 SRAM, 358 input
+                                    input port, 81 scan,       port, 36 scan, 1,155 data)
+                                    1,828 data)
+Hold WNS at FF, func and shift      +4.4 ps                    +10.1 ps
+Hold WNS at SS / TT                 +11.9 / +12.8 ps           +26.7 / +17.8 ps
+Setup WNS at SS / TT / FF, func     +21.2 / +145.5 / +210.2 ps +20.4 / +155.1 / +212.4 ps
+Setup WNS at SS, shift              +2,526.7 ps                +2,521.4 ps
+Placed cells, cell area             44,688, 6,014.6 um2        42,536, 5,816.3 um2
+Utilization after routing           55.9%                      55.3%
+Port registers from the mean        19.4 ps SS, 18.8 ps FF     13.2 ps SS, 13.0 ps FF
+SRAM clock lead, SS (10 to 40 ps)   +13.6 to +27.7 ps          +19.5 to +28.7 ps
+SRAM clock lead, FF (5 to 25 ps)    +15.0 to +23.3 ps          +11.5 to +18.4 ps
+SRAM input hold at FF, worst        +5.2 ps                    +14.5 ps
+Worst slew, SS                      0.2612 ns                  0.3117 ns (limit 0.32)
+Clock pin slew, TT                  51.8 ps                    50.6 ps
+Static IR drop, VDD / VSS           9.23 / 5.37 mV             7.49 / 4.72 mV
+SLVT share, clock gating            7.96%, 99.08%              7.77%, 99.08%
+Outputs fed from another output's   12 (``s_axi_rdata[18]``    none
+net                                 to ``[30]`` but ``[22]``)
+Route after the hold repair         76.7 min                   47.6 min
+Mutants caught, all / control       29 of 30, 18 of 20         28 of 30 (29 of 30 in the
+                                                               release run), 18 of 20
+=================================== ========================== ==========================
+
+The insertion comes from ``make check-clock-tree``, the clock network power from the
+sign-off's ``power`` check, standard-cell power from ``make check-power``, the hold cells
+from ``scripts/hold_buffer_classes.tcl`` on the final database, and the port registers
+and SRAM leads from ``make check-clock-tree``. The register endpoints alone read +9.0 ps
+in func and +10.1 ps in shift at FF in the flow's own extraction
+(``scripts/hold_endpoint_classes.tcl``). Every other figure of release 1.1 that is not in
+the table is unchanged: the outline, the pins, the throughput (4,562 cycles a
+hypothesis), the scan chains, coverage (99.7% of lines, 99.0% of branches), 0 router and
+judged DRC markers and LVS.
+
+The aims of the release against these figures: mean insertion at SS at most 380 ps (met,
+356.8), clock network at most 6.3 mW (met, 5.165), at most 1,600 hold cells (met,
+1,563), hold at FF at least +8 ps at every register endpoint in both modes (met, +10.1
+ps in the sign-off), setup at SS at least +20 ps (met, +20.4, by 0.4 ps), standard-cell
+power below 24.66 mW (met, 21.85).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Setup at SS is +20.4 ps in func, 0.4 ps over the release's aim of +20 ps, at the enable
+  of the clock gate ``_68500_`` from ``cand_metric[7]_reg``.
+- The worst slew at SS is 0.3117 ns at ``u_capture.beat_data[210]_reg/SI``, 8.3 ps under
+  the 0.32 ns limit (0.2612 ns in release 1.1).
+- The tree buffers below the last gate (694 ``BUFx12``, 19 ``BUFx4f``) draw half of the
+  clock network's power, 2.546 mW.
+- The SRAM has a typical view only, so every figure through its pins is an estimate.
+- The static drop was computed with each rail fed over every M9 pin shape, not from bump
+  positions, so it is a lower bound.
+- The DRC deck ran on 71 of the die's 352 windows.
+- The models were judged in one set of conditions a corner, with propagated clocks; no
+  model covers shift mode.
+- The proof that mutant 8 is equivalent does not always end within the mutants check's
+  time limit; the count is then 28 of 30.
+
 Release 1.2
 -----------
 

@@ -424,8 +424,9 @@ ungated clock. The tool's proof of it ends within its time limit in some runs an
 others, so the counts of run clean-7 and of runs ci-verif and ci-verif-2 (section
 Continuous integration) were 28 of 30. In run clean-9 the proof ended and the count was
 29 of 30, in run clean-12 it did not, and the count was 28 of 30 again, and in run
-clean-14 it ended and the count was 29 of 30; in run dev-17 it did not (28 of 30), and in
-run clean-18 it ended (29 of 30).
+clean-14 it ended and the count was 29 of 30; in run dev-17 it did not (28 of 30), in
+run clean-18 it ended (29 of 30); in runs dev-19 and clean-19 it did not (28 of 30), and in
+the release run release-19 on the clean-19 build it ended (29 of 30).
 
 Mutants 16, 94 and 105 change the state of a unit but never a port of ``homer_acq``, so
 no port-level bench can kill them, and the figures of the sign-off stay at 29 of 30 (28
@@ -906,6 +907,8 @@ own output drivers and their records) passed both lanes in 1,105 s, beside other
 the machine. Run ci-21 on commit ``b99056e`` (the hold trim, the setup margin at global
 route and the own check of the output drivers) passed both lanes in 725 s, beside the
 hold repair's sessions of run dev-19. Run ci-22 on commit ``43e9048`` (the models and
-records of run dev-19) passed both lanes in 663 s.
+records of run dev-19) passed both lanes in 663 s. Run ci-23 on commit ``ed64c6d`` (clean-19's
+``runs/signoff.csv``), beside the release run on the clean-19 build and the end of
+clean-19's own checks, passed both lanes in 1,035 s.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

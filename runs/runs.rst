@@ -638,3 +638,28 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router and judged DRC markers
      - 5,816.3
      - ``runs/clock.rst``, ``runs/signoff.rst``
+   * - clean-19
+     - ``a2ddaa7`` (flow of ``41d4742``)
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build
+       folder, in 287 min: SIGNOFF PASS, 29 checks, every own check PASS; equal to
+       dev-19 byte for byte in every database from synthesis to ``6_final.odb``; the six
+       aims of release 1.3 met (356.8 ps mean insertion at SS, clock network 5.165 mW,
+       1,563 hold cells, hold +10.1 ps at FF, setup +20.4 ps at SS, standard cells
+       21.85 mW); mutants 28 of 30 (the proof of mutant 8 did not end) and 18 of 20
+     - +20.4 (sign-off, extracted)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 5,816.3 (sign-off)
+     - ``runs/signoff.rst``, ``runs/clock.rst``
+   * - release-19
+     - ``ed64c6d`` (build of clean-19)
+     - ``signoff run --release`` on the clean-19 build: SIGNOFF PASS, 30 checks, the ``record`` check passing on 22 figures, mutants 29 of 30, in 30 min; release 1.3
+     - +20.4 (sign-off, extracted)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC markers judged, LVS pass
+     - 5,816.3 (sign-off)
+     - ``runs/signoff.rst``

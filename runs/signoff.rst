@@ -1,6 +1,141 @@
 Whole sign-off
 ==============
 
+Run clean-19 (release 1.3)
+--------------------------
+
+Run clean-19 is one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``a2ddaa7`` whose ``build/`` was a link to an empty folder. The flow of ``a2ddaa7`` is that
+of ``41d4742``; the commits after ``41d4742`` change documents, run records, a report
+script and the committed views only. That one invocation built everything from the RTL:
+synthesis, the floorplan, placement, the clock tree, routing with the setup repair at
+global route, the hold repair after routing with its whole-design route, the hold trim by
+swaps (``make flow-hold``), the SRAM clock lead trim, the final database, the GDS and the
+views, then ran ``signoff run`` with the own checks beside it. It began at 03:14 and
+ended at 08:01, in 287 minutes on this machine (15 cores); synthesis to the tree stage took 32 minutes, the route stage
+53, the hold repair after routing 79 (its whole-design route 48.5, of which detailed
+routing 47.6), the hold trim with its report sessions 10, the lead trim 5, the final stage
+2 and the views 37 with one model session after the other, so the layout and views were
+done at 06:54 (220 minutes); ``signoff run`` then took 38 minutes (06:54 to 07:32), beside
+the own checks. The sign-off judged
+``build/flow/1_synth.v``, ``6_final.odb`` and ``6_final.gds`` in ``func`` and ``shift`` at
+SS, TT and FF, and wrote its figures to ``runs/signoff.csv``.
+
+Clean-19 repeated development run dev-19 byte for byte: ``1_synth.v``, ``4_1_cts.odb``,
+``5_route.odb``, ``5_eco.odb``, ``5_hold.odb``, ``5_lead.odb``, ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` are equal between the two builds, and so are the hold
+repair's change lists, the move choice (``lead_move_choose.rpt``) and the lead trim's
+reports. ``6_final.spef`` differs only in its ``*DATE`` line and ``6_final.gds`` only in the
+date fields of its records (882 bytes). Every sign-off figure equals that of dev-19 but for
+the RTL simulation time, and the mutant count is the same, 28 of 30 (the proof of mutant 8
+did not end in either run). The views clean-19 built equal the committed ones, which come
+from dev-19, byte for byte (``rebuilt`` passes). Only the stage times differ: this
+machine routed 19% slower than in dev-19 (detailed route 47.1 against 39.7 minutes).
+
+The last line of the run::
+
+   SIGNOFF PASS homer_acq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Not applicable: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has
+no antenna rules), ``levels`` (no macro is a hardened block with its own GDS), ``faults``
+(no fault run is listed) and ``record`` (the run wrote its figures rather than comparing
+them).
+
+The own checks of ``make signoff``::
+
+   PASS  layout and views
+   PASS  flow-check
+   PASS  checks
+   PASS  check-output-drivers
+   PASS  check-clock-tree
+   PASS  check-sram-hold
+   PASS  check-power
+   PASS  check-views
+   PASS  SIGNOFF PASS
+   PASS  check-ir
+
+* ``checks``: gated 5,407 of 5,457 flops (99.08%), SLVT 3,303 of 42,536 cells (7.77%),
+  xprop (5,206 cycles, no unknown output), reset gates and the scan shift of the routed
+  netlist through all 16 chains.
+* ``check-output-drivers``: every output port has a driver of its own.
+* ``check-clock-tree``: ``core_clk`` 321.9 / 356.8 / 376.5 ps at SS and 192.9 / 214.0 /
+  227.9 ps at FF; port registers within 12.8 ps at SS and 13.0 ps at FF (``core_clk``),
+  13.2 and 8.5 ps (``axi_clk``); SRAM leads +19.5 to +28.7 ps at SS and +11.5 to +18.4 ps
+  at FF, all eight inside both windows.
+* ``check-sram-hold``: no SRAM input negative at FF in func or shift, the worst +14.5 ps
+  (``u_s3`` ``addr_in[0]``).
+* ``check-power``: standard cells 21.851 mW at full load and 1.670 mW idle, 7.65%.
+* ``check-views``: every judged arc within 0.5 ps of flat timing at SS and FF
+  (``runs/views.rst``).
+* ``check-ir``: VDD 7.49 mV, VSS 4.72 mV against 12.6 mV.
+
+The sign-off's longest checks (``build/signoff/homer_acq.log``)::
+
+   PASS  rtl          7 of 7 items passed, 1523 s
+   PASS  ir           2 of 2 items passed, 1545 s
+   PASS  drc          3 of 3 items passed, 2089 s
+   PASS  gatesim      22 of 22 items passed, 2176 s
+   PASS  mutants      2 of 2 items passed, 2266 s
+
+============================ ==================================================================
+Figure                       Value
+============================ ==================================================================
+Setup WNS, func              +20.4 ps at SS, +155.1 ps at TT, +212.4 ps at FF
+Setup WNS, shift             +2,521.4 ps at SS
+Hold WNS                     +26.7 ps at SS, +17.8 ps at TT, +10.1 ps at FF, the same in shift
+Worst setup path at SS       ``cand_metric[7]_reg/QN`` to ``_68500_/ENA``
+Worst hold path at FF        ``u_peak.lane[0].log_r_1[7]_reg/QN`` to
+                             ``u_peak.lane[0].log_r_2[7]_reg/D``
+Port skew, ``core_clk``      14.8 ps at SS against 44.5 ps (``u_sequencer.capture_busy_reg``)
+Port skew, ``axi_clk``       11.5 ps at SS against 88.9 ps
+Clock pin slew               50.6 ps at TT against 60 ps
+Slew, worst pin              0.3117 ns at SS (``u_capture.beat_data[210]_reg/SI``), 0.3064 ns
+                             at FF, against 0.32 ns
+Power at TT, workload        79.32 mW (SRAMs 57.38 mW, clock 5.16 mW, leakage 1.11 mW)
+Static IR drop               VDD 7.49 mV (1.07%), VSS 4.72 mV (0.67%), against 2%
+Cells                        42,536 placed, 5,816.3 um2, 55.3% of the core with the SRAMs
+Wire length                  268,132 um, 380,337 vias
+Mutants                      28 of 30 (93.3%), 18 of 20 in the control units (90%)
+============================ ==================================================================
+
+The ir check fed each rail over every one of its M9 pin shapes (54 for VDD, 57 for VSS),
+since the configuration names no bump positions, so the drop is a lower bound. Its worst
+VDD point lies at an SRAM clock chain (``sram_clock_5_334251``). Power and IR rest on the
+typical-only SRAM model. The worst slew is 8.3 ps under the limit, at the scan input of a
+sample capture register; release 1.1 had 0.2612 ns.
+
+``runs/route.png``, the routed layout on M2 to M7 with the M9 straps and the SRAMs, is
+written by ``$PYTHON_EXE flow/route_image.py build/flow/6_final.def runs/route.png`` from
+clean-19's ``6_final.def``.
+
+
+Release run release-19 (release 1.3)
+------------------------------------
+
+The release run is ``signoff run signoff/homer_acq.toml --release -j 8 --out
+build/signoff/release`` in a fresh clone of commit ``ed64c6d``, which commits the
+``runs/signoff.csv`` that clean-19 wrote and changes no input of the build, with ``build/``
+linked to the clean-19 build. It ran from 07:38 to 08:07 (30 minutes), beside the last own
+checks of clean-19 and CI run ci-23, and ended::
+
+   SIGNOFF PASS homer_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+
+``record`` found each of the 22 figures of ``runs/signoff.csv`` within its tolerance, and
+``rebuilt`` the five committed views. The proof that mutant 8 is equivalent ended this
+time, so the mutants check read 29 of 30 (three proved equivalent, two set aside by the
+tool's rule for RAM pins; survivors 16 and 94, ``doc/verification.rst``) and 18 of 20 in
+the control units. Its longest checks::
+
+   PASS  rtl          7 of 7 items passed, 1544 s
+   PASS  ir           2 of 2 items passed, 1568 s
+   PASS  gatesim      22 of 22 items passed, 1619 s
+   PASS  drc          3 of 3 items passed, 1662 s
+   PASS  mutants      2 of 2 items passed, 1777 s
+
+This is release 1.3 (``doc/release_notes.rst``). The own checks were not run again in the
+release run; they are those of clean-19 above, on the same build.
+
 Run dev-19 (development build of the flow for release 1.3)
 -----------------------------------------------------------
 

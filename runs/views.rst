@@ -1,8 +1,73 @@
 Hand-off views
 ==============
 
-The abstract and the four timing models in ``views/`` are those of run rel-12, the build
-of release 1.2. Run rel-12 is ``make views`` and ``make views-commit`` at commit
+Views of release 1.3: run clean-19
+----------------------------------
+
+The abstract and the four timing models in ``views/`` are those that run clean-19 built
+(``runs/signoff.rst``) with the method of release 1.2 below, one model session a corner,
+and they equal those of the development run dev-19 byte for byte. The outline and the pins
+did not change, so the abstract is still that of commit ``da7ea4d``. Every output now has a
+driver of its own, and the model sessions found no fed output::
+
+   views: 0 outputs fed from the nets of , characterized with those at 0 and 5.0 fF
+   views: 459 of 486 ports have timed paths
+   views: 5465 flop and SRAM clock pins at a core_clk transition of 20 ps, earliest 261.3 ps early, latest 358.5 ps late, mean 338.6 ps late
+
+(the first line names the empty list of fed outputs; the sessions still ran their pass of
+late loads, which then changes no arc). The budget sessions of ``make check-views`` read
+each SDC view alone and found the sign-off's worst slacks::
+
+   check-views: func SS worst setup slack +20.4 ps, worst hold slack +26.7 ps
+   check-views: func FF worst setup slack +211.6 ps, worst hold slack +10.1 ps
+   check-views: shift FF worst setup slack +2725.7 ps, worst hold slack +10.0 ps
+
+The generated top, with the tree and conditions below, put the clock at the block's pin
+62.3 ps late at SS (transition 28.0 ps rising) and 36.6 ps late at FF (13.9 ps). Every
+judged arc lay within 0.5 ps of flat timing on both sides, and no arc is judged for
+optimism alone. The worst arc of each group, flat / model in ps, then the most optimistic
+and the most pessimistic difference (``compare_ss.tsv``, ``compare_ff.tsv``):
+
+SS:
+
+================================ ====== =================== =================== ========= ==========
+Ports                            Arcs   Setup or latest     Hold or earliest    Optimism  Pessimism
+================================ ====== =================== =================== ========= ==========
+Sample bus                       1,032  -37.5 / -37.5       241.2 / 241.2       0.0       0.0
+``disp_ready``                   4      49.6 / 49.6         226.9 / 226.9       0.0       0.0
+Dispersion command               68     549.4 / 549.4       434.4 / 434.4       0.1       0.1
+``res_ready``                    4      13.5 / 13.5         229.3 / 229.3       0.0       0.0
+Result port, ``irq``             268    623.2 / 623.2       401.2 / 401.2       0.5       0.5
+AXI4-Lite inputs                 172    110.3 / 110.3       239.3 / 239.3       0.0       0.2
+AXI4-Lite outputs                148    524.5 / 524.1       373.1 / 373.1       0.4       0.3
+``core_rst_n``, ``axi_phase``    8      22.0 / 22.0         243.3 / 243.3       0.0       0.0
+``axi_rst_n``                    4      -72.5 / -72.5       223.5 / 223.5       0.0       0.0
+``scan_en``, ``scan_in``         64     -72.0 / -72.0       225.8 / 225.8       0.0       0.0
+``scan_out``                     64     513.5 / 513.4       376.2 / 376.2       0.1       0.1
+================================ ====== =================== =================== ========= ==========
+
+FF:
+
+================================ ====== =================== =================== ========= ==========
+Ports                            Arcs   Setup or latest     Hold or earliest    Optimism  Pessimism
+================================ ====== =================== =================== ========= ==========
+Sample bus                       1,032  -49.3 / -49.3       155.8 / 155.8       0.0       0.0
+``disp_ready``                   4      9.3 / 9.3           143.0 / 143.0       0.0       0.0
+Dispersion command               68     319.9 / 319.9       255.6 / 255.6       0.0       0.0
+``res_ready``                    4      -10.9 / -10.9       142.4 / 142.4       0.0       0.0
+Result port, ``irq``             268    342.1 / 342.1       238.2 / 238.2       0.2       0.2
+AXI4-Lite inputs                 172    43.2 / 43.2         156.9 / 156.9       0.0       0.1
+AXI4-Lite outputs                148    307.3 / 307.3       222.8 / 222.7       0.1       0.1
+``core_rst_n``, ``axi_phase``    8      1.5 / 1.5           152.6 / 152.6       0.0       0.0
+``axi_rst_n``                    4      -63.0 / -63.0       146.6 / 146.6       0.0       0.0
+``scan_en``, ``scan_in``         64     -65.6 / -65.6       146.9 / 146.9       0.0       0.0
+``scan_out``                     64     294.9 / 294.9       222.7 / 222.7       0.0       0.0
+================================ ====== =================== =================== ========= ==========
+
+Release 1.2: run rel-12
+-----------------------
+
+The abstract and the four timing models of release 1.2 are those of run rel-12. Run rel-12 is ``make views`` and ``make views-commit`` at commit
 ``d998bcd`` in a build folder that holds the final database of run clean-18: a copy of
 that build, whose ``6_final.def`` and ``6_final.gds`` are the files of clean-18 byte for
 byte. ``make flow-final`` found every stage up to date, so only the views stage ran again,
@@ -10,7 +75,7 @@ because ``flow/views.tcl`` had changed. The abstract and both SDC views came out
 those of clean-18 byte for byte. The models are new.
 
 Models
-------
+~~~~~~
 
 Each model session loads one corner, times the routed block flat with its SPEF and the
 func SDC with its derates, and writes a late model (``homer_acq_ss.lib``,
@@ -37,7 +102,7 @@ between 2.88 and 5.76 fF fell short. The grid of rel-12 has a midpoint in each s
 load and of data transition, which brought the worst optimism to 0.5 ps.
 
 Read back
----------
+~~~~~~~~~
 
 ``make check-views`` on the rel-12 views first read each SDC view alone with the routed
 netlist and the SPEF of its corner. Every constraint matched, and the worst slacks equal
@@ -234,7 +299,7 @@ those pins makes it 29.8 to 31.6 ps later at SS, which is the pessimism of those
 Their latest change is taken at the 5 fF limit and agrees with flat timing.
 
 Failing on the release 1.1 models
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The check was run once on the models of release 1.1 (``views/homer_acq_ss.lib`` and
 ``homer_acq_ff.lib`` at commit ``a166b61``, written by ``write_timing_model``), used the
