@@ -909,6 +909,7 @@ route and the own check of the output drivers) passed both lanes in 725 s, besid
 hold repair's sessions of run dev-19. Run ci-22 on commit ``43e9048`` (the models and
 records of run dev-19) passed both lanes in 663 s. Run ci-23 on commit ``ed64c6d`` (clean-19's
 ``runs/signoff.csv``), beside the release run on the clean-19 build and the end of
-clean-19's own checks, passed both lanes in 1,035 s.
+clean-19's own checks, passed both lanes in 1,035 s. Run ci-24 on commit ``928f22d`` (the records of
+release 1.3) passed both lanes in 635 s with no other run on the machine.
 The lock check had no locked copy beside the clones and was not applicable. The placed
 timing report of the two runs is the same.

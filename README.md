@@ -106,7 +106,7 @@ OpenROAD flow's ASAP7 platform in `$FLOW_HOME`. Python 3 runs the reference mode
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 19 minutes on 15 cores, runs ci-12 to ci-23) |
+| `make ci` | the test command: everything CI runs, in two lanes side by side (9 to 19 minutes on 15 cores, runs ci-12 to ci-24) |
 | `make check-cases` | regenerates the test cases from the reference model and compares them |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make unit-datapath unit-control` | unit benches |
