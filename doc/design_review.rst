@@ -168,7 +168,8 @@ the unit benches ran.
        side in one of the two phases.
      - The start request is held in the register file until the sequencer accepts it in
        a cycle that ends with an AXI edge, so acceptance and clearing happen at the same
-       edge. DONE is a level in the core domain, cleared by a write.
+       edge. DONE is a level in the core domain, which a write clears at the first
+       ``core_clk`` edge after the AXI edge that performs it.
      - Run ``resets``: core resets first sampled at the edge that performs a START write
        and at the next edge give exactly one run, and mid-run resets do not restart the
        run. Run ``gaps``: results posted on and between AXI edges (``SETTLE`` 100 and 101)

@@ -318,16 +318,22 @@ sampled on ``core_clk`` and ``axi_rst_n`` on ``axi_clk``.
 Reset                            Effect
 ================================ ============================================================
 ``core_rst_n`` alone             A run in progress is aborted. ``disp_valid``, ``res_valid``
-                                 and ``irq`` fall, and the candidates and status of the core
-                                 domain are cleared. The configuration registers keep their
-                                 values, and a pending start request stays pending and starts
-                                 a run after the reset ends.
+                                 and ``irq`` fall, and the candidates, ``HYP_DONE`` and the
+                                 status bits of the core domain are cleared. The
+                                 configuration registers keep their values, and a pending
+                                 start request stays pending and starts a run after the
+                                 reset ends.
 ``axi_rst_n`` alone              Every register of the AXI4-Lite domain returns to its reset
-                                 value, the pending start request included. The AW, W and AR
-                                 ready outputs fall at the first edge at which the reset is
-                                 sampled low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall,
-                                 so a response in flight is lost. A run in progress completes
-                                 with the configuration that it copied at its start.
+                                 value, the pending start request included. ``STATUS.BUSY``,
+                                 ``STATUS.DONE``, ``STATUS.RESULT``, ``HYP_DONE``, the
+                                 candidates and ``irq`` are held in the core domain and are
+                                 not reset. The AW, W and AR ready outputs fall at the first
+                                 edge at which the reset is sampled low, and ``s_axi_bvalid``
+                                 and ``s_axi_rvalid`` fall, so a response in flight is lost.
+                                 A run in progress completes with the configuration that it
+                                 copied at its start, and a request that the sequencer
+                                 accepts at the edge at which the AXI4-Lite logic enters
+                                 reset starts its run.
 Both together                    Both domains return to their reset values, with no run,
                                  pending start, result or response left. After release, the
                                  block waits for a start written over AXI4-Lite.

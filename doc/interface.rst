@@ -35,17 +35,24 @@ reset low for at least two edges of its clock.
 A reset of the core domain alone:
 
 - aborts a run in progress, drops ``disp_valid``, ``res_valid`` and ``irq``, and clears
-  the candidate and status bits held in the core domain;
+  the candidates, ``HYP_DONE`` and the status bits held in the core domain
+  (``STATUS.BUSY``, ``STATUS.DONE`` and ``STATUS.RESULT``);
 - leaves the configuration registers as programmed;
 - leaves a pending start request pending (`Start, busy and unread results`_).
 
 A reset of the AXI4-Lite domain alone:
 
 - returns every register of the AXI4-Lite domain to its reset value, including a
-  pending start request;
+  pending start request. ``STATUS.BUSY``, ``STATUS.DONE``, ``STATUS.RESULT``,
+  ``HYP_DONE``, the candidates and ``irq`` are held in the core domain and are not
+  reset, so the pending start bit is the only bit of ``STATUS`` that is reset;
 - holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low;
 - drops ``s_axi_bvalid`` and ``s_axi_rvalid``, so that a response in flight is lost;
 - lets a run in progress finish with the configuration that it copied at its start.
+  A request that the sequencer accepts at the edge at which the AXI4-Lite logic enters
+  reset starts its run. A write of 1 to ``START`` performed at the first edge that
+  samples ``axi_rst_n`` low, for example, leaves its request pending at the next edge,
+  where the reset clears it and an idle sequencer accepts it.
 
 The three AXI4-Lite ready outputs are cleared directly from the ``axi_rst_n`` input, so
 they fall at the first edge at which the input is sampled low, together with the
@@ -72,7 +79,16 @@ The bus has no ready signal and is never stalled. Sample ``8b + k`` of a window 
 sample k of the b-th valid beat of the window. A capture starts on the first beat that
 has both ``smp_valid`` and ``smp_frame`` after the sequencer has armed it, and takes the
 next 256 valid beats including that one. Beats without ``smp_valid`` are skipped, and
-``smp_frame`` on a later beat of the window is ignored.
+``smp_frame`` on a later beat of the window is ignored. A capture waits for a frame marker
+without limit. A core reset ends such a run.
+
+Capture 1 of a hypothesis can start at the end of the settle time (`Dispersion
+command`_). Each later capture can start at the earliest on the beat sampled three
+``core_clk`` edges after the last beat of the capture before it. Captures 3 and 4 reuse
+the buffers of captures 1 and 2, so they also wait until the correlation pass over that
+buffer has issued its last read (Homer-ACQ specification, section "Operation"). With
+frames back to back, capture 2 therefore takes the second frame after the one that
+capture 1 took.
 
 Dispersion command
 ------------------
@@ -89,7 +105,8 @@ A transfer takes place at each rising edge of ``core_clk`` at which ``disp_valid
 ``disp_ready`` are both high. ``disp_value`` is stable while ``disp_valid`` is high, and
 ``disp_valid`` stays high until the transfer. Exactly one transfer is made for each
 hypothesis, in order. The settle time (``SETTLE`` cycles) counts from the cycle after the
-transfer.
+transfer. Capture 1 can start on the beat sampled ``SETTLE`` + 1 ``core_clk`` edges after
+the transfer.
 
 Result port and interrupt
 -------------------------
@@ -109,6 +126,8 @@ Port                    Dir    Function
 The result port follows the same valid/ready rule as the dispersion command. Exactly one
 transfer is made for each run. ``irq`` rises in the same cycle as ``res_valid`` and stays
 high until software writes 1 to ``STATUS.DONE``, independent of the result transfer.
+``irq`` and ``STATUS.DONE`` fall at the first ``core_clk`` edge after the edge at which
+that write is performed. A result posted at either of those two edges leaves them set.
 
 AXI4-Lite slave
 ---------------
@@ -166,14 +185,15 @@ Signed fields read sign-extended to 32 bits, so ``CAND*_FREQ``, ``CAND*_METRIC``
 ``DISP_*`` read as 32-bit signed numbers. ``CAND*_DISP`` bits ``[30:16]`` copy bit 15.
 
 Configuration is copied when a run starts, so a write to ``DISP_START``, ``DISP_STEP``,
-``HYP_LAST`` or ``SETTLE`` during a run takes effect at the next run. A read returns the
-value last written.
+``HYP_LAST`` or ``SETTLE`` during a run, or at the edge at which the run starts, takes
+effect at the next run. A read returns the value last written.
 
 The candidates are the four best hypotheses of the current or last run, best first. A
 hypothesis enters while fewer than four candidates are kept, or when its metric is
 greater than that of a kept candidate. It goes behind every kept candidate with an equal
-or higher metric, and the last candidate drops out when a fifth enters. They are cleared when a run starts and
-by a core reset. Hypothesis h is set to ``DISP_START + h * DISP_STEP``, modulo 2^16.
+or higher metric, and the last candidate drops out when a fifth enters. They are cleared
+when a run starts and by a core reset. A cleared candidate reads 0 in every field.
+Hypothesis h is set to ``DISP_START + h * DISP_STEP``, modulo 2^16.
 
 Start, busy and unread results
 ------------------------------
@@ -182,15 +202,21 @@ A run lasts from the acceptance of its start request to the transfer of its resu
 the result port. ``STATUS.BUSY`` is high during a run.
 
 - A write of 1 to ``START[0]`` sets the start request, which stays pending until the
-  sequencer accepts it. Writing 1 while a request is pending changes nothing.
-- The sequencer accepts a pending request only while it is idle (no run, no result
-  waiting on the result port) and out of reset. A start written during a run, or while a
-  result is unread, therefore waits and starts the next run as soon as the result has
-  been taken.
+  sequencer accepts it. Writing 1 while a request is pending changes nothing. A write of
+  1 performed at the edge that accepts the request changes nothing either.
+- A pending request is accepted at the first AXI edge after it is set, after the result
+  of the previous run has been taken and after the core logic has left reset.
+  ``disp_valid`` rises at that edge. A start written during a run, or while a result is
+  unread, therefore waits and starts the next run once the result has been taken.
 - Acceptance and the clearing of the request happen at the same ``axi_clk`` edge, so a
   request is never taken twice or lost. A start written while the core domain is in reset
   stays pending and starts a run after that reset ends. A run that a core reset aborts is
   not restarted.
-- ``STATUS.DONE`` and ``irq`` are set when a result is posted. Writing 1 to
-  ``STATUS[1]`` clears them. A result posted at the same edge as the clear leaves them
-  set.
+- The candidates and ``HYP_DONE`` change at the edge at which the next ``disp_valid``,
+  or ``res_valid`` after the last hypothesis, rises.
+- ``STATUS.DONE`` reads ``irq``, and both are set when a result is posted. A write of 1
+  to ``STATUS[1]`` clears them at the first ``core_clk`` edge after the edge at which the
+  write is performed, and a result posted at either of those edges leaves them set. A
+  read of ``STATUS`` performed at the edge of the write therefore returns DONE from
+  before the write, and one performed at the next AXI edge returns it low unless a result
+  was posted at one of the two edges.

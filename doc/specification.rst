@@ -21,13 +21,15 @@ Operation
 A run steps through the hypotheses h = 0 to ``HYP_LAST``. For each hypothesis the
 sequencer sends the dispersion ``DISP_START + h * DISP_STEP`` to the equalizer, waits
 ``SETTLE`` cycles after the transfer, and then captures four windows and correlates each
-of them in one pass over the metric store. Capture 1 goes to buffer A and capture 2 to
-buffer B as soon as capture 1 ends. Pass k reads its buffer at ``LANES`` samples a cycle,
-and capture k + 2 refills that buffer once pass k has read it, so captures 2 to 4 are
-hidden behind passes. Pass 1 writes the metric store without adding, and pass 4 streams
-the final sums to the peak unit. Refine then turns the peak into a candidate, the best
-four are updated, and the next dispersion command follows in the next cycle. After the
-last hypothesis the winner is posted on the result port and ``irq`` is raised.
+of them in one pass over the metric store. Capture 1 goes to buffer A. Capture 2 goes to
+buffer B and can start at the earliest on the beat sampled three edges after the last
+beat of capture 1, so with frames back to back it takes the second frame after capture 1.
+Pass k reads its buffer at ``LANES`` samples a cycle, and capture k + 2 refills that
+buffer once pass k has issued its last read, so captures 2 to 4 are hidden behind passes.
+Pass 1 writes the metric store without adding, and pass 4 streams the final sums to the
+peak unit. Refine then turns the peak into a candidate, the best four are updated, and
+the next dispersion command follows in the next cycle. After the last hypothesis the
+winner is posted on the result port and ``irq`` is raised.
 
 A pass is 2048 / ``LANES`` read cycles followed by 32 / ``LANES`` cycles of zeros, which
 complete the spans of the last offsets. A pass requested while the previous one is still

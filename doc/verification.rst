@@ -300,8 +300,10 @@ Line                           Value
 ``FIGURE hypothesis_cycles``   Largest count of any hypothesis, from the end of its settle
                                time to the edge at which the next ``disp_valid``, or
                                ``res_valid`` after the last hypothesis, rises. The settle
-                               time ends SETTLE + 1 edges after the edge of the
-                               dispersion transfer.
+                               time ends at the edge that samples the first beat capture
+                               1 can take, SETTLE + 1 edges after the edge of the
+                               dispersion transfer (Homer-ACQ interface, section
+                               "Dispersion command").
 ``FIGURE load_start_ns``       End of the settle time of hypothesis 0
 ``FIGURE load_end_ns``         Edge at which ``res_valid`` rises
 ``FIGURE idle_start_ns``       64 cycles after the write of ``STATUS.DONE`` that follows
@@ -314,13 +316,17 @@ Limits of the bench
 
 The bench sees only the ports. It cannot see the passes, the bank schedule, the clock
 gates or the reset of gated units, and relies on the assertion in the RTL for bank
-conflicts. The interface gives no latency from a core event to ``STATUS.BUSY``,
-``STATUS.RESULT``, the pending start bit or ``HYP_DONE``, so these are read only where
-they have settled. For the same reason the fall of ``irq`` may come up to four cycles
-after the write of ``STATUS.DONE``. ``HYP_DONE`` after a core reset is not checked. The
-delayed start assumes that the first capture of a hypothesis is armed within 192 cycles
-after the settle time ends, and a capture armed in the last two cycles of the settle time
-is not seen. The scan ports are held at zero and ``scan_out`` is not judged.
+conflicts. Homer-ACQ interface gives the edges at which a start request is accepted, at
+which ``HYP_DONE`` and the candidates change and at which ``irq`` and ``STATUS.DONE``
+fall after a write of ``STATUS.DONE``, but the bench does not hold the design to those
+edges. It reads ``STATUS.BUSY``, ``STATUS.RESULT``, the pending start bit and
+``HYP_DONE`` only where they have settled, and accepts the fall of ``irq`` anywhere in
+the four cycles after the write of ``STATUS.DONE``. Of the two edges at which a posted
+result survives that write, only the edge of the write itself is tried (run
+``protocol``). ``HYP_DONE`` after a core reset is not checked. The delayed start assumes
+that the first capture of a hypothesis is armed within 192 cycles after the settle time
+ends, and a capture armed in the last two cycles of the settle time is not seen. The scan
+ports are held at zero and ``scan_out`` is not judged.
 
 An ``axi_clk`` edge between AXI edges is seen only when it moves an AXI4-Lite output, so
 the reset sequences keep responses waiting and reads running through each reset. A start

@@ -96,7 +96,11 @@ under the limit; the tree buffers below the last gate draw half of the clock net
 power (2.546 mW), the next place for a saving; the SRAM model is typical-only, so SRAM path
 figures are estimates; the IR drop is fed over every M9 pin shape (a lower bound); DRC is
 judged on 71 of 352 windows; the proof of the equivalent mutant 8 does not always end
-within its time limit (`doc/integration.rst`, What is not signed off).
+within its time limit (`doc/integration.rst`, What is not signed off). The testbench does
+not hold the design to the exact edges that the interface gives for the acceptance of a
+start, the change of `HYP_DONE` and the candidates, and the fall of `irq` after a write of
+`STATUS.DONE`, and of the two edges at which a posted result survives that write it tries
+only one (`doc/verification.rst`, Limits of the bench).
 
 ## Using the repository
 
